@@ -1,0 +1,711 @@
+sqm_array specification
+=======================
+
+sqm_array is the chip-shape monitoring correlator array of a GNSS reference-station integrity
+monitor. It correlates complex baseband samples of GPS L1 C/A against 64 replica lags, 1/16 chip
+apart, for up to ``4 * NUM_LANES`` satellites, so that distorted code chips show up as changes in
+the shape of the correlation peak. Every epoch (normally 1 ms) it closes a code delay loop for each
+satellite and fits straight lines to both edges of the peak. The host reads the fits through a
+request/acknowledge register port. The block is built in sky130 (sky130hd cells and sky130 SRAM
+macros) for a core clock of 81.84 MHz, and is implemented flat as one level, ``sqm_array``.
+
+Ports, registers and the host's view of every collision are in the interface document. This
+document gives the function, bit for bit, and the implementation plan. The reference model in
+``model/`` follows it exactly.
+
+Data flow
+---------
+
+Samples arrive one every fifth clock on the west edge and fill one half of a ping-pong buffer of
+64-sample segments. When a segment is complete the halves swap, and for the next 320 clocks (the
+processing window) every lane works on the finished segment while the other half fills. A lane
+serves four satellite slots in turn, one pass of 64 clocks per slot. In a pass it takes one sample
+per clock, wipes off the carrier and adds the result, with the sign of the replica code, into 64
+lag accumulators for I and 64 for Q. At the end of the pass the accumulators are copied into shadow
+queues, one per bank, and these drain through a crossbar into four read-modify-write banks while the
+next pass runs. Each bank adds every partial sum into its word for the current epoch.
+
+At each epoch change the banks switch to the other epoch buffer. The epoch unit then reads the
+finished buffer slot by slot, closes each slot's delay loop, fits lines to both edges of the peak
+and writes one result record per slot into the results memory.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Sample buffer
+     - ``sample_buffer``
+     - 1
+     - Input registers, ping-pong buffer of 2 x 64 samples, segment and epoch sequencing, sample broadcast
+   * - Lane
+     - ``correlator_lane``
+     - NUM_LANES
+     - Carrier and code NCOs, sine/cosine table, Gold code, 64-lag I and Q accumulators, four shadow queues, slot context
+   * - Crossbar
+     - ``dump_crossbar`` with four ``bank_arbiter``
+     - 1
+     - Grant of each bank to one waiting lane per clock, mux of the granted entry, dump-wait counters
+   * - Bank
+     - ``accumulation_bank``
+     - 4
+     - Read-modify-write pipeline over one I and one Q 512x32 macro, forward path, epoch-unit reads
+   * - Epoch unit
+     - ``epoch_unit``
+     - 1
+     - Power per lag, delay loop, edge fits, result records, results-half valid bits
+   * - State memory
+     - ``state_memory``
+     - 1
+     - 256x32 macro, port arbitration among lanes, epoch unit and host, same-word forward
+   * - Results memory
+     - ``result_memory``
+     - 1
+     - 256x32 macro, written by the epoch unit and read by the host, same-word forward
+   * - Register port
+     - ``register_port``
+     - 1
+     - reg_clk side of the port, handshake to the core, control and status registers, slot sets, interrupt
+
+Wrappers hold every macro and special cell: ``sram_512x32``, ``sram_256x32``, ``clock_gate``
+(sdlclkp), ``sync_bit``, ``reset_sync`` and ``clock_mux``.
+
+NUM_LANES is 2, 3 or 4. It is chosen at the first synthesis to come nearest 38,000 placed cells;
+the choice and its reason are recorded in ``runs/``.
+
+Word widths and formats
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Sample I, Q
+     - 4-bit two's complement each
+     - ``smp_data[7:4]`` is I, ``smp_data[3:0]`` is Q
+   * - Carrier phase
+     - 32-bit unsigned, cycles x 2^32
+     - Advances by the carrier rate every sample
+   * - Carrier rate
+     - 32-bit two's complement, cycles per sample x 2^32
+     - Written by the host (aiding from the main receiver)
+   * - Sine and cosine
+     - 4-bit two's complement, at most 7 in size
+     - Table of 64 phases, below
+   * - Wiped sample I', Q'
+     - 8-bit two's complement
+     - At most 112 in size
+   * - Lag accumulator, shadow entry
+     - 14-bit two's complement, I and Q
+     - At most 64 x 112 = 7,168 in size
+   * - Code phase
+     - 32-bit unsigned fraction of a chip x 2^32
+     - A carry out advances the code by one chip
+   * - Code rate
+     - 32-bit unsigned, chips per sample x 2^32
+     - Nominal 2^28 (1/16 chip per sample)
+   * - Chip count
+     - 10-bit unsigned, 0 to 1022
+     - Counts code chips, wraps after 1022
+   * - Bank word
+     - 32-bit two's complement
+     - Sum of a lag over one epoch
+   * - Lag power P
+     - 64-bit unsigned
+     - I^2 + Q^2 of the bank words
+   * - Scaled power Ps
+     - 32-bit unsigned
+     - P >> 16
+   * - Discriminator D
+     - 16-bit two's complement, fraction x 2^15
+     - Normalized early-minus-late power
+   * - Edge slope
+     - 32-bit two's complement
+     - Ps units per lag
+   * - Edge mean
+     - 32-bit unsigned
+     - Ps units
+   * - Loop filter state F
+     - 32-bit two's complement
+     - Saturating sum of D
+   * - Epoch number
+     - 14-bit unsigned
+     - Counts epoch changes since reset, wraps
+   * - Segment count
+     - 10-bit unsigned
+     - Segments in an epoch, 16 to 512
+
+An epoch holds at most 512 segments, so a bank word is at most 512 x 7,168 = 3,670,016 < 2^22 in
+size, and P is below 2^45. Ps is therefore below 2^29 and never saturates, and the 32-bit bank word
+has nine bits of margin.
+
+Segments and the processing window
+----------------------------------
+
+``smp_valid`` marks a sample. Valid samples must lie at least five clocks apart. They are written
+in order into the filling half of the sample buffer. The edge that samples the 64th sample of a
+segment at the port completes the segment, and the processing window of that segment starts two
+clocks later. We number the clocks of a window from 0, the clock in which ``seg_start`` is high
+inside the block (so window clock 0 is the second edge after the one that sampled the last sample).
+The next segment can complete no sooner than 320 clocks after this one, so windows do not overlap.
+
+A segment that completes before window clock 320 of the current window can only come from samples
+closer than five clocks apart. Its samples are discarded, the half refills from its first entry,
+and SAMPLE_OVERRUN is set. The segment is not counted and is not processed.
+
+In a window the lanes run in lockstep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window clocks
+     - Lane activity
+   * - 0 to 63
+     - Prefetch of the context for pass 0; write-back and drain of the previous window's pass 3
+   * - 64 p + 64 to 64 p + 127, p = 0 to 3
+     - Pass p: slot ``4 * LANE + p``, one sample per clock; prefetch for pass p + 1; write-back and drain of pass p - 1
+
+Every pass reads the 64 samples of the segment in order, sample i in window clock 64 p + 64 + i.
+Samples are delayed inside the lane by its own pipeline; this changes no result.
+
+Epochs
+------
+
+An epoch is a run of whole segments. At every epoch change the bank buffer, the slot sets and the
+results half switch. Epoch changes happen only at the start of a processing window.
+
+Strobe
+~~~~~~
+
+A strobe is a rising edge of ``epoch_strobe``, sampled on clk. It belongs to the first sample that
+arrives in the clock that samples it or later: with a sample in the same clock that sample, else the
+next one. Let that sample be sample k (0 to 63) of segment m. When the window of segment m starts,
+segment m becomes the first segment of a new epoch, unless the rule for overruns below applies. For
+continuing slots the whole of segment m belongs to the new epoch. For a slot that starts in the new
+epoch, its first pass skips samples 0 to k - 1, so its start words hold exactly at the strobe
+sample. A strobe with sample 0 of a segment (k = 0) therefore changes the epoch on that segment's
+boundary with nothing skipped.
+
+Only one strobe can be pending per segment. A second strobe that belongs to the same segment is an
+overrun.
+
+Overrun
+~~~~~~~
+
+When the window of segment m starts with a pending strobe, the closing epoch would hold the
+segments since its first one. If that count is below 16, the strobe is ignored: STROBE_OVERRUN is
+set, the overrun counter counts it, and segment m stays in the current epoch. The epoch unit needs
+at most 14 segments for a whole buffer (see below), so 16 segments is the shortest epoch that it
+always finishes. After a core reset the first epoch (epoch 0) starts with the first segment, so a
+strobe within the first 16 segments after reset is also an overrun.
+
+Timeout
+~~~~~~~
+
+If the current epoch already holds 512 segments when a window starts without a pending strobe, the
+epoch closes anyway: that window's segment starts a new epoch with k = 0, the closed epoch's results
+carry the timeout flag, STROBE_TIMEOUT is set and the timeout counter counts it. A bank word cannot
+wrap, since 512 segments need 22 bits.
+
+Slot sets and restarts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slot s (0 to ``4 * NUM_LANES - 1``) belongs to lane ``s / 4``, pass ``s mod 4``. The host's
+SLOT_ENABLE register takes effect only at epoch changes. A restart flag per slot is set whenever the
+host's write turns the slot's enable bit from 0 to 1. At each epoch change, in this order:
+
+1. ``active_prev`` = ``active``, ``restart_prev`` = ``restart``
+2. ``active`` = SLOT_ENABLE, ``restart`` = SLOT_ENABLE and the restart flags
+3. every restart flag is cleared
+
+``active`` and ``restart`` describe the new epoch, ``active_prev`` and ``restart_prev`` the one that
+has just closed, which the epoch unit processes. A slot that is not active produces no dumps, no
+context writes, no loop updates and no results. After a core reset all four sets and the flags are
+clear.
+
+A slot that restarts in an epoch builds its context from its start words at the first pass of that
+epoch (after skipping to the strobe sample), with the carrier phase and the lag history cleared.
+Its loop state is rebuilt by the epoch unit at the same epoch change, and its results for that epoch
+carry the partial flag. Because the flag is set by every 0-to-1 change of the enable bit, a slot
+that is disabled and enabled again within one epoch restarts at the next epoch change, even though
+its enable reads 1 at both changes.
+
+Host writes to a slot's PRN and start words are accepted only while the slot is idle: its enable
+bit is 0 and it is neither in ``active`` nor in ``active_prev``. A slot becomes idle at the second
+epoch change after its enable is cleared. A refused write changes nothing and sets WRITE_REFUSED.
+This keeps the words that a lane or the epoch unit may read for a running or unprocessed epoch from
+changing under them.
+
+Correlator lane
+---------------
+
+Each lane works on the slots ``4 * LANE`` to ``4 * LANE + 3``, one per pass. A pass of an active
+slot runs the following for each sample i = 0 to 63 of the segment, in order. Samples that a
+restarting slot skips (i below k in its first pass) change nothing and add nothing.
+
+1. Carrier wipe-off. With the phase index ``n = carrier_phase[31:26]`` and the table below,
+
+   ``I' = I * cos[n] + Q * sin[n]`` and ``Q' = Q * cos[n] - I * sin[n]``.
+
+2. Code chip. ``c = G1[10] xor G2[a] xor G2[b]``, with the stages numbered 1 to 10 and (a, b) the
+   phase-select taps of the slot's PRN.
+
+3. Lag history. ``history = {history[62:0], c}``, so bit j holds the chip of j samples ago and
+   lag j is the replica delayed by j samples. Lag 32 is the prompt lag.
+
+4. Accumulation. For j = 0 to 63, ``acc_I[j] += history[j] ? -I' : I'`` and the same for Q. The
+   accumulators start every pass from zero.
+
+5. NCOs. ``carrier_phase += carrier_rate`` (mod 2^32). ``code_phase += code_rate`` (mod 2^32), and
+   on a carry out both registers step once and the chip count advances (1022 wraps to 0).
+
+The code rate of a pass is ``R + ((C * 681) >>> 20)``, mod 2^32, where C is the carrier rate as a
+signed number, the product is exact and ``>>>`` rounds toward minus infinity. 681 / 2^20 is 1/1540
+within 0.02%, the ratio of the L1 carrier to the C/A chip rate. R is the slot's start code rate in
+its restart epoch, and otherwise the loop's code rate word for the epoch's parity (state memory
+words 13 and 15).
+
+The generators follow IS-GPS-200: G1 is ``1 + x^3 + x^10`` and G2 is
+``1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10``. A step shifts stage i into stage i + 1 and loads stage 1
+with the feedback (G1: stages 3 xor 10; G2: stages 2, 3, 6, 8, 9 and 10). In a state word, bit i - 1
+of a 10-bit field holds stage i. The PRN selects the G2 taps:
+
+.. list-table:: G2 phase-select taps
+   :header-rows: 1
+
+   * - PRN
+     - Taps
+     - PRN
+     - Taps
+     - PRN
+     - Taps
+     - PRN
+     - Taps
+   * - 1
+     - 2, 6
+     - 9
+     - 3, 10
+     - 17
+     - 1, 4
+     - 25
+     - 5, 7
+   * - 2
+     - 3, 7
+     - 10
+     - 2, 3
+     - 18
+     - 2, 5
+     - 26
+     - 6, 8
+   * - 3
+     - 4, 8
+     - 11
+     - 3, 4
+     - 19
+     - 3, 6
+     - 27
+     - 7, 9
+   * - 4
+     - 5, 9
+     - 12
+     - 5, 6
+     - 20
+     - 4, 7
+     - 28
+     - 8, 10
+   * - 5
+     - 1, 9
+     - 13
+     - 6, 7
+     - 21
+     - 5, 8
+     - 29
+     - 1, 6
+   * - 6
+     - 2, 10
+     - 14
+     - 7, 8
+     - 22
+     - 6, 9
+     - 30
+     - 2, 7
+   * - 7
+     - 1, 8
+     - 15
+     - 8, 9
+     - 23
+     - 1, 3
+     - 31
+     - 3, 8
+   * - 8
+     - 2, 9
+     - 16
+     - 9, 10
+     - 24
+     - 4, 6
+     - 32
+     - 4, 9
+
+A PRN outside 1 to 32 selects no G2 taps, and the replica is then G1 alone.
+
+The sine/cosine table holds ``cos[n] = round(7 cos(2 pi n / 64))`` and
+``sin[n] = round(7 sin(2 pi n / 64))``. No entry lies on a tie. The cosine column, for n = 0 to 15,
+is 7 7 7 7 6 6 6 5 5 4 4 3 3 2 1 1, the quarter that repeats by symmetry.
+
+At the end of the pass, lag j's two sums go to the shadow queue of bank ``j mod 4``, entry
+``j / 4``. Each queue offers its head entry to its bank every clock until it is empty. The entry
+carries the bank address ``{parity, slot[3:0], j / 4}`` (9 bits), the first flag, and the I and Q
+sums. The first flag is set on every dump of the epoch's first segment, and the bank then overwrites
+the word instead of adding, so no buffer needs clearing. A queue is never refilled while it still
+holds an entry.
+
+The slot context
+~~~~~~~~~~~~~~~~
+
+A lane holds only the running slot in flops. Before each pass it reads the slot's context from the
+state memory, and after the pass it writes back carrier phase, code phase, chip count and
+generator state, and the lag history (5 words). In a restart epoch the first pass takes code phase,
+chip count and generators from the start words and clears the carrier phase and the history.
+
+The reads of a pass's context fall in the 64 clocks before the pass (window clocks 64 p to
+64 p + 63 for pass p), and the write-back in the 64 clocks after it. So a carrier-rate write that
+reaches the state memory before window clock 64 p is used from pass p of that segment on, one that
+arrives after window clock 64 p + 63 from the next segment on, and one in between by either.
+
+Dump path and banks
+-------------------
+
+Each bank's arbiter grants one waiting queue per clock. This revision grants the lowest-numbered
+waiting lane. The granted queue shifts by one entry. A dump reaches its word four clocks after its
+grant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - The arbiter grants; the granted entry is muxed toward the bank
+   * - 1
+     - The bank input register holds the entry and drives the read address of both macros
+   * - 2
+     - The macros latch the read address; data appears after the falling edge
+   * - 3
+     - The read data register holds both words; the add (or the overwrite) drives the write data
+   * - 4
+     - The macros write the sums
+
+The schedule needs every dump to reach its word within six clocks of its queue offering it when no
+other lane waits for the bank, which the four clocks meet. An assertion in ``accumulation_bank``
+checks it. With NUM_LANES lanes each bank takes at most ``16 * NUM_LANES`` dumps in 64 clocks, so
+the slowest queue drains within 64 clocks at four lanes and within 48 at three.
+
+When a word is dumped again one or two clocks after an earlier dump of it, the macro read data is
+stale (one clock) or undefined (two clocks: read and write of one word on the same edge). The read
+data register then takes the sum being written, or the sum written one clock before, in place of
+the macro data. The bank therefore gives the same sums for any order of dumps. The lanes' schedule
+dumps a word once per segment, so only the bank's unit bench and its proof reach this path.
+
+In the 64 clocks of each window in which no queue drains (window clocks 64 to 127, shifted by the
+lane pipeline), and in any clock in which the arbiter grants nothing, the bank's read port serves
+the epoch unit.
+
+Epoch unit
+----------
+
+The epoch unit processes the buffer of the epoch that has just closed (epoch n, parity ``n mod 2``).
+It starts at window clock 128 of the first window of epoch n + 1, when every dump of epoch n has
+been written, and must finish all slots within 14 segments.
+
+At the epoch change it first rebuilds the loop state of every slot in ``restart``: it writes the
+loop code rate word of the coming epoch's parity (word 13 for even, 15 for odd) with the slot's
+start code rate (word 4), and clears the filter state (word 14).
+
+Then, in slot order, for every slot in ``active_prev``:
+
+1. It reads the bank words of lags 24 to 40 (I and Q) at ``{n mod 2, slot, j / 4}`` of bank
+   ``j mod 4``.
+
+2. For each lag ``P[j] = I^2 + Q^2`` (exact, 64 bits) and ``Ps[j] = P[j] >> 16``.
+
+3. Delay discriminator, from the lags half a chip early (24) and late (40): with E = Ps[24] and
+   L = Ps[40], ``D = trunc((E - L) * 2^15 / (E + L))``, rounded toward zero, limited to 32767,
+   and 0 when E + L is 0.
+
+4. Edge fits. The rising edge uses lags 24 to 31 and the falling edge lags 33 to 40. For each edge,
+   with ``y[k] = Ps[first + k]`` and ``x[k] = 2 k - 7`` for k = 0 to 7,
+   ``slope = trunc(sum(x[k] y[k]) / 84)`` (rounded toward zero) and ``mean = sum(y[k]) >> 3``.
+   The slope is the least-squares slope in Ps units per lag, since ``sum(x^2) = 168`` and x counts
+   half lags. The mean is the line's value at the edge's centre (lag 27.5 or 36.5).
+
+5. Delay loop. With S the start code rate (word 4) and F the filter state (word 14),
+   ``F' = F + D`` saturated to 32 bits, and
+   ``R' = S + (D >>> 5) + (F' >>> 12)`` (mod 2^32, ``>>>`` rounds toward minus infinity).
+   If the slot is in ``active`` and not in ``restart``, F' goes to word 14 and R' to the loop code
+   rate word of parity ``n mod 2`` (13 or 15), which the lane uses in epoch n + 2. Otherwise nothing
+   is written, because the slot's state now belongs to its new start.
+
+6. It writes the slot's record into results half ``n mod 2``.
+
+The loop is proportional-integral. D is about 2^17 times the code error in chips near lock, and an
+error of 1/2^32 chip per sample in the rate moves the replica by 16,368 / 2^32 chip per 1 ms epoch,
+so the proportional path corrects about 1.6% of the error each epoch and the integral path gives a
+damping ratio near 0.7 and a noise bandwidth of about 6 Hz. The two-epoch delay between
+measurement and use keeps every pass of an epoch on one rate, which the model can follow exactly.
+
+Results half
+~~~~~~~~~~~~
+
+Before its first write to half h the epoch unit clears that half's valid bit. After the last record
+it sets the valid bit, stores epoch n beside it, and raises RESULTS_READY. An epoch with no active
+slot writes nothing and changes neither the valid bit nor the status. A record of a slot that was
+not active keeps its old contents, with its old epoch number.
+
+.. list-table:: Result record (results memory word ``128 h + 8 slot + i``)
+   :header-rows: 1
+
+   * - i
+     - Bits
+     - Content
+   * - 0
+     - [31:18] epoch number, [17] timeout, [16] partial, [15:10] PRN, [9:0] segment count
+     - Header
+   * - 1
+     - [31:0]
+     - Prompt power Ps[32]
+   * - 2
+     - [31:0]
+     - D, sign-extended
+   * - 3
+     - [31:0]
+     - R', the loop's code rate
+   * - 4
+     - [31:0]
+     - Rising-edge slope
+   * - 5
+     - [31:0]
+     - Rising-edge mean
+   * - 6
+     - [31:0]
+     - Falling-edge slope
+   * - 7
+     - [31:0]
+     - Falling-edge mean
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (write)
+     - Port 1 (read)
+   * - Bank b I and Q, b = 0 to 3
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Sums
+     - Read for the add; epoch-unit reads in free clocks
+   * - State
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Lanes' write-back, epoch unit, host
+     - Lanes' prefetch, epoch unit, host
+   * - Results
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Epoch unit
+     - Host
+
+Both ports of a macro act on the same clock edge, and a read of the word being written on that
+edge is undefined. ``state_memory`` and ``result_memory`` compare the two addresses that the macro
+latches and hand the write data to the reader on a match. An assertion in ``state_memory`` checks
+that no read of a word being written is ever served from the macro.
+
+The state memory arbitrates each port by fixed priority: lanes in order of their number, then the
+epoch unit, then the host. The lanes use at most ``8 * NUM_LANES`` reads and ``5 * NUM_LANES``
+writes in 64 clocks, so the others are served within 32 clocks.
+
+.. list-table:: State memory, word ``16 slot + w``
+   :header-rows: 1
+
+   * - w
+     - Content
+     - Writer
+   * - 0
+     - PRN in bits [5:0]
+     - Host, while idle
+   * - 1
+     - Carrier rate
+     - Host, any time
+   * - 2
+     - Start code phase
+     - Host, while idle
+   * - 3
+     - Start chip count [29:20], G1 [19:10], G2 [9:0]
+     - Host, while idle
+   * - 4
+     - Start code rate
+     - Host, while idle
+   * - 5 to 7
+     - Unused
+     - None; host writes are refused
+   * - 8
+     - Carrier phase
+     - Lane
+   * - 9
+     - Code phase
+     - Lane
+   * - 10
+     - Chip count [29:20], G1 [19:10], G2 [9:0]
+     - Lane
+   * - 11
+     - Lag history [31:0]
+     - Lane
+   * - 12
+     - Lag history [63:32]
+     - Lane
+   * - 13
+     - Loop code rate for even epochs
+     - Epoch unit
+   * - 14
+     - Loop filter state F
+     - Epoch unit
+   * - 15
+     - Loop code rate for odd epochs
+     - Epoch unit
+
+Every word has one writer. Host writes to words 5 to 15 are refused and set WRITE_REFUSED; the host
+may read every word.
+
+Every macro's selects come from flops with a synchronous reset and its addresses from flops without
+reset, all of them driving the pins directly. Write data comes from flops too, except in the banks,
+where the add drives it from the read data register within the cycle. The wrappers force the selects inactive while
+``scan_en`` or ``test_mode`` is high, so shifting neither writes nor reads a macro.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (hold / setup)
+     - Source
+   * - clk
+     - clk
+     - 12.218 ns (81.84 MHz)
+     - 0.05 / 0.35 ns
+     - Synthesizer, entering at the southwest corner
+   * - reg_clk
+     - reg_clk
+     - 50 ns (20 MHz)
+     - 0.05 / 1.5 ns
+     - Host, asynchronous to clk
+
+There is no divided clock. The register port crosses to clk through a four-phase handshake with
+two-flop synchronizers each way. Address, write data and write flag are held on the reg_clk side
+for the whole transfer, and the read data on the clk side, so both are qualified crossings. These
+holding registers have no reset.
+
+Each domain has its own reset. ``reg_rst_n`` is asserted asynchronously and released through a
+reset synchronizer. ``rst_n`` is synchronized on both edges: it is sampled by two flops, and the core
+registers see its assertion two clocks later, just after a clock edge. A macro write that is
+already set up at that edge completes with a consistent address and data, and the synchronous
+resets of the macro selects block every later access. A macro can therefore never write a wrong
+word during reset.
+
+A core reset alone clears every core control register, including the slot enables, the slot sets,
+the results valid bits and the epoch counters, and leaves the SRAM contents as they were, apart
+from a write already set up on the edge where the reset takes effect. Samples are ignored while
+the core is in reset, and a register request waits for its acknowledge until the core is out of
+reset. A register-port reset alone abandons the transfer in progress and leaves the core running.
+The outcome of each case is given in the interface document.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - rst_n
+     - 20 clk periods and 4 reg_clk periods (250 ns at the nominal clocks)
+     - Two clocks of synchronization, one clock for the reset to reach every register, and the
+       handshake: the reg_clk side must see the core's acknowledge fall (two reg_clk synchronizer
+       stages and one register) before the core can raise it again
+   * - reg_rst_n
+     - 4 reg_clk periods and 8 clk periods (200 ns)
+     - The core must see the request fall and drop its acknowledge (two clk synchronizer stages and
+       one register) while the reg_clk side is held
+
+Datapath registers (sample buffer, accumulators, shadows, pipeline data, NCO working registers) have
+no reset, since each is written before it is used. Control registers are reset.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk at 12.218 ns, reg_clk at 50 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - clk at 50 ns; the register-port domain is clocked from clk through ``clock_mux``
+     - test_mode = 1
+
+In shift mode ``scan_en`` is left free, so that both the shift paths and the capture paths are
+timed at 20 MHz. In capture the register-port flops and the core flops share clk, so the paths
+between the two domains are timed as synchronous paths there, hold included.
+
+Full scan uses 8 chains of about equal length, all shifting on clk. Under ``test_mode`` the
+register-port domain is clocked from clk and both synchronized resets are bypassed to their ports.
+``test_mode`` changes only while both resets are asserted, so the clock mux never switches a running
+clock. Clock gates are sdlclkp cells whose scan enable is ``scan_en``. They gate the accumulator
+arrays (idle 64 of 320 clocks), each shadow queue (it moves only on a copy or a grant), the sample
+buffer halves (written every fifth clock) and the epoch unit's datapath. No chain ends on the first
+stage of a synchronizer.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Per-slot sample rate
+     - 16.368 Msps
+     - 64 samples per slot per 320-clock window at 81.84 MHz
+   * - Lane occupancy
+     - 256 of 320 clocks
+     - 4 passes of 64
+   * - Bank load at three lanes
+     - 48 dumps per 64 clocks (75%)
+     - 3 lanes x 16 lags per bank; mean 2.4 read-modify-writes per clock over four banks
+   * - Bank load at four lanes
+     - 64 dumps per 64 clocks
+     - The arbiter grants every clock and the copy may meet the last grant
+   * - Dump latency
+     - 4 clocks uncontended, limit 6
+     - Bank pipeline above
+   * - Largest bank word
+     - 3,670,016 (22 bits)
+     - 512 segments x 64 samples x 112
+   * - State memory load
+     - 8 reads and 5 writes per lane per 64 clocks
+     - Prefetch and write-back of one slot
+   * - Epoch unit time
+     - at most 14 segments
+     - 16 slots, 17 lag reads each, in the clocks that the dumps leave free
+   * - Shortest epoch
+     - 16 segments
+     - Epoch unit time plus its start and the drain of the last segment
+   * - Longest epoch
+     - 512 segments (2 ms)
+     - Timeout
