@@ -153,8 +153,8 @@ clocks later. We number the clocks of a window from 0, the clock in which ``seg_
 inside the block (so window clock 0 is the second edge after the one that sampled the last sample).
 The next segment can complete no sooner than 320 clocks after this one, so windows do not overlap.
 
-A segment that completes before window clock 320 of the current window can only come from samples
-closer than five clocks apart. Its samples are discarded, the half refills from its first entry,
+A segment whose window would start before window clock 320 of the current window (its last sample
+sampled before window clock 318) can only come from samples closer than five clocks apart. Its samples are discarded, the half refills from its first entry,
 and SAMPLE_OVERRUN is set. The segment is not counted and is not processed.
 
 In a window the lanes run in lockstep:
@@ -421,9 +421,11 @@ The epoch unit processes the buffer of the epoch that has just closed (epoch n, 
 It starts at window clock 128 of the first window of epoch n + 1, when every dump of epoch n has
 been written, and must finish all slots within 14 segments.
 
-At the epoch change it first rebuilds the loop state of every slot in ``restart``: it writes the
-loop code rate word of the coming epoch's parity (word 13 for even, 15 for odd) with the slot's
-start code rate (word 4), and clears the filter state (word 14).
+At the epoch change it first rebuilds the loop state of every slot in ``restart``: it clears the
+filter state (word 14) and writes the slot's start code rate (word 4) into the loop code rate word
+that the lane reads in the epoch after the restart epoch. That epoch has the parity of the closed
+epoch n, so the word is 13 for an even n and 15 for an odd n. (In the restart epoch itself the lane
+reads word 4.)
 
 Then, in slot order, for every slot in ``active_prev``:
 

@@ -22,7 +22,9 @@ module sram_512x32 (
         .wmask0 (4'b1111),
         .addr0  (wr_addr),
         .din0   (wr_data),
+        /* verilator lint_off PINCONNECTEMPTY */
         .dout0  (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .clk1   (clk),
         .csb1   (read_select_n),
         .addr1  (rd_addr),

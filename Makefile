@@ -1,0 +1,53 @@
+# sqm_array build, test and sign-off
+
+BUILD ?= build
+REVISION ?= base
+SIGNOFF_CONFIG := signoff/sqm_array.toml
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+export BUILD
+
+.PHONY: help lint ci signoff-ci early signoff clean
+
+help:
+	@echo "lint         Verilator lint of the RTL"
+	@echo "bench        top-level testbench, every run"
+	@echo "bank-test    accumulation bank unit bench"
+	@echo "bank-proof   formal proof of the bank sums"
+	@echo "cases        regenerate tests/cases from the reference model"
+	@echo "model-test   self-checks of the reference model"
+	@echo "synth floorplan place   physical flow stages"
+	@echo "flow-ci      synthesis to global placement with its checks"
+	@echo "signoff-ci   signoff run --only lock,design,bench,mutants"
+	@echo "early        signoff run --early on the placed database"
+	@echo "ci           everything CI runs"
+
+include $(wildcard mk/*.mk)
+
+# Kit cells that the wrappers instantiate, as port-only declarations for lint
+KIT_BLACKBOX := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+KIT_CELLS := sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__mux2_2
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+$(BUILD)/lint/kit_cells.v: $(KIT_BLACKBOX)
+	@mkdir -p $(@D)
+	echo '/* verilator lint_off UNUSEDSIGNAL */' > $@
+	for cell in $(KIT_CELLS); do sed -n "/^module $$cell (/,/^endmodule/p" $< >> $@; done
+	grep -q sdlclkp_2 $@ && grep -q mux2_2 $@
+
+# The kit's SRAM models are behavioural and not ours to lint
+$(BUILD)/lint/kit.vlt:
+	@mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "$(SRAM_VERILOG)/*"\nlint_off -file "*/lint/kit_cells.v"\n' > $@
+
+lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall --top-module sqm_array $(BUILD)/lint/kit.vlt $(RTL_FILES) \
+	  -v $(BUILD)/lint/kit_cells.v \
+	  -v $(SRAM_VERILOG)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  -v $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/bank $(BUILD)/model $(BUILD)/signoff

@@ -1,0 +1,139 @@
+Design review
+=============
+
+Before the RTL was written the plan of sqm_array was reviewed by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. A second reading of the plan added cases 9 to
+13. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
+row stays open until that test or run passes; the status column says where each stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A slot started with random code phase and generator state (a zero generator never leaves
+       zero), and its enable was an SRAM bit, so about half the slots came up enabled after reset
+     - high
+     - Slot enables are core flops cleared by reset. Host start words (code phase, chip count, G1,
+       G2, code rate); at the first epoch change after an enable the lane loads them and clears the
+       history, the epoch unit rebuilds the loop state, and the first results are partial
+     - bench run ``slot_start``; gate-level runs from random states (no result before a slot is
+       enabled)
+     - RUNSTATUS
+   * - 2
+     - A lane's prefetch of a state word on the edge where a host write to it is latched gets an
+       undefined read (about one host write in 320, and the epoch unit's loop writes at a fixed phase)
+     - high
+     - ``state_memory`` and ``result_memory`` compare the latched read and write addresses and
+       forward the write data
+     - bench run ``aiding`` (back-to-back rewrites over many segments land in every clock of the
+       window, results against the model); RTL assertion in ``state_memory``
+     - RUNSTATUS
+   * - 3
+     - A core reset after the core has acknowledged a read clears the acknowledge and the read data,
+       so the register side completes with zero data; a register-port reset during a write clears
+       the held address and data while the core still sees the request
+     - high
+     - The crossing's holding registers have no reset; the interface document states the outcome for
+       every phase of the handshake
+     - bench runs ``reg_reset`` and ``core_reset_sweep`` (each reset alone at every offset of a read
+       and a write, then an access in the first cycle after the reset)
+     - RUNSTATUS
+   * - 4
+     - A slot reprogrammed mid-epoch files one satellite's fit under another's PRN and mixes both in
+       one buffer
+     - medium
+     - Enables take effect only at epoch changes; PRN and start words can be written only while the
+       slot is idle (not enabled, not in the current or the closed epoch); records carry PRN, epoch
+       and partial flag
+     - bench run ``reprogram``
+     - RUNSTATUS
+   * - 5
+     - A core reset while a results half is written leaves a torn half that reads as complete; an
+       asynchronous clear near a clock edge could disturb an SRAM write
+     - medium
+     - A valid bit per half, cleared by reset; the epoch number in every record; macro selects from
+       flops with a synchronous reset
+     - bench run ``core_reset`` (reset during a results write and during a context write-back; no
+       half valid afterwards, host words unchanged)
+     - RUNSTATUS
+   * - 6
+     - Without a strobe the bank sums of a strong signal wrap after about 1.17 s
+     - medium
+     - An epoch closes on its own after 512 segments, flagged as a timeout
+     - bench run ``timeout``
+     - RUNSTATUS
+   * - 7
+     - A clock trunk from the southwest pin to the middle of the bank array brings the clock back to
+       lane 0 over 4.6 mm: 4.5 to 4.7 ns of insertion at ss against the 3.8 ns limit
+     - high
+     - The tree is rooted at the pin with one straight trunk to the array; lanes and sample buffer
+       tap its first millimetre; no clock gates on the eastern branches; 3.4 ns per branch at ss
+     - insertion and skew script on the routed layout at every corner, flops and all 20 macro clock
+       pins
+     - open: no clock tree yet
+   * - 8
+     - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
+       columns need 1,666 um against a 1,622 um eastern half
+     - medium
+     - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
+       1,666 x 2,141 um for the array, lane region about 1,000 um wide
+     - global route of the full design on that floorplan with no overflow
+     - open: placed, not yet routed
+   * - 9
+     - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
+       segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in
+     - high
+     - A strobe belongs to a sample (index k in its segment); the epoch starts with that segment,
+       and a restarting slot's first pass skips samples 0 to k - 1, so the start words hold at the
+       strobe sample
+     - bench run ``slot_start`` (k = 0, 17, 40, 63)
+     - RUNSTATUS
+   * - 10
+     - A slot disabled and enabled again within one epoch reads 1 at both epoch changes, so it kept
+       the old satellite's code state under the new PRN
+     - medium
+     - A restart flag per slot, set by every 0-to-1 write of its enable bit and consumed at the next
+       epoch change; start words and PRN are refused unless the slot is idle
+     - bench run ``reprogram``
+     - RUNSTATUS
+   * - 11
+     - In scan capture the register-port flops run on clk through the clock mux, but func treats
+       the crossing as asynchronous and a shift mode with scan_en held at 1 disables the functional
+       paths, so their hold is checked in no mode
+     - medium
+     - Mode shift fixes only test_mode = 1 and leaves scan_en free, so the two domains' paths are
+       timed as synchronous at 20 MHz, shift and capture together
+     - sign-off timing of mode shift, setup and hold at every corner
+     - open: checked at placement only
+   * - 12
+     - rst_n falling just before an edge clears the state memory's address counters while the write
+       select flop captures an active write, so a lane word lands on a host word
+     - high
+     - rst_n is synchronized on assertion too (two flops), so every core register clears just after
+       an edge; a write already set up completes with its own address and data, and the selects'
+       synchronous reset blocks every later access
+     - crossings check (rst_n through a synchronizer); recovery and removal timing of the core reset;
+       bench run ``core_reset`` (host words unchanged)
+     - RUNSTATUS
+   * - 13
+     - A results half stays valid while the next-but-one epoch overwrites it, so a host that reads
+       late gets a record that mixes two epochs under one epoch number
+     - medium
+     - The half's valid bit is cleared before its first new write and set after the last, with the
+       epoch beside it in RESULTS_STATUS; the host checks it before and after reading a record
+     - every bench run that checks records (RESULTS_STATUS read before and after each half);
+       ``core_reset``
+     - RUNSTATUS
+
+Left open by the review: the wire count through the west ends of the shared channels (crossbar
+outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the
+first global route, and scan entry and exit, which the scan shift simulation and the shift mode's
+timing cover once the chains are stitched.

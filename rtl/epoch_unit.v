@@ -1,0 +1,862 @@
+// Epoch unit: loop rebuild for restarting slots, then power per lag, delay
+// loop, edge fits and result records for the epoch that has just closed.
+//
+// At an epoch change we first rewrite the loop words of every slot in
+// restart. From window clock 128 the slots of active_prev are read from the
+// banks one lag every second free clock: the squarer forms I^2 then adds
+// Q^2 in carry-save, and Ps feeds the edge sums. The discriminator divider,
+// the slope divider and the loop stage work on one slot each, behind the
+// reads of the next, and every record word is written as soon as it is known.
+module epoch_unit #(
+    parameter NUM_LANES = 4
+) (
+    input  wire         clk,
+    // rst_n clears the results write select synchronously, the rest asynchronously
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire         rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire         scan_en,
+
+    input  wire         seg_start,
+    input  wire         epoch_change,
+    input  wire [13:0]  closed_epoch,
+    input  wire [9:0]   closed_segments,
+    input  wire         closed_timeout,
+    input  wire [15:0]  active,
+    input  wire [15:0]  restart,
+    input  wire [15:0]  active_prev,
+    input  wire [15:0]  restart_prev,
+
+    output wire [3:0]   eu_req,
+    output wire [35:0]  eu_addr,
+    input  wire [3:0]   eu_gnt,
+    input  wire [3:0]   eu_rvalid,
+    input  wire [127:0] eu_rdata_i,
+    input  wire [127:0] eu_rdata_q,
+
+    output wire         sm_rd_req,
+    output wire [7:0]   sm_rd_addr,
+    input  wire         sm_rd_gnt,
+    input  wire         sm_rd_valid,
+    input  wire [31:0]  sm_rd_data,
+    output wire         sm_wr_req,
+    output wire [7:0]   sm_wr_addr,
+    output wire [31:0]  sm_wr_data,
+    input  wire         sm_wr_gnt,
+
+    output reg          rm_wr_en,
+    output reg  [7:0]   rm_wr_addr,
+    output reg  [31:0]  rm_wr_data,
+
+    output reg  [1:0]   half_valid,
+    output reg  [27:0]  half_epoch,
+    output reg          results_ready
+);
+
+    // Worst case at four lanes, all 16 slots active and restarting, banks
+    // free only in the 64 clocks of each window without drains (window
+    // clocks 64 to 127 plus the lane pipeline), windows back to back:
+    //   restart rebuild, 16 slots x 8 clocks + state memory waits, is over
+    //   long before window clock 128 + 256, when the first free period opens
+    //   lag reads: 16 slots x (17 lags x 2 clocks + 2 clocks slope wait)
+    //   = 576 free clocks = 9 periods of 64, the last in window 9
+    //   last record: 9 clocks to Ps, 20 clocks of division, and the loop
+    //   step (3 reads and 2 writes, at most 32 clocks of wait each way)
+    //   about 100 clocks
+    //   total: 9 x 320 + 128 (end of the ninth free period) + 100
+    //   = 3,108 clocks, against 14 x 320 = 4,480.
+    localparam [15:0] SLOT_MASK = (NUM_LANES >= 4) ? 16'hFFFF : ((16'd1 << (4 * NUM_LANES)) - 16'd1);
+
+    localparam [1:0] PHASE_IDLE = 2'd0;
+    localparam [1:0] PHASE_RESTART = 2'd1;
+    localparam [1:0] PHASE_WAIT = 2'd2;
+    localparam [1:0] PHASE_PROCESS = 2'd3;
+
+    localparam [2:0] RESTART_FIND = 3'd0;
+    localparam [2:0] RESTART_READ = 3'd1;
+    localparam [2:0] RESTART_DATA = 3'd2;
+    localparam [2:0] RESTART_WRITE = 3'd3;
+    localparam [2:0] RESTART_DONE = 3'd4;
+
+    localparam [2:0] DELAY_IDLE = 3'd0;
+    localparam [2:0] DELAY_DIFFERENCE = 3'd1;
+    localparam [2:0] DELAY_SUM = 3'd2;
+    localparam [2:0] DELAY_DIVIDE = 3'd3;
+    localparam [2:0] DELAY_DONE = 3'd4;
+
+    localparam [2:0] LOOP_IDLE = 3'd0;
+    localparam [2:0] LOOP_READ = 3'd1;
+    localparam [2:0] LOOP_FILTER = 3'd2;
+    localparam [2:0] LOOP_PROPORTIONAL = 3'd3;
+    localparam [2:0] LOOP_INTEGRAL = 3'd4;
+    localparam [2:0] LOOP_WRITE = 3'd5;
+    localparam [2:0] LOOP_WAIT = 3'd6;
+
+    // lowest slot of a set above a given slot, or from slot 0 when first
+    function [4:0] next_slot;
+        input [15:0] candidates;
+        input [3:0]  after;
+        input        first;
+        integer i;
+        begin
+            next_slot = 5'd0;
+            for (i = 15; i >= 0; i = i - 1)
+                if (candidates[i] && (first || i > after))
+                    next_slot = {1'b1, i[3:0]};
+        end
+    endfunction
+
+    // Bank words are saturated to 22-bit magnitudes. An epoch of at most
+    // 512 segments keeps every word below 3,670,016 in size, so P is exact
+    // for every word the banks can hold.
+    function [21:0] magnitude;
+        input [31:0] word;
+        reg [31:0] ones;
+        reg        oversize;
+        begin
+            ones = word ^ {32{word[31]}};
+            oversize = (|ones[31:22]) | (word[31] & (&ones[21:0]));
+            magnitude = oversize ? 22'h3FFFFF : ones[21:0] + {21'd0, word[31]};
+        end
+    endfunction
+
+    // epoch fields and phase
+    reg  [1:0]  phase;
+    reg  [7:0]  window_clock;
+    reg  [13:0] epoch_number;
+    reg  [9:0]  epoch_segments;
+    reg         epoch_timeout;
+
+    wire        epoch_start = seg_start & epoch_change;
+    wire        parity = epoch_number[0];
+
+    wire [4:0]  first_active = next_slot(active_prev & SLOT_MASK, 4'd0, 1'b1);
+
+    // restart rebuild
+    reg  [2:0]  restart_state;
+    reg  [3:0]  restart_slot;
+    reg         restart_first;
+    reg  [1:0]  restart_write;
+
+    wire [4:0]  restart_next = next_slot(restart & SLOT_MASK, restart_slot, restart_first);
+
+    // bank reads
+    reg         read_request;
+    reg  [3:0]  read_slot;
+    reg  [4:0]  read_lag;
+    reg         read_done;
+    reg  [2:0]  read_flight;
+
+    wire [3:0]  read_lag_address = 4'd6 + {1'b0, read_lag[4:2]};
+    wire        read_granted = read_request & eu_gnt[read_lag[1:0]];
+    wire [4:0]  read_next = next_slot(active_prev & SLOT_MASK, read_slot, 1'b0);
+
+    // power pipeline
+    reg         square_first;
+    reg         square_second;
+    reg         power_valid;
+    reg         fit_first;
+    reg         fit_second;
+    reg  [21:0] magnitude_i;
+    reg  [21:0] magnitude_q;
+    reg  [44:0] tree_sum;
+    reg  [44:0] tree_carry;
+    reg  [28:0] scaled_power;
+
+    // edge fits
+    reg  [4:0]  fit_lag;
+    reg  [3:0]  fit_slot;
+    reg  [31:0] sum_power;
+    reg  [34:0] sum_weighted;
+    reg  [28:0] early_power;
+    reg         rising_done;
+    reg         falling_done;
+
+    // slope divider
+    reg         slope_busy;
+    reg  [2:0]  slope_count;
+    reg         slope_pending;
+    reg         slope_negative;
+    reg         slope_falling;
+    reg  [3:0]  slope_slot;
+    reg  [4:0]  slope_remainder;
+    reg  [27:0] slope_quotient;
+
+    // discriminator divider
+    reg  [2:0]  delay_state;
+    reg  [3:0]  delay_count;
+    reg  [3:0]  delay_slot;
+    reg         delay_negative;
+    reg  [31:0] delay_remainder;
+    reg  [29:0] delay_divisor;
+    reg  [15:0] delay_quotient;
+
+    // loop stage
+    reg  [2:0]  loop_state;
+    reg         loop_started;
+    reg  [1:0]  loop_issued;
+    reg  [1:0]  loop_returned;
+    reg  [1:0]  loop_written;
+    reg  [2:0]  loop_records;
+    reg  [3:0]  loop_slot;
+    reg  [15:0] loop_discriminator;
+    reg  [5:0]  loop_prn;
+    reg  [31:0] filter_word;
+    reg  [31:0] rate_word;
+
+    wire [4:0]  loop_next = next_slot(active_prev & SLOT_MASK, loop_slot, ~loop_started);
+
+    // window clock and epoch fields
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_clock <= 8'd0;
+        end else if (epoch_start) begin
+            window_clock <= 8'd1;
+        end else if (window_clock != 8'd0 && window_clock != 8'd128) begin
+            window_clock <= window_clock + 8'd1;
+        end
+    end
+
+    wire epoch_clk;
+
+    clock_gate u_gate_epoch (
+        .clk       (clk),
+        .enable    (epoch_start),
+        .scan_en   (scan_en),
+        .gated_clk (epoch_clk)
+    );
+
+    always @(posedge epoch_clk) begin
+        epoch_number <= closed_epoch;
+        epoch_segments <= closed_segments;
+        epoch_timeout <= closed_timeout;
+    end
+
+    // phase and results half
+
+    wire processing_done = read_done & ~read_request & (read_flight == 3'd0) & ~eu_rvalid[0] & ~eu_rvalid[1] & ~eu_rvalid[2] & ~eu_rvalid[3] & ~square_first & ~square_second & ~power_valid & ~fit_first & ~fit_second & ~rising_done & ~falling_done & ~slope_busy & (delay_state == DELAY_IDLE) & (loop_state == LOOP_IDLE) & ~loop_next[4] & ~rm_wr_en;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= PHASE_IDLE;
+            half_valid <= 2'b00;
+            half_epoch <= 28'd0;
+            results_ready <= 1'b0;
+        end else begin
+            results_ready <= 1'b0;
+            case (phase)
+                PHASE_IDLE: begin
+                    if (epoch_start)
+                        phase <= PHASE_RESTART;
+                end
+                PHASE_RESTART: begin
+                    if (restart_state == RESTART_DONE)
+                        phase <= PHASE_WAIT;
+                end
+                PHASE_WAIT: begin
+                    if (window_clock == 8'd128) begin
+                        if (first_active[4]) begin
+                            phase <= PHASE_PROCESS;
+                            half_valid[parity] <= 1'b0;
+                        end else begin
+                            phase <= PHASE_IDLE;
+                        end
+                    end
+                end
+                default: begin
+                    if (processing_done) begin
+                        phase <= PHASE_IDLE;
+                        half_valid[parity] <= 1'b1;
+                        half_epoch[14*parity +: 14] <= epoch_number;
+                        results_ready <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // The next epoch change must find the buffer finished.
+    always @(posedge clk) begin
+        if (rst_n && epoch_start)
+            assert (phase == PHASE_IDLE);
+    end
+
+    // restart rebuild: read word 4, write it to both loop rate words (the
+    // new epoch's parity first) and clear the filter state
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_state <= RESTART_DONE;
+            restart_slot <= 4'd0;
+            restart_first <= 1'b1;
+            restart_write <= 2'd0;
+        end else begin
+            case (restart_state)
+                RESTART_FIND: begin
+                    restart_first <= 1'b0;
+                    restart_write <= 2'd0;
+                    if (restart_next[4]) begin
+                        restart_slot <= restart_next[3:0];
+                        restart_state <= RESTART_READ;
+                    end else begin
+                        restart_state <= RESTART_DONE;
+                    end
+                end
+                RESTART_READ: begin
+                    if (sm_rd_gnt)
+                        restart_state <= RESTART_DATA;
+                end
+                RESTART_DATA: begin
+                    if (sm_rd_valid)
+                        restart_state <= RESTART_WRITE;
+                end
+                RESTART_WRITE: begin
+                    if (sm_wr_gnt) begin
+                        restart_write <= restart_write + 2'd1;
+                        if (restart_write == 2'd2)
+                            restart_state <= RESTART_FIND;
+                    end
+                end
+                default: begin
+                    if (epoch_start) begin
+                        restart_state <= RESTART_FIND;
+                        restart_first <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // bank reads, one lag every second clock at most
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+            read_slot <= 4'd0;
+            read_lag <= 5'd0;
+            read_done <= 1'b1;
+            read_flight <= 3'd0;
+        end else begin
+            read_flight <= {read_flight[1:0], read_granted};
+            if (phase == PHASE_WAIT && window_clock == 8'd128 && first_active[4]) begin
+                read_slot <= first_active[3:0];
+                read_lag <= 5'd0;
+                read_done <= 1'b0;
+            end else if (read_granted) begin
+                read_request <= 1'b0;
+                if (read_lag == 5'd16) begin
+                    read_lag <= 5'd0;
+                    if (read_next[4])
+                        read_slot <= read_next[3:0];
+                    else
+                        read_done <= 1'b1;
+                end else begin
+                    read_lag <= read_lag + 5'd1;
+                end
+            end else if (!read_request && !read_done) begin
+                // The last lag of an edge loads the slope divider 9 clocks
+                // after its grant, and lag 40 loads the discriminator
+                // divider. Hold them until the divider will be free: a
+                // division that has taken its first step finishes within 6
+                // clocks and waits at most 2 for the results port.
+                if ((read_lag == 5'd7 || read_lag == 5'd16) && slope_busy && !slope_pending && slope_count == 3'd0)
+                    read_request <= 1'b0;
+                else if (read_lag == 5'd16 && delay_state != DELAY_IDLE)
+                    read_request <= 1'b0;
+                else
+                    read_request <= 1'b1;
+            end
+        end
+    end
+
+    assign eu_req = {4{read_request}} & (4'b0001 << read_lag[1:0]);
+    assign eu_addr = {4{parity, read_slot, read_lag_address}};
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (eu_rvalid == ({4{read_flight[2]}} & eu_rvalid));
+        if (rst_n && read_flight[2])
+            assert (eu_rvalid != 4'd0);
+    end
+
+    // pipeline valids
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_first <= 1'b0;
+            square_second <= 1'b0;
+            power_valid <= 1'b0;
+            fit_first <= 1'b0;
+            fit_second <= 1'b0;
+        end else begin
+            square_first <= |eu_rvalid;
+            square_second <= square_first;
+            power_valid <= square_second;
+            fit_first <= power_valid;
+            fit_second <= fit_first;
+        end
+    end
+
+    // capture
+
+    wire [1:0]  bank = {eu_rvalid[3] | eu_rvalid[2], eu_rvalid[3] | eu_rvalid[1]};
+    wire [31:0] word_i = eu_rdata_i[32*bank +: 32];
+    wire [31:0] word_q = eu_rdata_q[32*bank +: 32];
+
+    wire capture_clk;
+
+    clock_gate u_gate_capture (
+        .clk       (clk),
+        .enable    (|eu_rvalid),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        magnitude_i <= magnitude(word_i);
+        magnitude_q <= magnitude(word_q);
+    end
+
+    // squarer: I^2 in the first clock, Q^2 plus I^2 in the second
+
+    wire [44:0] square_sum;
+    wire [44:0] square_carry;
+
+    square_tree #(
+        .WIDTH (22)
+    ) u_square_tree (
+        .x            (square_second ? magnitude_q : magnitude_i),
+        .addend_sum   ({45{square_second}} & tree_sum),
+        .addend_carry ({45{square_second}} & tree_carry),
+        .sum          (square_sum),
+        .carry        (square_carry)
+    );
+
+    wire tree_clk;
+
+    clock_gate u_gate_tree (
+        .clk       (clk),
+        .enable    (square_first | square_second),
+        .scan_en   (scan_en),
+        .gated_clk (tree_clk)
+    );
+
+    always @(posedge tree_clk) begin
+        tree_sum <= square_sum;
+        tree_carry <= square_carry;
+    end
+
+    // Ps = P >> 16
+
+    // Only the carry out of the low 16 bits is needed, taken as a compare.
+    wire        power_carry = tree_sum[15:0] > ~tree_carry[15:0];
+    wire [28:0] power = tree_sum[44:16] + tree_carry[44:16] + {28'd0, power_carry};
+
+    wire power_clk;
+
+    clock_gate u_gate_power (
+        .clk       (clk),
+        .enable    (power_valid),
+        .scan_en   (scan_en),
+        .gated_clk (power_clk)
+    );
+
+    always @(posedge power_clk) begin
+        scaled_power <= power;
+    end
+
+    // Edge fits. Ps is held for two clocks; x = 2k - 7 is split into two
+    // signed powers of two (-7 = -8 + 1, -5 = -4 - 1, ..., 7 = 8 - 1) and
+    // added one per clock.
+
+    wire        rising = fit_lag <= 5'd7;
+    wire        falling = fit_lag >= 5'd9;
+    wire        in_edge = rising | falling;
+    wire [2:0]  edge_index = falling ? fit_lag[2:0] - 3'd1 : fit_lag[2:0];
+    wire        edge_start = fit_lag == 5'd0 || fit_lag == 5'd9;
+
+    wire [1:0]  weight_shift = edge_index[2] ? edge_index[1:0] : ~edge_index[1:0];
+    wire        weight_negative = fit_first ? ~edge_index[2] : (edge_index == 3'd1 || edge_index == 3'd2 || edge_index == 3'd7);
+    wire        weight_zero = fit_second & (edge_index == 3'd3 || edge_index == 3'd4);
+    wire [34:0] weight_term = {6'd0, scaled_power} << (fit_first ? weight_shift : 2'd0);
+    wire [34:0] weight_operand = ({35{~weight_zero}} & weight_term) ^ {35{weight_negative & ~weight_zero}};
+    wire [34:0] weight_base = (fit_first & edge_start) ? 35'd0 : sum_weighted;
+    wire [34:0] weight_next = weight_base + weight_operand + {34'd0, weight_negative & ~weight_zero};
+
+    wire [31:0] power_base = edge_start ? 32'd0 : sum_power;
+    wire [31:0] power_next = power_base + {3'd0, scaled_power};
+
+    wire fit_clk;
+
+    clock_gate u_gate_fit (
+        .clk       (clk),
+        .enable    ((fit_first | fit_second) & in_edge),
+        .scan_en   (scan_en),
+        .gated_clk (fit_clk)
+    );
+
+    always @(posedge fit_clk) begin
+        sum_weighted <= weight_next;
+        if (fit_first)
+            sum_power <= power_next;
+        if (fit_first && fit_lag == 5'd0)
+            early_power <= scaled_power;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fit_lag <= 5'd0;
+            fit_slot <= 4'd0;
+            rising_done <= 1'b0;
+            falling_done <= 1'b0;
+        end else begin
+            rising_done <= fit_second & (fit_lag == 5'd7);
+            falling_done <= fit_second & (fit_lag == 5'd16);
+            if (phase == PHASE_WAIT)
+                fit_lag <= 5'd0;
+            else if (fit_second)
+                fit_lag <= (fit_lag == 5'd16) ? 5'd0 : fit_lag + 5'd1;
+            if (fit_first && fit_lag == 5'd0)
+                fit_slot <= read_slot;
+        end
+    end
+
+    // Slope divider, four quotient bits per clock. trunc(N / 84) is the
+    // sign of N times floor((|N| >> 2) / 21), and |N| < 2^34 leaves the top
+    // four quotient bits zero, so 28 bits are divided.
+
+    // |N| >> 2 of a negative N is ~N >> 2 plus the carry of ~N + 1 out of
+    // the two bits dropped.
+    wire        weight_round = sum_weighted[34] & (sum_weighted[1:0] == 2'b00);
+    wire [31:0] slope_dividend = (sum_weighted[33:2] ^ {32{sum_weighted[34]}}) + {31'd0, weight_round};
+    wire        slope_load = rising_done | falling_done;
+
+    reg  [4:0]  slope_step_remainder;
+    reg  [27:0] slope_step_quotient;
+    reg  [5:0]  slope_trial;
+    integer     step;
+
+    always @* begin
+        slope_step_remainder = slope_remainder;
+        slope_step_quotient = slope_quotient;
+        for (step = 0; step < 4; step = step + 1) begin
+            slope_trial = {slope_step_remainder, slope_step_quotient[27]};
+            slope_step_quotient = {slope_step_quotient[26:0], slope_trial >= 6'd21};
+            slope_step_remainder = (slope_trial >= 6'd21) ? slope_trial[4:0] - 5'd21 : slope_trial[4:0];
+        end
+    end
+
+    wire slope_clk;
+
+    clock_gate u_gate_slope (
+        .clk       (clk),
+        .enable    (slope_load | (slope_busy & ~slope_pending)),
+        .scan_en   (scan_en),
+        .gated_clk (slope_clk)
+    );
+
+    always @(posedge slope_clk) begin
+        if (slope_load) begin
+            slope_remainder <= {1'b0, slope_dividend[31:28]};
+            slope_quotient <= slope_dividend[27:0];
+            slope_negative <= sum_weighted[34];
+            slope_falling <= falling_done;
+            slope_slot <= fit_slot;
+        end else begin
+            slope_remainder <= slope_step_remainder;
+            slope_quotient <= slope_step_quotient;
+        end
+    end
+
+    wire slope_written;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slope_busy <= 1'b0;
+            slope_count <= 3'd0;
+            slope_pending <= 1'b0;
+        end else if (slope_load) begin
+            slope_busy <= 1'b1;
+            slope_count <= 3'd0;
+        end else if (slope_busy && !slope_pending) begin
+            slope_count <= slope_count + 3'd1;
+            if (slope_count == 3'd6)
+                slope_pending <= 1'b1;
+        end else if (slope_written) begin
+            slope_busy <= 1'b0;
+            slope_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && slope_load)
+            assert (!slope_busy);
+    end
+
+    // Discriminator divider, one quotient bit per clock. E is loaded with L
+    // as divisor, then E - L and E + L are formed in place. A negative
+    // difference is divided as it stands by adding the divisor, to avoid a
+    // negation: a bit is 1 when the sum is at most zero.
+
+    wire        delay_load = fit_first & (fit_lag == 5'd16);
+    wire        delay_subtract = (delay_state == DELAY_DIFFERENCE) | (delay_state == DELAY_DIVIDE & ~delay_negative);
+    wire [31:0] delay_operand = (delay_state == DELAY_SUM) ? {1'b0, delay_divisor, 1'b0} : {2'd0, delay_divisor};
+    wire [31:0] delay_result = delay_remainder + (delay_operand ^ {32{delay_subtract}}) + {31'd0, delay_subtract};
+    wire        delay_bit = delay_negative ? (delay_result[31] | (delay_result == 32'd0)) : ~delay_result[31];
+    wire [15:0] delay_negated = ~delay_quotient + 16'd1;
+    wire [15:0] delay_value = (delay_divisor == 30'd0) ? 16'd0 : delay_negative ? delay_negated : delay_quotient[15] ? 16'h7FFF : delay_quotient;
+
+    wire delay_clk;
+
+    clock_gate u_gate_delay (
+        .clk       (clk),
+        .enable    (delay_load | (delay_state == DELAY_DIFFERENCE) | (delay_state == DELAY_SUM) | (delay_state == DELAY_DIVIDE)),
+        .scan_en   (scan_en),
+        .gated_clk (delay_clk)
+    );
+
+    always @(posedge delay_clk) begin
+        case (delay_state)
+            DELAY_DIFFERENCE: begin
+                delay_remainder <= delay_result;
+                delay_negative <= delay_result[31];
+            end
+            DELAY_SUM: begin
+                delay_divisor <= delay_result[29:0];
+            end
+            DELAY_DIVIDE: begin
+                delay_remainder <= {delay_bit ? delay_result[30:0] : delay_remainder[30:0], 1'b0};
+                delay_quotient <= {delay_quotient[14:0], delay_bit};
+            end
+            default: begin
+                delay_remainder <= {3'd0, early_power};
+                delay_divisor <= {1'b0, scaled_power};
+                delay_slot <= fit_slot;
+            end
+        endcase
+    end
+
+    wire loop_take = (delay_state == DELAY_DONE) & (loop_state == LOOP_WAIT);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_state <= DELAY_IDLE;
+            delay_count <= 4'd0;
+        end else begin
+            case (delay_state)
+                DELAY_IDLE: begin
+                    if (delay_load)
+                        delay_state <= DELAY_DIFFERENCE;
+                end
+                DELAY_DIFFERENCE: begin
+                    delay_state <= DELAY_SUM;
+                end
+                DELAY_SUM: begin
+                    delay_state <= DELAY_DIVIDE;
+                    delay_count <= 4'd0;
+                end
+                DELAY_DIVIDE: begin
+                    delay_count <= delay_count + 4'd1;
+                    if (delay_count == 4'd15)
+                        delay_state <= DELAY_DONE;
+                end
+                default: begin
+                    if (loop_take)
+                        delay_state <= DELAY_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && delay_load)
+            assert (delay_state == DELAY_IDLE);
+        if (rst_n && loop_take)
+            assert (delay_slot == loop_slot);
+    end
+
+    // Loop stage: read PRN, S and F of the next slot while its lags are
+    // read, then take D and form F' = sat(F + D) and
+    // R' = S + (D >>> 5) + (F' >>> 12) through one adder.
+
+    wire [31:0] loop_d = {{16{loop_discriminator[15]}}, loop_discriminator};
+    wire [31:0] loop_a = (loop_state == LOOP_FILTER) ? filter_word : rate_word;
+    wire [31:0] loop_b = (loop_state == LOOP_FILTER) ? loop_d : (loop_state == LOOP_PROPORTIONAL) ? {{5{loop_d[31]}}, loop_d[31:5]} : {{12{filter_word[31]}}, filter_word[31:12]};
+    wire [31:0] loop_sum = loop_a + loop_b;
+    wire        loop_overflow = (loop_a[31] == loop_b[31]) & (loop_sum[31] != loop_a[31]);
+    wire [31:0] filter_next = loop_overflow ? {loop_a[31], {31{~loop_a[31]}}} : loop_sum;
+    wire        loop_update = active[loop_slot] & ~restart[loop_slot];
+
+    wire restart_data = (restart_state == RESTART_DATA) & sm_rd_valid;
+    wire loop_data = (loop_state == LOOP_READ) & sm_rd_valid;
+
+    wire loop_clk;
+
+    clock_gate u_gate_loop (
+        .clk       (clk),
+        .enable    (loop_take | restart_data | loop_data | (loop_state == LOOP_FILTER) | (loop_state == LOOP_PROPORTIONAL) | (loop_state == LOOP_INTEGRAL)),
+        .scan_en   (scan_en),
+        .gated_clk (loop_clk)
+    );
+
+    always @(posedge loop_clk) begin
+        if (loop_take)
+            loop_discriminator <= delay_value;
+        if (restart_data)
+            rate_word <= sm_rd_data;
+        if (loop_data && loop_returned == 2'd0)
+            loop_prn <= sm_rd_data[5:0];
+        if (loop_data && loop_returned == 2'd1)
+            rate_word <= sm_rd_data;
+        if (loop_data && loop_returned == 2'd2)
+            filter_word <= sm_rd_data;
+        if (loop_state == LOOP_FILTER)
+            filter_word <= filter_next;
+        if (loop_state == LOOP_PROPORTIONAL || loop_state == LOOP_INTEGRAL)
+            rate_word <= loop_sum;
+    end
+
+    wire [2:0] records_written;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loop_state <= LOOP_IDLE;
+            loop_started <= 1'b0;
+            loop_slot <= 4'd0;
+            loop_issued <= 2'd0;
+            loop_returned <= 2'd0;
+            loop_written <= 2'd0;
+            loop_records <= 3'd0;
+        end else begin
+            case (loop_state)
+                LOOP_IDLE: begin
+                    loop_issued <= 2'd0;
+                    loop_returned <= 2'd0;
+                    if (phase != PHASE_PROCESS) begin
+                        loop_started <= 1'b0;
+                    end else if (loop_next[4]) begin
+                        loop_slot <= loop_next[3:0];
+                        loop_started <= 1'b1;
+                        loop_state <= LOOP_READ;
+                    end
+                end
+                LOOP_READ: begin
+                    if (sm_rd_gnt)
+                        loop_issued <= loop_issued + 2'd1;
+                    if (sm_rd_valid) begin
+                        loop_returned <= loop_returned + 2'd1;
+                        if (loop_returned == 2'd2)
+                            loop_state <= LOOP_WAIT;
+                    end
+                end
+                LOOP_WAIT: begin
+                    if (loop_take)
+                        loop_state <= LOOP_FILTER;
+                end
+                LOOP_FILTER: begin
+                    loop_state <= LOOP_PROPORTIONAL;
+                end
+                LOOP_PROPORTIONAL: begin
+                    loop_state <= LOOP_INTEGRAL;
+                end
+                LOOP_INTEGRAL: begin
+                    loop_state <= LOOP_WRITE;
+                    loop_written <= loop_update ? 2'd0 : 2'd2;
+                    loop_records <= 3'b111;
+                end
+                default: begin
+                    if (sm_wr_gnt)
+                        loop_written <= loop_written + 2'd1;
+                    loop_records <= loop_records & ~records_written;
+                    if ((loop_written == 2'd2 || (loop_written == 2'd1 && sm_wr_gnt)) && (loop_records & ~records_written) == 3'd0)
+                        loop_state <= LOOP_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // state memory port, shared by the restart rebuild and the loop stage
+
+    wire [3:0] restart_word = (restart_write == 2'd1) ? 4'd14 : {2'b11, (restart_write == 2'd0) ? ~parity : parity, 1'b1};
+    wire [3:0] loop_read_word = (loop_issued == 2'd0) ? 4'd0 : (loop_issued == 2'd1) ? 4'd4 : 4'd14;
+    wire       restart_phase = phase == PHASE_RESTART;
+
+    assign sm_rd_req = (restart_state == RESTART_READ) | ((loop_state == LOOP_READ) & (loop_issued != 2'd3));
+    assign sm_rd_addr = restart_phase ? {restart_slot, 4'd4} : {loop_slot, loop_read_word};
+    assign sm_wr_req = (restart_state == RESTART_WRITE) | ((loop_state == LOOP_WRITE) & (loop_written != 2'd2));
+    assign sm_wr_addr = restart_phase ? {restart_slot, restart_word} : {loop_slot, (loop_written == 2'd0) ? 4'd14 : {2'b11, parity, 1'b1}};
+    assign sm_wr_data = restart_phase ? ((restart_write == 2'd1) ? 32'd0 : rate_word) : (loop_written == 2'd0) ? filter_word : rate_word;
+
+    always @(posedge clk) begin
+        if (rst_n && sm_rd_valid)
+            assert (restart_state == RESTART_DATA || loop_state == LOOP_READ);
+    end
+
+    // Results port. Prompt power and edge means are written in fixed clocks
+    // of the pipeline; the slope and loop words wait for a free clock.
+
+    wire        prompt_write = fit_second & (fit_lag == 5'd8);
+    wire        mean_write = rising_done | falling_done;
+    wire        fixed_write = prompt_write | mean_write;
+    wire        slope_write = ~fixed_write & slope_pending;
+    wire        loop_write = ~fixed_write & ~slope_pending & (loop_records != 3'd0);
+    wire [2:0]  loop_pick = loop_records[0] ? 3'b001 : loop_records[1] ? 3'b010 : 3'b100;
+
+    assign slope_written = slope_write;
+    assign records_written = loop_write ? loop_pick : 3'b000;
+
+    wire [31:0] slope_value = ({4'd0, slope_quotient} ^ {32{slope_negative}}) + {31'd0, slope_negative};
+    wire [31:0] header = {epoch_number, epoch_timeout, restart_prev[loop_slot], loop_prn, epoch_segments};
+
+    reg  [7:0]  result_address;
+    reg  [31:0] result_data;
+
+    always @* begin
+        if (prompt_write) begin
+            result_address = {parity, fit_slot, 3'd1};
+            result_data = {3'd0, scaled_power};
+        end else if (mean_write) begin
+            result_address = {parity, fit_slot, falling_done ? 3'd7 : 3'd5};
+            result_data = {3'd0, sum_power[31:3]};
+        end else if (slope_pending) begin
+            result_address = {parity, slope_slot, slope_falling ? 3'd6 : 3'd4};
+            result_data = slope_value;
+        end else if (loop_records[0]) begin
+            result_address = {parity, loop_slot, 3'd0};
+            result_data = header;
+        end else if (loop_records[1]) begin
+            result_address = {parity, loop_slot, 3'd2};
+            result_data = loop_d;
+        end else begin
+            result_address = {parity, loop_slot, 3'd3};
+            result_data = rate_word;
+        end
+    end
+
+    wire result_write = fixed_write | slope_write | loop_write;
+
+    // The results memory may drive its macro select straight from this
+    // flop, so it takes a synchronous reset like every macro select.
+    always @(posedge clk) begin
+        if (!rst_n)
+            rm_wr_en <= 1'b0;
+        else
+            rm_wr_en <= result_write;
+    end
+
+    wire result_clk;
+
+    clock_gate u_gate_result (
+        .clk       (clk),
+        .enable    (result_write),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        rm_wr_addr <= result_address;
+        rm_wr_data <= result_data;
+    end
+
+endmodule
