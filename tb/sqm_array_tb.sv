@@ -1,0 +1,1116 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of sqm_array
+module sqm_array_tb;
+
+    // Case file limits
+    localparam int SAMPLE_LIMIT = 1 << 20;
+    localparam int STROBE_LIMIT = 1 << 14;
+    localparam int SCRIPT_LIMIT = 1 << 14;
+    localparam int EXPECT_LIMIT = 9 << 13;
+    localparam int SEGMENT_LIMIT = (SAMPLE_LIMIT / 64) + 16;
+    localparam int EPOCH_LIMIT = 1 << 14;
+
+    // Register map
+    localparam logic [9:0] ADDR_ID = 10'h000;
+    localparam logic [9:0] ADDR_SLOT_ENABLE = 10'h001;
+    localparam logic [9:0] ADDR_STATUS = 10'h002;
+    localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h003;
+    localparam logic [9:0] ADDR_RESULTS_STATUS = 10'h004;
+    localparam logic [9:0] ADDR_EPOCH_STATUS = 10'h005;
+    localparam logic [9:0] ADDR_STROBE_COUNTS = 10'h006;
+    localparam logic [9:0] ADDR_DUMP_WAIT = 10'h008;
+    localparam logic [9:0] ADDR_RESULTS = 10'h200;
+
+    // Script operations
+    localparam logic [7:0] OP_WAIT = 8'h01;
+    localparam logic [7:0] OP_WRITE = 8'h02;
+    localparam logic [7:0] OP_READ = 8'h03;
+    localparam logic [7:0] OP_READ_ANY = 8'h04;
+    localparam logic [7:0] OP_CORE_RESET = 8'h05;
+    localparam logic [7:0] OP_REG_RESET = 8'h06;
+    localparam logic [7:0] OP_END = 8'hFF;
+
+    // Swept transfer phases
+    localparam int PHASE_REQUEST = 0;
+    localparam int PHASE_DROPPED = 1;
+    localparam int PHASE_DONE = 2;
+    localparam int PHASE_ABANDONED = 3;
+
+    localparam real REG_CLK_PERIOD = 50.0;
+    localparam real REG_CLK_PHASE = 3.7;
+    localparam int TRANSFER_LIMIT = 2000;
+    localparam int POLL_CLOCKS = 640;
+
+    // Ports
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic [7:0] smp_data = 8'd0;
+    logic smp_valid = 1'b0;
+    logic epoch_strobe = 1'b0;
+    logic reg_clk = 1'b0;
+    logic reg_rst_n = 1'b0;
+    logic reg_req = 1'b0;
+    logic reg_write = 1'b0;
+    logic [9:0] reg_addr = 10'd0;
+    logic [31:0] reg_wdata = 32'd0;
+    wire reg_ack;
+    wire [31:0] reg_rdata;
+    wire irq;
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [7:0] scan_in = 8'd0;
+    wire [7:0] scan_out;
+
+    sqm_array dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .smp_data     (smp_data),
+        .smp_valid    (smp_valid),
+        .epoch_strobe (epoch_strobe),
+        .reg_clk      (reg_clk),
+        .reg_rst_n    (reg_rst_n),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .irq          (irq),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // Clocks
+    real clk_period = 12.218;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever begin
+            #(clk_period / 2.0);
+            clk = 1'b1;
+            #(clk_period / 2.0);
+            clk = 1'b0;
+        end
+    end
+
+    // reg_clk starts 3.7 ns in, so its edges drift across clk's phases
+    initial begin
+        #(REG_CLK_PHASE);
+        forever begin
+            reg_clk = 1'b1;
+            #(REG_CLK_PERIOD / 2.0);
+            reg_clk = 1'b0;
+            #(REG_CLK_PERIOD / 2.0);
+        end
+    end
+
+    // Run state
+    string test_name = "";
+    string case_folder = "";
+    logic finished = 1'b0;
+    logic monitors_on = 1'b0;
+    int num_lanes = 0;
+    int num_slots = 0;
+
+    // Check counts
+    int record_words = 0;
+    int records_checked = 0;
+    int epochs_checked = 0;
+    int script_reads = 0;
+    int script_unchecked_reads = 0;
+    int script_writes = 0;
+    int register_checks = 0;
+    int status_rechecks = 0;
+    int epoch_status_checks = 0;
+    int sweep_checks = 0;
+    int writes_taken = 0;
+    int writes_lost = 0;
+    int transfers = 0;
+
+    // Case data
+    logic [8:0] sample_mem [SAMPLE_LIMIT];
+    logic [31:0] strobe_mem [STROBE_LIMIT];
+    logic [63:0] script_mem [SCRIPT_LIMIT];
+    logic [31:0] expect_mem [EXPECT_LIMIT];
+    int record_era [EXPECT_LIMIT / 9];
+    int sample_count = 0;
+    int strobe_count = 0;
+    int script_count = 0;
+    int record_count = 0;
+    int core_reset_clocks = 0;
+    int core_reset_ops = 0;
+
+    // Host side of the register port
+    logic port_busy = 1'b0;
+    logic script_waiting = 1'b0;
+    realtime host_edge_time = -1.0;
+    realtime request_time = 0.0;
+    realtime acknowledge_time = 0.0;
+    logic irq_at_acknowledge = 1'b0;
+    int transfer_cycles = 0;
+    logic [4:0] irq_enable_shadow = 5'd0;
+
+    // Sample stream
+    int next_sample = 0;
+    int strobe_next = 0;
+    logic random_stream = 1'b0;
+    logic stream_done = 1'b0;
+    int streamed = 0;
+    logic core_reset_pending = 1'b0;
+    int core_reset_length = 0;
+    int core_resets = 0;
+    int core_era = 0;
+    int era_samples = 0;
+    int era_segments = 0;
+    realtime segment_start_time [SEGMENT_LIMIT];
+    realtime segment_end_time [SEGMENT_LIMIT];
+
+    // Script position
+    int script_line = 0;
+    logic script_done = 1'b0;
+
+    // Result reading
+    int record_next = 0;
+    int done_epoch [2];
+    logic irq_enable_stale = 1'b0;
+    logic reader_busy = 1'b0;
+    int served_half [2];
+    int served_epoch [2];
+    int served_count = 0;
+
+    // Epoch bookkeeping for the rate figure, counted from the last core reset
+    int epoch_start [EPOCH_LIMIT];
+    int epoch_length [EPOCH_LIMIT];
+    logic epoch_counted [EPOCH_LIMIT];
+    real figure_samples = 0.0;
+    real figure_time = 0.0;
+
+    // Reset sweeps
+    logic [31:0] word_value [16];
+    int sweep_phase = PHASE_DONE;
+    logic [31:0] sweep_read_data = 32'd0;
+    realtime core_release_time = 0.0;
+    int release_sample = 0;
+    logic release_noted = 1'b1;
+
+    task automatic fail(input string message);
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+            $finish;
+        end
+        forever #1000;
+    endtask
+
+    task automatic finish_pass();
+        int total;
+        total = record_words + script_reads + register_checks + sweep_checks + epoch_status_checks;
+        $display("checked %0d record words in %0d records of %0d epochs, %0d RESULTS_STATUS rechecks",
+                 record_words, records_checked, epochs_checked, status_rechecks);
+        $display("checked %0d script reads (%0d more unchecked, %0d script writes), %0d register values, %0d EPOCH_STATUS values",
+                 script_reads, script_unchecked_reads, script_writes, register_checks, epoch_status_checks);
+        $display("checked %0d reset outcomes (%0d swept writes taken, %0d not taken) over %0d transfers",
+                 sweep_checks, writes_taken, writes_lost, transfers);
+        if (total == 0) fail("the run checked nothing");
+        finished = 1'b1;
+        $display("BENCH PASS");
+        $finish;
+        forever #1000;
+    endtask
+
+    // Watchdog
+    real watchdog_ns = 0.0;
+
+    initial begin
+        wait (watchdog_ns > 0.0);
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns: script line %0d, sample %0d of %0d, record %0d of %0d, %0d transfers",
+                       watchdog_ns, script_line + 1, next_sample, sample_count, record_next, record_count, transfers));
+    end
+
+    // Port monitors, sampled between reg_clk edges
+    realtime reg_reset_time = 0.0;
+
+    always @(negedge reg_rst_n) reg_reset_time = $realtime;
+
+    always @(negedge reg_clk) begin
+        if (monitors_on && !finished) begin
+            if (!reg_rst_n && reg_ack && $realtime > reg_reset_time + 0.05) begin
+                fail($sformatf("reg_ack is high %0.1f ns into reg_rst_n", $realtime - reg_reset_time));
+            end
+            if (!reg_ack && reg_rdata != 32'd0) begin
+                fail($sformatf("reg_rdata is 0x%08h while reg_ack is low", reg_rdata));
+            end
+        end
+    end
+
+    task automatic require_file(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) fail($sformatf("cannot open %s", path));
+        $fclose(handle);
+    endtask
+
+    task automatic load_case(input string folder);
+        int words;
+        require_file({folder, "/samples.hex"});
+        require_file({folder, "/strobes.hex"});
+        require_file({folder, "/script.hex"});
+        require_file({folder, "/expected.hex"});
+
+        for (int i = 0; i < SAMPLE_LIMIT; i++) sample_mem[i] = 9'h100;
+        for (int i = 0; i < STROBE_LIMIT; i++) strobe_mem[i] = 32'hFFFFFFFF;
+        for (int i = 0; i < SCRIPT_LIMIT; i++) script_mem[i] = {OP_END, 56'd0};
+        for (int i = 0; i < EXPECT_LIMIT; i++) expect_mem[i] = 32'hFFFFFFFF;
+        $readmemh({folder, "/samples.hex"}, sample_mem);
+        $readmemh({folder, "/strobes.hex"}, strobe_mem);
+        $readmemh({folder, "/script.hex"}, script_mem);
+        $readmemh({folder, "/expected.hex"}, expect_mem);
+
+        sample_count = 0;
+        while (sample_count < SAMPLE_LIMIT && !sample_mem[sample_count][8]) sample_count++;
+        if (sample_count == 0 || sample_count == SAMPLE_LIMIT) fail($sformatf("%s/samples.hex holds %0d samples", folder, sample_count));
+
+        strobe_count = 0;
+        while (strobe_count < STROBE_LIMIT && strobe_mem[strobe_count] != 32'hFFFFFFFF) begin
+            if (strobe_count > 0 && strobe_mem[strobe_count] <= strobe_mem[strobe_count - 1]) begin
+                fail($sformatf("%s/strobes.hex line %0d is not ascending", folder, strobe_count + 1));
+            end
+            strobe_count++;
+        end
+        if (strobe_count == STROBE_LIMIT) fail($sformatf("%s/strobes.hex has no end marker", folder));
+
+        script_count = 0;
+        core_reset_clocks = 0;
+        core_reset_ops = 0;
+        while (script_count < SCRIPT_LIMIT && script_mem[script_count][63:56] != OP_END) begin
+            if (script_mem[script_count][63:56] == OP_CORE_RESET) begin
+                core_reset_clocks += script_mem[script_count][55:32] + 32;
+                core_reset_ops++;
+            end
+            script_count++;
+        end
+        if (script_count == SCRIPT_LIMIT) fail($sformatf("%s/script.hex has no end operation", folder));
+
+        // Data words may be all ones, so the end marker is looked for in header position only
+        words = 0;
+        while (words < EXPECT_LIMIT && expect_mem[words] != 32'hFFFFFFFF) words += 9;
+        if (words >= EXPECT_LIMIT) fail($sformatf("%s/expected.hex has no end marker", folder));
+        record_count = words / 9;
+        for (int r = 0; r < record_count; r++) begin
+            if (expect_mem[9 * r][31:30] != 2'b00 || expect_mem[9 * r][15:8] != 8'h00) begin
+                fail($sformatf("%s/expected.hex record %0d has header 0x%08h", folder, r, expect_mem[9 * r]));
+            end
+        end
+
+        // Epoch numbers restart after a core reset, so a record whose epoch does not follow on, or
+        // whose slot is already in its epoch's group, belongs to the next core reset
+        for (int r = 0; r < record_count; r++) begin
+            record_era[r] = 0;
+            if (r > 0) begin
+                record_era[r] = record_era[r - 1];
+                if (record_epoch(r) < record_epoch(r - 1)) record_era[r]++;
+                for (int q = r - 1; q >= 0 && record_era[q] == record_era[r] && record_epoch(q) == record_epoch(r); q--) begin
+                    if (expect_mem[9 * q][7:0] == expect_mem[9 * r][7:0]) begin
+                        record_era[r] = record_era[r] + 1;
+                        break;
+                    end
+                end
+            end
+        end
+        if (record_count > 0 && record_era[record_count - 1] > core_reset_ops) begin
+            fail($sformatf("%s/expected.hex restarts its epochs %0d times, the script resets the core %0d times",
+                           folder, record_era[record_count - 1], core_reset_ops));
+        end
+
+        $display("case %s: %0d samples, %0d strobes, %0d script lines, %0d records",
+                 folder, sample_count, strobe_count, script_count, record_count);
+    endtask
+
+    task automatic host_edge();
+        @(negedge reg_clk);
+        host_edge_time = $realtime;
+    endtask
+
+    task automatic port_acquire(input logic from_script);
+        if (from_script) begin
+            script_waiting = 1'b1;
+            wait (!port_busy);
+            script_waiting = 1'b0;
+        end else begin
+            wait (!port_busy && !script_waiting);
+        end
+        port_busy = 1'b1;
+    endtask
+
+    task automatic port_release();
+        port_busy = 1'b0;
+    endtask
+
+    // Inputs are driven and reg_ack sampled midway between reg_clk rising edges
+    task automatic transfer(input logic write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+        int cycles;
+        if ($realtime != host_edge_time) host_edge();
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = write ? data : $urandom();
+        reg_req = 1'b1;
+        request_time = $realtime;
+        cycles = 0;
+        do begin
+            host_edge();
+            cycles++;
+            if (cycles > TRANSFER_LIMIT) begin
+                fail($sformatf("no reg_ack within %0d reg_clk cycles for a %s of 0x%03h",
+                               TRANSFER_LIMIT, write ? "write" : "read", address));
+            end
+        end while (!reg_ack);
+        read_data = reg_rdata;
+        acknowledge_time = $realtime;
+        irq_at_acknowledge = irq;
+        reg_req = 1'b0;
+        reg_write = $urandom();
+        reg_addr = $urandom();
+        reg_wdata = $urandom();
+        do begin
+            host_edge();
+            cycles++;
+            if (!write && reg_ack && reg_rdata != read_data) begin
+                fail($sformatf("reg_rdata of the read of 0x%03h changed from 0x%08h to 0x%08h while reg_ack was high",
+                               address, read_data, reg_rdata));
+            end
+            if (cycles > TRANSFER_LIMIT) begin
+                fail($sformatf("reg_ack stays high for %0d reg_clk cycles after the request fell (0x%03h)", TRANSFER_LIMIT, address));
+            end
+        end while (reg_ack);
+        transfer_cycles = cycles;
+        transfers++;
+        if (write && address == ADDR_IRQ_ENABLE) irq_enable_shadow = data[4:0];
+    endtask
+
+    task automatic host_read(input logic from_script, input logic [9:0] address, output logic [31:0] value);
+        port_acquire(from_script);
+        transfer(1'b0, address, 32'd0, value);
+        port_release();
+    endtask
+
+    task automatic host_write(input logic from_script, input logic [9:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        port_acquire(from_script);
+        transfer(1'b1, address, value, unused);
+        port_release();
+    endtask
+
+    task automatic check_register(input logic [9:0] address, input logic [31:0] expected, input string name);
+        logic [31:0] value;
+        host_read(1'b0, address, value);
+        register_checks++;
+        if (value != expected) begin
+            fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+        end
+    endtask
+
+    // Resets and values after reset
+    task automatic reset_all();
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        smp_valid = 1'b0;
+        epoch_strobe = 1'b0;
+        repeat (7) @(negedge reg_clk);
+        if (reg_ack) fail("reg_ack is high at the end of the first reg_rst_n");
+        monitors_on = 1'b1;
+        #(7.3);
+        reg_rst_n = 1'b1;
+        @(negedge clk);
+        #(2.1);
+        rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+        host_edge();
+    endtask
+
+    task automatic check_reset_values();
+        logic [31:0] id;
+        host_read(1'b0, ADDR_ID, id);
+        register_checks++;
+        if (id[31:8] != 24'h535101 || id[7:0] < 8'd2 || id[7:0] > 8'd4) fail($sformatf("ID reads 0x%08h", id));
+        num_lanes = id[7:0];
+        num_slots = 4 * num_lanes;
+        check_register(ADDR_SLOT_ENABLE, 32'd0, "SLOT_ENABLE after reset");
+        check_register(ADDR_STATUS, 32'd0, "STATUS after reset");
+        check_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after reset");
+        check_register(ADDR_RESULTS_STATUS, 32'd0, "RESULTS_STATUS after reset");
+        check_register(ADDR_EPOCH_STATUS, 32'd0, "EPOCH_STATUS after reset");
+        check_register(ADDR_STROBE_COUNTS, 32'd0, "STROBE_COUNTS after reset");
+        for (int lane = 0; lane < 4; lane++) begin
+            check_register(ADDR_DUMP_WAIT + lane, 32'd0, $sformatf("DUMP_WAIT[%0d] after reset", lane));
+        end
+        check_register(10'h007, 32'd0, "unused register");
+
+        // Refused write sets WRITE_REFUSED
+        host_write(1'b0, 10'h3FF, 32'h5A5A_0FF0);
+        check_register(10'h3FF, 32'd0, "unused address after a write");
+        check_register(ADDR_STATUS, 32'h0000_0008, "STATUS after a refused write");
+        if (irq) fail("irq is high with IRQ_ENABLE clear");
+        host_write(1'b0, ADDR_STATUS, 32'h0000_0008);
+        check_register(ADDR_STATUS, 32'd0, "STATUS after its W1C");
+    endtask
+
+    task automatic present_sample();
+        logic strobe;
+        strobe = 1'b0;
+        if (random_stream) begin
+            smp_data = $urandom();
+        end else begin
+            smp_data = sample_mem[next_sample][7:0];
+            if (strobe_next < strobe_count && strobe_mem[strobe_next] == next_sample) begin
+                strobe = 1'b1;
+                strobe_next++;
+            end
+        end
+        smp_valid = 1'b1;
+        epoch_strobe = strobe;
+        if (era_samples % 64 == 0 && era_samples / 64 < SEGMENT_LIMIT) begin
+            segment_start_time[era_samples / 64] = $realtime;
+        end
+        if (era_samples % 64 == 63 && era_samples / 64 < SEGMENT_LIMIT) begin
+            segment_end_time[era_samples / 64] = $realtime;
+            era_segments++;
+        end
+        era_samples++;
+        next_sample++;
+        streamed++;
+    endtask
+
+    task automatic stream_samples();
+        int gap;
+        gap = 0;
+        forever begin
+            @(negedge clk);
+            if (core_reset_pending) begin
+                smp_valid = 1'b0;
+                epoch_strobe = 1'b0;
+                rst_n = 1'b0;
+                core_era++;
+                start_core_era();
+                repeat (core_reset_length) @(negedge clk);
+                rst_n = 1'b1;
+                repeat (16) @(negedge clk);
+                era_samples = 0;
+                era_segments = 0;
+                irq_enable_stale = 1'b1;
+                core_reset_pending = 1'b0;
+                gap = 0;
+            end
+            if (gap == 0 && (random_stream || next_sample < sample_count)) begin
+                present_sample();
+                gap = 4;
+            end else begin
+                smp_valid = 1'b0;
+                epoch_strobe = 1'b0;
+                smp_data = $urandom();
+                if (gap > 0) gap--;
+                if (!random_stream && next_sample >= sample_count) stream_done = 1'b1;
+            end
+        end
+    endtask
+
+    task automatic run_script();
+        logic [7:0] op;
+        logic [23:0] argument;
+        logic [31:0] data;
+        logic [31:0] value;
+        for (script_line = 0; script_line < script_count; script_line++) begin
+            {op, argument, data} = script_mem[script_line];
+            case (op)
+                OP_WAIT: begin
+                    if (argument >= sample_count) begin
+                        fail($sformatf("script line %0d waits for sample %0d of %0d", script_line + 1, argument, sample_count));
+                    end
+                    wait (next_sample > argument);
+                end
+                OP_WRITE: begin
+                    host_write(1'b1, argument[9:0], data);
+                    script_writes++;
+                end
+                OP_READ: begin
+                    host_read(1'b1, argument[9:0], value);
+                    script_reads++;
+                    if (value != data) begin
+                        fail($sformatf("script line %0d (sample %0d): 0x%03h reads 0x%08h, expected 0x%08h",
+                                       script_line + 1, next_sample, argument[9:0], value, data));
+                    end
+                end
+                OP_READ_ANY: begin
+                    host_read(1'b1, argument[9:0], value);
+                    script_unchecked_reads++;
+                end
+                OP_CORE_RESET: begin
+                    core_reset_length = argument;
+                    core_reset_pending = 1'b1;
+                    wait (!core_reset_pending);
+                end
+                OP_REG_RESET: begin
+                    port_acquire(1'b1);
+                    if ($realtime != host_edge_time) host_edge();
+                    reg_rst_n = 1'b0;
+                    repeat (argument) host_edge();
+                    reg_rst_n = 1'b1;
+                    port_release();
+                end
+                default: fail($sformatf("script line %0d has unknown operation 0x%02h", script_line + 1, op));
+            endcase
+        end
+        script_done = 1'b1;
+    endtask
+
+    task automatic start_core_era();
+        core_resets++;
+        done_epoch[0] = -1;
+        done_epoch[1] = -1;
+        irq_enable_shadow = 5'd0;
+        for (int e = 0; e < EPOCH_LIMIT; e++) begin
+            epoch_start[e] = -1;
+            epoch_length[e] = -1;
+            epoch_counted[e] = 1'b0;
+        end
+    endtask
+
+    function automatic int record_epoch(input int record);
+        return expect_mem[9 * record][29:16];
+    endfunction
+
+    task automatic enable_results_irq();
+        logic [31:0] value;
+        logic [31:0] unused;
+        port_acquire(1'b0);
+        transfer(1'b0, ADDR_IRQ_ENABLE, 32'd0, value);
+        transfer(1'b1, ADDR_IRQ_ENABLE, value | 32'd1, unused);
+        port_release();
+    endtask
+
+    function automatic int expected_epoch();
+        if (record_next >= record_count || record_era[record_next] != core_era) return -1;
+        return record_epoch(record_next);
+    endfunction
+
+    task automatic check_halves(input logic [31:0] halves);
+        int epoch;
+        int expected;
+        expected = expected_epoch();
+        for (int half = 0; half < 2; half++) begin
+            if (halves[16 * half + 15]) begin
+                epoch = halves[16 * half +: 14];
+                if (epoch % 2 != half) begin
+                    fail($sformatf("RESULTS_STATUS 0x%08h: half %0d is valid with epoch %0d", halves, half, epoch));
+                end
+                if (epoch != done_epoch[half] && epoch != expected && expected >= 0) begin
+                    fail($sformatf("RESULTS_STATUS 0x%08h: half %0d is valid with epoch %0d, but the next expected results are of epoch %0d",
+                                   halves, half, epoch, expected));
+                end
+            end
+        end
+    endtask
+
+    task automatic check_group(input int epoch, input int half);
+        logic [31:0] value;
+        int slot;
+        int segments;
+        segments = -1;
+        while (record_next < record_count && record_epoch(record_next) == epoch && record_era[record_next] == core_era) begin
+            slot = expect_mem[9 * record_next][7:0];
+            if (slot >= num_slots) begin
+                fail($sformatf("expected.hex record %0d names slot %0d of %0d", record_next, slot, num_slots));
+            end
+            for (int i = 0; i < 8; i++) begin
+                host_read(1'b0, ADDR_RESULTS + 128 * half + 8 * slot + i, value);
+                record_words++;
+                if (value != expect_mem[9 * record_next + 1 + i]) begin
+                    fail($sformatf("epoch %0d slot %0d word %0d (0x%03h) reads 0x%08h, expected 0x%08h",
+                                   epoch, slot, i, ADDR_RESULTS + 128 * half + 8 * slot + i, value,
+                                   expect_mem[9 * record_next + 1 + i]));
+                end
+                if (i == 0) segments = value[9:0];
+            end
+            records_checked++;
+            record_next++;
+        end
+        epochs_checked++;
+        done_epoch[half] = epoch;
+        if (segments >= 0) begin
+            epoch_length[epoch] = segments;
+            check_epoch_pair(epoch);
+        end
+        sample_epoch_status();
+    endtask
+
+    task automatic serve_ready(input logic [31:0] halves);
+        int epoch;
+        int half;
+        served_count = 0;
+        for (int pass = 0; pass < 2; pass++) begin
+            check_halves(halves);
+            if (record_next < record_count && record_era[record_next] < core_era) begin
+                fail($sformatf("the results of epoch %0d (expected.hex record %0d) were not ready before core reset %0d",
+                               record_epoch(record_next), record_next, record_era[record_next] + 1));
+            end
+            epoch = expected_epoch();
+            if (epoch < 0) return;
+            half = epoch % 2;
+            if (!halves[16 * half + 15] || halves[16 * half +: 14] != epoch) return;
+            check_group(epoch, half);
+            served_half[served_count] = half;
+            served_epoch[served_count] = epoch;
+            served_count++;
+        end
+    endtask
+
+    task automatic serve_status(output logic quiet);
+        logic [31:0] status;
+        logic [31:0] halves;
+        logic irq_seen;
+        int resets;
+        resets = core_resets;
+        host_read(1'b0, ADDR_STATUS, status);
+        irq_seen = irq_at_acknowledge;
+        quiet = !status[0];
+        if (!status[0]) return;
+        if (irq_enable_shadow[0] && !irq_seen && resets == core_resets) begin
+            fail($sformatf("irq is low while STATUS reads 0x%08h with IRQ_ENABLE 0x%02h", status, irq_enable_shadow));
+        end
+
+        host_read(1'b0, ADDR_RESULTS_STATUS, halves);
+        serve_ready(halves);
+        host_write(1'b0, ADDR_STATUS, 32'd1);
+        forever begin
+            host_read(1'b0, ADDR_RESULTS_STATUS, halves);
+            if (resets == core_resets) begin
+                for (int i = 0; i < served_count; i++) begin
+                    status_rechecks++;
+                    if (!halves[16 * served_half[i] + 15] || halves[16 * served_half[i] +: 14] != served_epoch[i]) begin
+                        fail($sformatf("RESULTS_STATUS 0x%08h after reading epoch %0d: half %0d no longer valid with that epoch",
+                                       halves, served_epoch[i], served_half[i]));
+                    end
+                end
+            end
+            serve_ready(halves);
+            if (served_count == 0) break;
+        end
+    endtask
+
+    task automatic read_results();
+        int idle;
+        logic quiet;
+        quiet = 1'b0;
+        forever begin
+            if (irq_enable_stale) begin
+                irq_enable_stale = 1'b0;
+                enable_results_irq();
+            end
+            idle = 0;
+            while ((quiet || !irq) && idle < POLL_CLOCKS && !irq_enable_stale) begin
+                @(negedge clk);
+                idle++;
+            end
+            if (!irq_enable_stale) begin
+                reader_busy = 1'b1;
+                serve_status(quiet);
+                reader_busy = 1'b0;
+            end
+        end
+    endtask
+
+    // Epoch starts from EPOCH_STATUS, placed against the bench's own segment times
+    task automatic sample_epoch_status();
+        logic [31:0] value;
+        int resets;
+        int windows;
+        int epoch;
+        int start;
+        realtime boundary;
+        logic unclear;
+        resets = core_resets;
+        host_read(1'b0, ADDR_EPOCH_STATUS, value);
+        if (resets != core_resets) return;
+        windows = 0;
+        unclear = 1'b0;
+        for (int segment = 0; segment < era_segments && segment < SEGMENT_LIMIT; segment++) begin
+            boundary = segment_end_time[segment] + 2.5 * clk_period;
+            if (boundary < request_time - clk_period) windows++;
+            else if (boundary < acknowledge_time + 4.0 * clk_period) unclear = 1'b1;
+        end
+        if (unclear) return;
+        epoch = value[13:0];
+        start = windows - value[23:14];
+        epoch_status_checks++;
+        if (start < 0) begin
+            fail($sformatf("EPOCH_STATUS 0x%08h counts %0d segments in epoch %0d, but only %0d windows have started",
+                           value, value[23:14], epoch, windows));
+        end
+        if (epoch_start[epoch] < 0) begin
+            epoch_start[epoch] = start;
+        end else if (epoch_start[epoch] != start) begin
+            fail($sformatf("EPOCH_STATUS 0x%08h puts the start of epoch %0d at segment %0d, an earlier read at segment %0d",
+                           value, epoch, start, epoch_start[epoch]));
+        end
+        if (epoch > 0) check_epoch_pair(epoch - 1);
+        check_epoch_pair(epoch);
+    endtask
+
+    task automatic check_epoch_pair(input int epoch);
+        int first;
+        int next;
+        if (epoch + 1 >= EPOCH_LIMIT || epoch_counted[epoch]) return;
+        first = epoch_start[epoch];
+        next = epoch_start[epoch + 1];
+        if (first < 0 || next < 0 || epoch_length[epoch] < 0) return;
+        epoch_counted[epoch] = 1'b1;
+        epoch_status_checks++;
+        if (next - first != epoch_length[epoch]) begin
+            fail($sformatf("epoch %0d holds %0d segments by its records, but EPOCH_STATUS puts it at segments %0d to %0d",
+                           epoch, epoch_length[epoch], first, next - 1));
+        end
+        if (next < SEGMENT_LIMIT && 64 * next < era_samples) begin
+            figure_samples += 64.0 * epoch_length[epoch];
+            figure_time += segment_start_time[next] - segment_start_time[first];
+        end
+    endtask
+
+    // Case runs
+    task automatic run_case(input string folder);
+        load_case(folder);
+        watchdog_ns = (5.0 * sample_count + core_reset_clocks + 120000.0) * clk_period + 50000.0;
+        reset_all();
+        check_reset_values();
+        start_core_era();
+        enable_results_irq();
+        fork
+            stream_samples();
+            read_results();
+            run_script();
+        join_none
+        wait (script_done && stream_done && record_next >= record_count && !reader_busy);
+        if (record_words + script_reads == 0) fail("the case compared no record and no script read");
+        if (test_name == "workload") begin
+            if (figure_time <= 0.0) fail("no complete epoch was placed by EPOCH_STATUS, so the rate cannot be measured");
+            $display("FIGURE sustained_msps %0.4f", figure_samples / (figure_time / 1000.0));
+        end
+        finish_pass();
+    endtask
+
+    function automatic logic [9:0] word_address(input int slot);
+        return 10'h101 + 10'(16 * slot);
+    endfunction
+
+    task automatic init_words();
+        for (int slot = 0; slot < num_slots; slot++) begin
+            word_value[slot] = $urandom();
+            host_write(1'b0, word_address(slot), word_value[slot]);
+        end
+    endtask
+
+    task automatic verify_words();
+        for (int slot = 0; slot < num_slots; slot++) begin
+            check_register(word_address(slot), word_value[slot], $sformatf("carrier rate of slot %0d", slot));
+        end
+    endtask
+
+    task automatic measure_span(output int span);
+        logic [31:0] value;
+        span = 0;
+        for (int i = 0; i < 4; i++) begin
+            host_read(1'b0, i[0] ? ADDR_ID : word_address(i), value);
+            if (transfer_cycles > span) span = transfer_cycles;
+        end
+        span = span + 1;
+        $display("a transfer takes up to %0d reg_clk cycles; resets are swept over %0d offsets", span - 1, span + 1);
+    endtask
+
+    task automatic sweep_step();
+        if (sweep_phase == PHASE_REQUEST && reg_ack) begin
+            sweep_read_data = reg_rdata;
+            reg_req = 1'b0;
+            sweep_phase = PHASE_DROPPED;
+        end else if (sweep_phase == PHASE_DROPPED && !reg_ack) begin
+            sweep_phase = PHASE_DONE;
+        end
+    endtask
+
+    // One transfer with rst_n, reg_rst_n or both asserted offset cycles and delay ns after its request
+    task automatic swept_transfer(input logic write, input logic [9:0] address, input logic [31:0] data,
+                                  input int offset, input real delay, input logic core, input logic port,
+                                  input real core_length, output int phase_at_reset);
+        realtime reset_time;
+        int cycles;
+        if ($realtime != host_edge_time) host_edge();
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        sweep_phase = PHASE_REQUEST;
+        for (int c = 0; c < offset; c++) begin
+            host_edge();
+            sweep_step();
+        end
+        #(delay);
+        reset_time = $realtime;
+        phase_at_reset = sweep_phase;
+        if (core) begin
+            rst_n = 1'b0;
+            core_release_time = reset_time + core_length;
+            release_noted = 1'b0;
+        end
+        if (port) begin
+            reg_rst_n = 1'b0;
+            reg_req = 1'b0;
+            if (sweep_phase != PHASE_DONE) sweep_phase = PHASE_ABANDONED;
+        end
+        fork
+            if (port) begin
+                #(4.0 * REG_CLK_PERIOD);
+                reg_rst_n = 1'b1;
+            end
+            if (core) begin
+                #(core_length);
+                rst_n = 1'b1;
+                repeat (3) @(negedge clk);
+                release_sample = streamed;
+                release_noted = 1'b1;
+            end
+        join_none
+
+        cycles = 0;
+        while (sweep_phase == PHASE_REQUEST || sweep_phase == PHASE_DROPPED) begin
+            host_edge();
+            cycles++;
+            if (core && sweep_phase == PHASE_REQUEST && reg_ack
+                && $realtime > reset_time + 2.0 * clk_period + 4.0 * REG_CLK_PERIOD + 1.0
+                && $realtime < core_release_time + 2.0 * clk_period) begin
+                fail($sformatf("reg_ack rose %0.1f ns into a %0.1f ns rst_n, with the core still in reset",
+                               $realtime - reset_time, core_length));
+            end
+            sweep_step();
+            if (cycles > TRANSFER_LIMIT) fail($sformatf("swept transfer to 0x%03h never completes", address));
+        end
+        transfers++;
+        wait (rst_n && reg_rst_n);
+        // The next access starts in the first reg_clk cycle after the later release
+        host_edge();
+    endtask
+
+    task automatic check_write_outcome(input string what, input logic [31:0] value, input logic [31:0] old_value,
+                                       input logic [31:0] new_value, input logic must_take, input int offset);
+        sweep_checks++;
+        if (value == new_value) begin
+            writes_taken++;
+        end else if (value == old_value && !must_take) begin
+            writes_lost++;
+        end else begin
+            fail($sformatf("%s at offset %0d reads 0x%08h after the reset; the write was 0x%08h over 0x%08h%s",
+                           what, offset, value, new_value, old_value, must_take ? ", and the write was acknowledged" : ""));
+        end
+    endtask
+
+    task automatic run_random_stream();
+        random_stream = 1'b1;
+        fork
+            stream_samples();
+        join_none
+    endtask
+
+    task automatic test_reg_reset();
+        int span;
+        int phase;
+        int slot;
+        int count;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        logic [31:0] unused;
+        real delay;
+        watchdog_ns = 3.0e6;
+        reset_all();
+        check_reset_values();
+        run_random_stream();
+        init_words();
+        measure_span(span);
+        count = 0;
+        for (int write = 0; write < 2; write++) begin
+            for (int offset = 0; offset <= span; offset++) begin
+                for (int variant = 0; variant < 3; variant++) begin
+                    slot = count % num_slots;
+                    count++;
+                    old_value = word_value[slot];
+                    new_value = old_value ^ ($urandom() | 32'h0001_0000);
+                    delay = variant == 0 ? 0.9 : variant == 1 ? 18.4 : 36.1;
+                    repeat (1 + 2 * variant) host_edge();
+                    swept_transfer(write[0], (write == 0 && variant == 1) ? ADDR_ID : word_address(slot),
+                                   new_value, offset, delay, 1'b0, 1'b1, 0.0, phase);
+                    if (write == 0 && variant == 1) begin
+                        transfer(1'b0, ADDR_ID, 32'd0, value);
+                        sweep_checks++;
+                        if (value[31:8] != 24'h535101) fail($sformatf("ID reads 0x%08h in the first cycle after reg_rst_n", value));
+                    end else begin
+                        transfer(1'b0, word_address(slot), 32'd0, value);
+                        if (write) begin
+                            check_write_outcome($sformatf("carrier rate of slot %0d", slot), value, old_value, new_value,
+                                                phase != PHASE_REQUEST, offset);
+                            word_value[slot] = value;
+                        end else begin
+                            sweep_checks++;
+                            if (value != old_value) begin
+                                fail($sformatf("carrier rate of slot %0d reads 0x%08h in the first cycle after reg_rst_n, expected 0x%08h",
+                                               slot, value, old_value));
+                            end
+                        end
+                    end
+                end
+            end
+        end
+        verify_words();
+        finish_pass();
+    endtask
+
+    // EPOCH_STATUS after a core reset counts only the samples that followed it
+    task automatic check_fresh_epoch(input int first_sample, input int segments);
+        logic [31:0] value;
+        int low;
+        int high;
+        wait (streamed - first_sample >= 64 * segments + 24);
+        low = streamed - first_sample;
+        host_read(1'b0, ADDR_EPOCH_STATUS, value);
+        high = streamed - first_sample + 1;
+        if (low / 64 != high / 64) fail($sformatf("EPOCH_STATUS read spans samples %0d to %0d", low, high));
+        epoch_status_checks++;
+        if (value != {8'd0, 10'(low / 64), 14'd0}) begin
+            fail($sformatf("EPOCH_STATUS reads 0x%08h with %0d to %0d samples since rst_n, expected 0x%08h",
+                           value, low, high, {8'd0, 10'(low / 64), 14'd0}));
+        end
+    endtask
+
+    task automatic check_core_cleared(input logic irq_enable_known, input logic [31:0] irq_enable);
+        check_register(ADDR_STATUS, 32'd0, "STATUS after rst_n");
+        if (irq) fail("irq is high after rst_n");
+        check_register(ADDR_SLOT_ENABLE, 32'd0, "SLOT_ENABLE after rst_n");
+        check_register(ADDR_RESULTS_STATUS, 32'd0, "RESULTS_STATUS after rst_n");
+        check_register(ADDR_STROBE_COUNTS, 32'd0, "STROBE_COUNTS after rst_n");
+        if (irq_enable_known) check_register(ADDR_IRQ_ENABLE, irq_enable, "IRQ_ENABLE after rst_n");
+    endtask
+
+    task automatic random_traffic(input int count);
+        logic [31:0] value;
+        int slot;
+        for (int i = 0; i < count; i++) begin
+            slot = $urandom_range(num_slots - 1);
+            case ($urandom_range(7))
+                0: host_read(1'b0, 10'($urandom_range(15)), value);
+                1: host_read(1'b0, 10'h100 + 10'($urandom_range(255)), value);
+                2: host_read(1'b0, 10'h200 + 10'($urandom_range(511)), value);
+                3: host_write(1'b0, ADDR_IRQ_ENABLE, $urandom());
+                4: host_write(1'b0, ADDR_SLOT_ENABLE, $urandom());
+                5: begin
+                    word_value[slot] = $urandom();
+                    host_write(1'b0, word_address(slot), word_value[slot]);
+                end
+                6: host_write(1'b0, 10'h105 + 10'(16 * slot), $urandom());
+                default: host_write(1'b0, 10'($urandom_range(2, 8)), $urandom());
+            endcase
+        end
+    endtask
+
+    task automatic test_core_reset_sweep();
+        int span;
+        int phase;
+        int slot;
+        int count;
+        int first_sample;
+        logic [9:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        logic to_irq_enable;
+        logic both;
+        real delay;
+        real length;
+        watchdog_ns = 6.0e6;
+        reset_all();
+        check_reset_values();
+        run_random_stream();
+        init_words();
+        measure_span(span);
+        count = 0;
+        for (int round = 0; round < 5; round++) begin
+            both = round >= 3;
+            for (int offset = 0; offset <= span; offset++) begin
+                slot = count % num_slots;
+                count++;
+                to_irq_enable = (round + offset) % 2 == 0;
+                delay = 0.9 + 11.7 * ((round + 2 * offset) % 4);
+                length = (round == 2 && !both) ? 60.0 * clk_period : 20.0 * clk_period;
+                if (both) random_traffic(4);
+                if (round == 0 || round == 3) begin
+                    // read swept against the reset
+                    address = (offset % 2 == 0) ? ADDR_ID : word_address(slot);
+                    old_value = (offset % 2 == 0) ? {24'h535101, 8'(num_lanes)} : word_value[slot];
+                    swept_transfer(1'b0, address, $urandom(), offset, delay, 1'b1, both, length, phase);
+                    transfer(1'b0, address, 32'd0, value);
+                    sweep_checks += both ? 1 : 2;
+                    if (!both && sweep_read_data != old_value) begin
+                        fail($sformatf("read of 0x%03h with rst_n at offset %0d returns 0x%08h, expected 0x%08h",
+                                       address, offset, sweep_read_data, old_value));
+                    end
+                    if (value != old_value) begin
+                        fail($sformatf("0x%03h reads 0x%08h in the first cycle after the reset, expected 0x%08h",
+                                       address, value, old_value));
+                    end
+                    check_core_cleared(1'b1, 32'd0);
+                end else begin
+                    // write swept against the reset
+                    address = to_irq_enable ? ADDR_IRQ_ENABLE : word_address(slot);
+                    old_value = to_irq_enable ? 32'd0 : word_value[slot];
+                    new_value = to_irq_enable ? 32'(($urandom_range(30) + 1)) : (old_value ^ ($urandom() | 32'h0000_0100));
+                    swept_transfer(1'b1, address, new_value, offset, delay, 1'b1, both, length, phase);
+                    transfer(1'b0, address, 32'd0, value);
+                    check_write_outcome(to_irq_enable ? "IRQ_ENABLE" : $sformatf("carrier rate of slot %0d", slot),
+                                        value, old_value, new_value, !both && !to_irq_enable && phase != PHASE_REQUEST, offset);
+                    if (to_irq_enable && !both && phase != PHASE_REQUEST && value != 32'd0) begin
+                        fail($sformatf("IRQ_ENABLE reads 0x%08h after rst_n, but its write was acknowledged before the reset at offset %0d",
+                                       value, offset));
+                    end
+                    if (!to_irq_enable) word_value[slot] = value;
+                    check_core_cleared(1'b1, to_irq_enable ? value : 32'd0);
+                    if (to_irq_enable) host_write(1'b0, ADDR_IRQ_ENABLE, 32'd0);
+                end
+                wait (release_noted);
+                first_sample = release_sample;
+                check_fresh_epoch(first_sample, 0);
+                if (offset % 2 == 0) check_fresh_epoch(first_sample, 1);
+            end
+        end
+        verify_words();
+        finish_pass();
+    endtask
+
+    // Run selection
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("case_dir=%s", case_folder)) case_folder = {"tests/cases/", test_name};
+        done_epoch[0] = -1;
+        done_epoch[1] = -1;
+        $timeformat(-9, 3, " ns", 0);
+        $display("test %s, clk period %0.3f ns", test_name, clk_period);
+        if (test_name == "reg_reset") begin
+            test_reg_reset();
+        end else if (test_name == "core_reset_sweep") begin
+            test_core_reset_sweep();
+        end else begin
+            run_case(case_folder);
+        end
+    end
+
+endmodule
