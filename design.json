@@ -58,7 +58,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slot_start",
+      "+test=reprogram",
+      "+test=aiding",
+      "+test=strobe_edges",
+      "+test=timeout",
+      "+test=contention",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=core_reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,9 @@
 # Reference model: testbench cases and self-checks
 
 PYTHON ?= python3
-CASE_LANES ?= $(or $(NUM_LANES),3)
+# the lane count of the RTL top, unless the flow overrides it
+RTL_LANES := $(shell sed -n "s/.*parameter NUM_LANES = \([0-9]\).*/\1/p" rtl/sqm_array.v)
+CASE_LANES ?= $(or $(NUM_LANES),$(RTL_LANES))
 MODEL_ENV := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
 
 .PHONY: cases model-test model-loop

@@ -1,6 +1,6 @@
 // Chip-shape monitoring correlator array, top level
 module sqm_array #(
-    parameter NUM_LANES = 3
+    parameter NUM_LANES = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -151,6 +151,7 @@ module sqm_array_tb;
     realtime acknowledge_time = 0.0;
     logic irq_at_acknowledge = 1'b0;
     int transfer_cycles = 0;
+    int hold_cycles = 0;
     logic [4:0] irq_enable_shadow = 5'd0;
 
     // Sample stream
@@ -350,7 +351,8 @@ module sqm_array_tb;
         port_busy = 1'b0;
     endtask
 
-    // Inputs are driven and reg_ack sampled midway between reg_clk rising edges
+    // Every input changes, and every output is sampled, on a falling edge. A process woken by a
+    // rising edge can race the design's flops under Verilator's scheduling.
     task automatic transfer(input logic write, input logic [9:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
         int cycles;
@@ -372,6 +374,17 @@ module sqm_array_tb;
         read_data = reg_rdata;
         acknowledge_time = $realtime;
         irq_at_acknowledge = irq;
+
+        // The request may stay up after reg_ack, and the read data must hold meanwhile
+        for (int hold = 0; hold < hold_cycles; hold++) begin
+            host_edge();
+            cycles++;
+            if (!reg_ack) fail($sformatf("reg_ack fell with the request of 0x%03h still high", address));
+            if (!write && reg_rdata != read_data) begin
+                fail($sformatf("reg_rdata of the read of 0x%03h changed from 0x%08h to 0x%08h while reg_ack was high",
+                               address, read_data, reg_rdata));
+            end
+        end
         reg_req = 1'b0;
         reg_write = $urandom();
         reg_addr = $urandom();
@@ -394,7 +407,9 @@ module sqm_array_tb;
 
     task automatic host_read(input logic from_script, input logic [9:0] address, output logic [31:0] value);
         port_acquire(from_script);
+        hold_cycles = from_script ? 0 : $urandom_range(2);
         transfer(1'b0, address, 32'd0, value);
+        hold_cycles = 0;
         port_release();
     endtask
 
