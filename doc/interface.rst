@@ -182,7 +182,10 @@ Address map
      - State memory, word ``16 slot + w`` at ``0x100 + 16 slot + w``
    * - 0x200 to 0x2FF
      - Results memory, half h, slot s, word i at ``0x200 + 128 h + 8 s + i``; read only
-   * - 0x300 to 0x3FF
+   * - 0x300 to 0x37F
+     - Lag sums of the slot and buffer that LAG_SELECT names: lag j's I sum at ``0x300 + 2 j``, its Q
+       sum at ``0x301 + 2 j``; read only
+   * - 0x380 to 0x3FF
      - Unused; reads return 0, writes are refused
 
 .. list-table:: Registers
@@ -220,6 +223,10 @@ Address map
      - STROBE_COUNTS
      - R, W clears
      - [31:16] timeouts, [15:0] overruns; both saturate at 0xFFFF
+   * - 0x007
+     - LAG_SELECT
+     - RW
+     - [4] buffer (epoch parity), [3:0] slot
    * - 0x008 + l
      - DUMP_WAIT[l]
      - R, W clears
@@ -234,6 +241,13 @@ DUMP_WAIT[l] adds, every clock, the number of lane l's four shadow queues that o
 is not granted. With every slot active and all lanes copying on the same clock, bank b's arbiter
 serves the waiting lanes in order, so the lane of rank r among the lanes that dumped in that pass
 waits ``16 r`` clocks at each of its four queues: ``64 r`` per pass.
+
+The lag sums let the host see the whole correlation shape of a slot, all 64 lags, beside the fits.
+The buffer of epoch n holds its final sums from the time its results half becomes valid until the
+first segment of epoch n + 2 starts to overwrite it, so the host reads them while epoch n + 1 runs,
+with RESULTS_STATUS read before and after as for a record. A lag read is served in a clock in which
+neither a dump nor the epoch unit uses the bank's read port; it takes a few clocks longer than a
+register read.
 
 Using the block
 ---------------
@@ -272,6 +286,11 @@ Collisions and their outcomes
      - The lowest-numbered lane is granted, one per clock; sums do not depend on the order
    * - Lanes, epoch unit and host on one state memory port
      - Fixed priority: lanes by number, then epoch unit, then host
+   * - Dumps, epoch unit and host lag reads on one bank's read port
+     - Fixed priority: dumps, then epoch unit, then host
+   * - Host lag read of a buffer that a new epoch is overwriting
+     - Returns the word as it stands (a partial sum of the new epoch); RESULTS_STATUS shows the half
+       of that epoch no longer valid, or with another epoch, when read after
    * - Strobe with sample 0 of a segment
      - That segment starts the new epoch, k = 0
    * - Strobe with the 64th sample of a segment

@@ -412,7 +412,9 @@ dumps a word once per segment, so only the bank's unit bench and its proof reach
 
 In the 64 clocks of each window in which no queue drains (window clocks 64 to 127, shifted by the
 lane pipeline), and in any clock in which the arbiter grants nothing, the bank's read port serves
-the epoch unit.
+the epoch unit, and when the epoch unit does not need it, a host read of the lag sums (LAG_SELECT
+and addresses 0x300 to 0x37F in the interface document). Every lag of every slot is therefore
+visible to the host, not only the 17 lags that the epoch unit uses.
 
 Epoch unit
 ----------

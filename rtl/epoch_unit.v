@@ -1,12 +1,10 @@
-// Epoch unit: loop rebuild for restarting slots, then power per lag, delay
-// loop, edge fits and result records for the epoch that has just closed.
-//
-// At an epoch change we first rewrite the loop words of every slot in
-// restart. From window clock 128 the slots of active_prev are read from the
-// banks one lag every second free clock: the squarer forms I^2 then adds
-// Q^2 in carry-save, and Ps feeds the edge sums. The discriminator divider,
-// the slope divider and the loop stage work on one slot each, behind the
-// reads of the next, and every record word is written as soon as it is known.
+// Epoch unit: at an epoch change it rebuilds the loop state of restarting
+// slots, then turns the closed epoch's bank words into power per lag, the
+// delay loop step, both edge fits and one result record per slot. Lags are
+// read one every second free bank clock and squared in carry-save, I^2 and
+// then Q^2 on top. The slope divider, the discriminator divider and the
+// loop stage work behind the reads, and each record word is written as
+// soon as it is known.
 module epoch_unit #(
     parameter NUM_LANES = 4
 ) (
@@ -53,18 +51,17 @@ module epoch_unit #(
     output reg          results_ready
 );
 
-    // Worst case at four lanes, all 16 slots active and restarting, banks
-    // free only in the 64 clocks of each window without drains (window
-    // clocks 64 to 127 plus the lane pipeline), windows back to back:
-    //   restart rebuild, 16 slots x 8 clocks + state memory waits, is over
-    //   long before window clock 128 + 256, when the first free period opens
-    //   lag reads: 16 slots x (17 lags x 2 clocks + 2 clocks slope wait)
-    //   = 576 free clocks = 9 periods of 64, the last in window 9
-    //   last record: 9 clocks to Ps, 20 clocks of division, and the loop
-    //   step (3 reads and 2 writes, at most 32 clocks of wait each way)
-    //   about 100 clocks
-    //   total: 9 x 320 + 128 (end of the ninth free period) + 100
-    //   = 3,108 clocks, against 14 x 320 = 4,480.
+    // Worst case: four lanes, all 16 slots active, banks free only in window
+    // clocks 64 to 127 (plus the lane pipeline) of back-to-back windows, so
+    // the first free period after window clock 128 is in window 1. A slot
+    // takes 17 grants two clocks apart and at most 2 clocks of slope wait,
+    // 16 x 36 = 576 free clocks or 9 periods of 64, the last grant by window
+    // clock 127 of window 9. The last record follows within 9 clocks to Ps,
+    // 2 + 16 of division, 3 of loop arithmetic and the writes, 32 clocks of
+    // state memory wait at most: 70 clocks.
+    // worst case = 9 x 320 + 128 + 70 = 3,078 clocks < 14 x 320 = 4,480
+    // The restart rebuild takes 7 clocks a slot plus state memory waits and
+    // is done in window 0, 16 segments or more before a lane reads the word.
     localparam [15:0] SLOT_MASK = (NUM_LANES >= 4) ? 16'hFFFF : ((16'd1 << (4 * NUM_LANES)) - 16'd1);
 
     localparam [1:0] PHASE_IDLE = 2'd0;
@@ -97,18 +94,42 @@ module epoch_unit #(
         input [15:0] candidates;
         input [3:0]  after;
         input        first;
+        reg   [15:0] above;
+        reg   [15:0] lowest;
         integer i;
         begin
-            next_slot = 5'd0;
-            for (i = 15; i >= 0; i = i - 1)
-                if (candidates[i] && (first || i > after))
-                    next_slot = {1'b1, i[3:0]};
+            above = candidates & (first ? 16'hFFFF : 16'hFFFE << after);
+            lowest = above & (~above + 16'd1);
+            next_slot = {|above, 4'd0};
+            for (i = 0; i < 16; i = i + 1)
+                if (lowest[i])
+                    next_slot[3:0] = next_slot[3:0] | i[3:0];
         end
     endfunction
 
-    // Bank words are saturated to 22-bit magnitudes. An epoch of at most
-    // 512 segments keeps every word below 3,670,016 in size, so P is exact
-    // for every word the banks can hold.
+    // Weight terms of a lag for the first or second clock of its Ps:
+    // {clear, zero, negative, shift}
+    function [4:0] edge_terms;
+        input [4:0] lag;
+        input       first;
+        input       second;
+        reg   [2:0] index;
+        reg         negative;
+        reg         zero;
+        begin
+            index = (lag >= 5'd9) ? lag[2:0] - 3'd1 : lag[2:0];
+            zero = second & (index == 3'd3 || index == 3'd4);
+            negative = first ? ~index[2] : (index == 3'd1 || index == 3'd2 || index == 3'd7);
+            edge_terms[4] = first & (lag == 5'd0 || lag == 5'd9);
+            edge_terms[3] = zero | ~(first | second);
+            edge_terms[2] = negative & ~zero & (first | second);
+            edge_terms[1:0] = !first ? 2'd0 : index[2] ? index[1:0] : ~index[1:0];
+        end
+    endfunction
+
+    // Bank words are saturated to 22-bit magnitudes (at most 2^22 - 1).
+    // An epoch of at most 512 segments keeps every word within 3,670,016
+    // in size, so P is exact for every word the banks can hold.
     function [21:0] magnitude;
         input [31:0] word;
         reg [31:0] ones;
@@ -130,15 +151,11 @@ module epoch_unit #(
     wire        epoch_start = seg_start & epoch_change;
     wire        parity = epoch_number[0];
 
-    wire [4:0]  first_active = next_slot(active_prev & SLOT_MASK, 4'd0, 1'b1);
-
     // restart rebuild
     reg  [2:0]  restart_state;
     reg  [3:0]  restart_slot;
     reg         restart_first;
     reg  [1:0]  restart_write;
-
-    wire [4:0]  restart_next = next_slot(restart & SLOT_MASK, restart_slot, restart_first);
 
     // bank reads
     reg         read_request;
@@ -146,10 +163,18 @@ module epoch_unit #(
     reg  [4:0]  read_lag;
     reg         read_done;
     reg  [2:0]  read_flight;
+    reg  [5:0]  flight_bank;
 
     wire [3:0]  read_lag_address = 4'd6 + {1'b0, read_lag[4:2]};
     wire        read_granted = read_request & eu_gnt[read_lag[1:0]];
-    wire [4:0]  read_next = next_slot(active_prev & SLOT_MASK, read_slot, 1'b0);
+
+    // One scan serves the restart rebuild, then the first slot and the
+    // slot after each one read.
+    wire        scan_restart = phase == PHASE_RESTART;
+    wire [4:0]  scan_next = next_slot((scan_restart ? restart : active_prev) & SLOT_MASK, scan_restart ? restart_slot : read_slot, scan_restart ? restart_first : phase != PHASE_PROCESS);
+    wire [4:0]  restart_next = scan_next;
+    wire [4:0]  first_active = scan_next;
+    wire [4:0]  read_next = scan_next;
 
     // power pipeline
     reg         square_first;
@@ -235,7 +260,7 @@ module epoch_unit #(
 
     // phase and results half
 
-    wire processing_done = read_done & ~read_request & (read_flight == 3'd0) & ~eu_rvalid[0] & ~eu_rvalid[1] & ~eu_rvalid[2] & ~eu_rvalid[3] & ~square_first & ~square_second & ~power_valid & ~fit_first & ~fit_second & ~rising_done & ~falling_done & ~slope_busy & (delay_state == DELAY_IDLE) & (loop_state == LOOP_IDLE) & ~loop_next[4] & ~rm_wr_en;
+    wire processing_done = read_done & ~read_request & (read_flight == 3'd0) & ~square_first & ~square_second & ~power_valid & ~fit_first & ~fit_second & ~rising_done & ~falling_done & ~slope_busy & (delay_state == DELAY_IDLE) & (loop_state == LOOP_IDLE) & ~loop_next[4] & ~rm_wr_en;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,7 +293,10 @@ module epoch_unit #(
                     if (processing_done) begin
                         phase <= PHASE_IDLE;
                         half_valid[parity] <= 1'b1;
-                        half_epoch[14*parity +: 14] <= epoch_number;
+                        if (parity)
+                            half_epoch[27:14] <= epoch_number;
+                        else
+                            half_epoch[13:0] <= epoch_number;
                         results_ready <= 1'b1;
                     end
                 end
@@ -282,8 +310,10 @@ module epoch_unit #(
             assert (phase == PHASE_IDLE);
     end
 
-    // restart rebuild: read word 4, write it to both loop rate words (the
-    // new epoch's parity first) and clear the filter state
+    // Restart rebuild: read word 4, write it to the loop rate word of the
+    // closed epoch's parity and clear the filter state. A restarting slot
+    // runs on word 4 through the new epoch, and the epoch after it is the
+    // first to read that loop rate word.
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -314,7 +344,7 @@ module epoch_unit #(
                 RESTART_WRITE: begin
                     if (sm_wr_gnt) begin
                         restart_write <= restart_write + 2'd1;
-                        if (restart_write == 2'd2)
+                        if (restart_write == 2'd1)
                             restart_state <= RESTART_FIND;
                     end
                 end
@@ -337,8 +367,10 @@ module epoch_unit #(
             read_lag <= 5'd0;
             read_done <= 1'b1;
             read_flight <= 3'd0;
+            flight_bank <= 6'd0;
         end else begin
             read_flight <= {read_flight[1:0], read_granted};
+            flight_bank <= {flight_bank[3:0], read_lag[1:0]};
             if (phase == PHASE_WAIT && window_clock == 8'd128 && first_active[4]) begin
                 read_slot <= first_active[3:0];
                 read_lag <= 5'd0;
@@ -375,9 +407,7 @@ module epoch_unit #(
 
     always @(posedge clk) begin
         if (rst_n)
-            assert (eu_rvalid == ({4{read_flight[2]}} & eu_rvalid));
-        if (rst_n && read_flight[2])
-            assert (eu_rvalid != 4'd0);
+            assert (eu_rvalid == ({4{read_flight[2]}} & (4'b0001 << flight_bank[5:4])));
     end
 
     // pipeline valids
@@ -390,7 +420,7 @@ module epoch_unit #(
             fit_first <= 1'b0;
             fit_second <= 1'b0;
         end else begin
-            square_first <= |eu_rvalid;
+            square_first <= read_flight[2];
             square_second <= square_first;
             power_valid <= square_second;
             fit_first <= power_valid;
@@ -398,9 +428,9 @@ module epoch_unit #(
         end
     end
 
-    // capture
-
-    wire [1:0]  bank = {eu_rvalid[3] | eu_rvalid[2], eu_rvalid[3] | eu_rvalid[1]};
+    // Capture. The bank of each read in flight is kept here, so the capture
+    // does not wait for a decode of eu_rvalid.
+    wire [1:0]  bank = flight_bank[5:4];
     wire [31:0] word_i = eu_rdata_i[32*bank +: 32];
     wire [31:0] word_q = eu_rdata_q[32*bank +: 32];
 
@@ -408,7 +438,7 @@ module epoch_unit #(
 
     clock_gate u_gate_capture (
         .clk       (clk),
-        .enable    (|eu_rvalid),
+        .enable    (read_flight[2]),
         .scan_en   (scan_en),
         .gated_clk (capture_clk)
     );
@@ -447,9 +477,8 @@ module epoch_unit #(
         tree_carry <= square_carry;
     end
 
-    // Ps = P >> 16
-
-    // Only the carry out of the low 16 bits is needed, taken as a compare.
+    // Ps = P >> 16. Only the carry out of the low 16 bits is needed, taken
+    // as a compare.
     wire        power_carry = tree_sum[15:0] > ~tree_carry[15:0];
     wire [28:0] power = tree_sum[44:16] + tree_carry[44:16] + {28'd0, power_carry};
 
@@ -473,18 +502,19 @@ module epoch_unit #(
     wire        rising = fit_lag <= 5'd7;
     wire        falling = fit_lag >= 5'd9;
     wire        in_edge = rising | falling;
-    wire [2:0]  edge_index = falling ? fit_lag[2:0] - 3'd1 : fit_lag[2:0];
-    wire        edge_start = fit_lag == 5'd0 || fit_lag == 5'd9;
+    wire [4:0]  fit_lag_next = (phase == PHASE_WAIT) ? 5'd0 : !fit_second ? fit_lag : (fit_lag == 5'd16) ? 5'd0 : fit_lag + 5'd1;
 
-    wire [1:0]  weight_shift = edge_index[2] ? edge_index[1:0] : ~edge_index[1:0];
-    wire        weight_negative = fit_first ? ~edge_index[2] : (edge_index == 3'd1 || edge_index == 3'd2 || edge_index == 3'd7);
-    wire        weight_zero = fit_second & (edge_index == 3'd3 || edge_index == 3'd4);
-    wire [34:0] weight_term = {6'd0, scaled_power} << (fit_first ? weight_shift : 2'd0);
-    wire [34:0] weight_operand = ({35{~weight_zero}} & weight_term) ^ {35{weight_negative & ~weight_zero}};
-    wire [34:0] weight_base = (fit_first & edge_start) ? 35'd0 : sum_weighted;
-    wire [34:0] weight_next = weight_base + weight_operand + {34'd0, weight_negative & ~weight_zero};
+    reg  [1:0]  term_shift;
+    reg         term_negative;
+    reg         term_zero;
+    reg         term_clear;
 
-    wire [31:0] power_base = edge_start ? 32'd0 : sum_power;
+    wire [34:0] weight_term = {6'd0, scaled_power} << term_shift;
+    wire [34:0] weight_operand = ({35{~term_zero}} & weight_term) ^ {35{term_negative}};
+    wire [34:0] weight_base = term_clear ? 35'd0 : sum_weighted;
+    wire [34:0] weight_next = weight_base + weight_operand + {34'd0, term_negative};
+
+    wire [31:0] power_base = term_clear ? 32'd0 : sum_power;
     wire [31:0] power_next = power_base + {3'd0, scaled_power};
 
     wire fit_clk;
@@ -510,13 +540,12 @@ module epoch_unit #(
             fit_slot <= 4'd0;
             rising_done <= 1'b0;
             falling_done <= 1'b0;
+            {term_clear, term_zero, term_negative, term_shift} <= 5'd0;
         end else begin
+            {term_clear, term_zero, term_negative, term_shift} <= edge_terms(fit_lag_next, power_valid, fit_first);
             rising_done <= fit_second & (fit_lag == 5'd7);
             falling_done <= fit_second & (fit_lag == 5'd16);
-            if (phase == PHASE_WAIT)
-                fit_lag <= 5'd0;
-            else if (fit_second)
-                fit_lag <= (fit_lag == 5'd16) ? 5'd0 : fit_lag + 5'd1;
+            fit_lag <= fit_lag_next;
             if (fit_first && fit_lag == 5'd0)
                 fit_slot <= read_slot;
         end
@@ -600,10 +629,17 @@ module epoch_unit #(
     // negation: a bit is 1 when the sum is at most zero.
 
     wire        delay_load = fit_first & (fit_lag == 5'd16);
-    wire        delay_subtract = (delay_state == DELAY_DIFFERENCE) | (delay_state == DELAY_DIVIDE & ~delay_negative);
-    wire [31:0] delay_operand = (delay_state == DELAY_SUM) ? {1'b0, delay_divisor, 1'b0} : {2'd0, delay_divisor};
+    reg         delay_subtract;
+    reg         delay_double;
+
+    wire [31:0] delay_operand = delay_double ? {1'b0, delay_divisor, 1'b0} : {2'd0, delay_divisor};
     wire [31:0] delay_result = delay_remainder + (delay_operand ^ {32{delay_subtract}}) + {31'd0, delay_subtract};
-    wire        delay_bit = delay_negative ? (delay_result[31] | (delay_result == 32'd0)) : ~delay_result[31];
+
+    // The sum is zero when every bit of a ^ b equals the carry that a zero
+    // sum would bring in, a | b of the bit below: no wait for the adder.
+    wire [30:0] delay_either = delay_remainder[30:0] | delay_operand[30:0];
+    wire        delay_zero = &((delay_remainder ^ delay_operand) ~^ {delay_either, 1'b0});
+    wire        delay_bit = delay_negative ? (delay_result[31] | delay_zero) : ~delay_result[31];
     wire [15:0] delay_negated = ~delay_quotient + 16'd1;
     wire [15:0] delay_value = (delay_divisor == 30'd0) ? 16'd0 : delay_negative ? delay_negated : delay_quotient[15] ? 16'h7FFF : delay_quotient;
 
@@ -643,7 +679,12 @@ module epoch_unit #(
         if (!rst_n) begin
             delay_state <= DELAY_IDLE;
             delay_count <= 4'd0;
+            delay_subtract <= 1'b0;
+            delay_double <= 1'b0;
         end else begin
+            // operand controls for the coming step
+            delay_subtract <= (delay_state == DELAY_IDLE) | ((delay_state == DELAY_SUM || delay_state == DELAY_DIVIDE) & ~delay_negative);
+            delay_double <= delay_state == DELAY_DIFFERENCE;
             case (delay_state)
                 DELAY_IDLE: begin
                     if (delay_load)
@@ -778,15 +819,14 @@ module epoch_unit #(
 
     // state memory port, shared by the restart rebuild and the loop stage
 
-    wire [3:0] restart_word = (restart_write == 2'd1) ? 4'd14 : {2'b11, (restart_write == 2'd0) ? ~parity : parity, 1'b1};
+    wire [3:0] restart_word = (restart_write == 2'd1) ? 4'd14 : {2'b11, parity, 1'b1};
     wire [3:0] loop_read_word = (loop_issued == 2'd0) ? 4'd0 : (loop_issued == 2'd1) ? 4'd4 : 4'd14;
-    wire       restart_phase = phase == PHASE_RESTART;
 
     assign sm_rd_req = (restart_state == RESTART_READ) | ((loop_state == LOOP_READ) & (loop_issued != 2'd3));
-    assign sm_rd_addr = restart_phase ? {restart_slot, 4'd4} : {loop_slot, loop_read_word};
+    assign sm_rd_addr = scan_restart ? {restart_slot, 4'd4} : {loop_slot, loop_read_word};
     assign sm_wr_req = (restart_state == RESTART_WRITE) | ((loop_state == LOOP_WRITE) & (loop_written != 2'd2));
-    assign sm_wr_addr = restart_phase ? {restart_slot, restart_word} : {loop_slot, (loop_written == 2'd0) ? 4'd14 : {2'b11, parity, 1'b1}};
-    assign sm_wr_data = restart_phase ? ((restart_write == 2'd1) ? 32'd0 : rate_word) : (loop_written == 2'd0) ? filter_word : rate_word;
+    assign sm_wr_addr = scan_restart ? {restart_slot, restart_word} : {loop_slot, (loop_written == 2'd0) ? 4'd14 : {2'b11, parity, 1'b1}};
+    assign sm_wr_data = scan_restart ? ((restart_write == 2'd1) ? 32'd0 : rate_word) : (loop_written == 2'd0) ? filter_word : rate_word;
 
     always @(posedge clk) begin
         if (rst_n && sm_rd_valid)
