@@ -88,10 +88,15 @@ Modules
   ``results_ready``, ``half_valid``, ``half_epoch``, ``wait_count``, a state memory read and write
   port, the results memory read port.
   Core side out: ``active``, ``restart``, ``active_prev``, ``restart_prev``, ``wait_clear``, ``irq``.
+  Host lag reads: ``lag_req[3:0]`` (one bank at a time), ``lag_addr[8:0]``, ``lag_gnt[3:0]``,
+  ``lag_rvalid[3:0]``, ``lag_rdata_i[127:0]``, ``lag_rdata_q[127:0]``.
 
 ``sqm_array``
   The top: ports of the interface document; ``u_clock_mux``, ``u_core_reset``
   (``reset_sync #(.SYNC_ASSERT(1))``), ``u_reg_reset``, ``u_sample_buffer``, ``gen_lane[l].u_lane``,
   ``u_crossbar``, ``gen_bank[b].u_bank``, ``u_epoch_unit``, ``u_state_memory``, ``u_result_memory``,
   ``u_register_port``. ``scan_out`` is tied low until scan insertion; ``test_hold`` is
-  ``scan_en | test_mode``.
+  ``scan_en | test_mode``. Each bank's read port is shared in the top: the epoch unit's request
+  wins, the host's lag request is passed on only in a clock without it, and a three-clock shift
+  register per bank follows each host grant, so that ``eu_rvalid`` reaches the epoch unit only for
+  its own reads and the register port only for the host's.

@@ -2,10 +2,10 @@
 //
 // The reg_clk side captures the host's address, data and write flag when it takes a request
 // and raises a request level to the core. The core side performs the access (a register, a
-// state-memory word through the host port, or a results word), loads the read holding
-// register and raises its acknowledge level. Both holding registers stay still for the
-// whole transfer, so only the two levels go through synchronizers. The control and status
-// registers, the slot sets and the interrupt live on the core side.
+// state-memory word through the host port, a results word or a bank word of the lag sums),
+// loads the read holding register and raises its acknowledge level. Both holding registers
+// stay still for the whole transfer, so only the two levels go through synchronizers. The
+// control and status registers, the slot sets and the interrupt live on the core side.
 module register_port #(
     parameter NUM_LANES = 3
 ) (
@@ -52,6 +52,14 @@ module register_port #(
     output wire [7:0]                rm_rd_addr,
     input  wire                      rm_rd_valid,
     input  wire [31:0]               rm_rd_data,
+
+    // accumulation banks, lag reads
+    output wire [3:0]                lag_req,
+    output wire [8:0]                lag_addr,
+    input  wire [3:0]                lag_gnt,
+    input  wire [3:0]                lag_rvalid,
+    input  wire [127:0]              lag_rdata_i,
+    input  wire [127:0]              lag_rdata_q,
 
     output reg  [15:0]               active,
     output reg  [15:0]               restart,
@@ -139,9 +147,13 @@ module register_port #(
     localparam [2:0] RESULT_READ = 3'd4;
     localparam [2:0] READ_WAIT = 3'd5;
     localparam [2:0] DONE = 3'd6;
+    localparam [2:0] LAG_READ = 3'd7;
 
     reg  [2:0]  state;
     reg  [15:0] slot_enable;
+    reg  [4:0]  lag_select;
+    reg         lag_arrived;
+    reg  [31:0] lag_word;
     wire        request_seen;
 
     sync_bit u_request_sync (
@@ -166,7 +178,8 @@ module register_port #(
     wire status_address = (offset == 8'h02);
     wire irq_address = (offset == 8'h03);
     wire counts_address = (offset == 8'h06);
-    wire register_writable = enable_address | status_address | irq_address | counts_address | wait_address;
+    wire lag_select_address = (offset == 8'h07);
+    wire register_writable = enable_address | status_address | irq_address | counts_address | lag_select_address | wait_address;
 
     reg [2:0] first_state;
 
@@ -180,15 +193,17 @@ module register_port #(
             end
         end else if (region == 2'b10 && !host_write) begin
             first_state = RESULT_READ;
+        end else if (region == 2'b11 && !offset[7] && !host_write) begin
+            first_state = LAG_READ;
         end
     end
 
-    // Everything that is not a state or results access passes through REGISTER for one
-    // clock, including every refused write.
+    // Everything that is not a memory or lag read or a state write passes through REGISTER
+    // for one clock, including every refused write.
     wire register_access = (state == REGISTER);
     wire register_write = register_access & host_write & (region == 2'b00) & register_writable;
     wire write_refused = register_access & host_write & ~((region == 2'b00) & register_writable);
-    wire read_arrived = (state == READ_WAIT) & (rd_valid | rm_rd_valid);
+    wire read_arrived = (state == READ_WAIT) & (rd_valid | rm_rd_valid | lag_arrived);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -216,6 +231,11 @@ module register_port #(
                 end
                 RESULT_READ: begin
                     state <= READ_WAIT;
+                end
+                LAG_READ: begin
+                    if (|lag_gnt) begin
+                        state <= READ_WAIT;
+                    end
                 end
                 READ_WAIT: begin
                     if (read_arrived) begin
@@ -249,6 +269,30 @@ module register_port #(
     assign wr_data = host_wdata;
     assign rm_rd_en = (state == RESULT_READ);
     assign rm_rd_addr = offset;
+
+    // Lag reads
+    // Lag j sits in bank j mod 4 at {buffer, slot, j / 4}, its I word at an even address and
+    // its Q word at the next one.
+    wire [1:0]  lag_bank = offset[2:1];
+
+    assign lag_req = {4{state == LAG_READ}} & (4'b0001 << lag_bank);
+    assign lag_addr = {lag_select, offset[6:3]};
+
+    // The bank read data comes from across the core. We register the selected word here and
+    // load the holding register from it one clock later.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_arrived <= 1'b0;
+        end else begin
+            lag_arrived <= |lag_rvalid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|lag_rvalid) begin
+            lag_word <= offset[0] ? lag_rdata_q[32*lag_bank +: 32] : lag_rdata_i[32*lag_bank +: 32];
+        end
+    end
 
     // Registers
     reg [4:0]  status;
@@ -288,6 +332,7 @@ module register_port #(
             8'h04: register_value = {half_valid[1], 1'b0, half_epoch[27:14], half_valid[0], 1'b0, half_epoch[13:0]};
             8'h05: register_value = {start_index, 2'b00, segment_count, epoch_number};
             8'h06: register_value = {timeout_count, overrun_count};
+            8'h07: register_value = {27'd0, lag_select};
             default: begin
                 if (wait_address) begin
                     register_value = wait_value;
@@ -304,7 +349,7 @@ module register_port #(
         if (register_access & ~host_write) begin
             read_hold <= register_value;
         end else if (read_arrived) begin
-            read_hold <= rd_valid ? rd_data : rm_rd_data;
+            read_hold <= rd_valid ? rd_data : (region[0] ? lag_word : rm_rd_data);
         end
     end
 
@@ -313,6 +358,7 @@ module register_port #(
         if (!rst_n) begin
             slot_enable <= 16'd0;
             irq_enable <= 5'd0;
+            lag_select <= 5'd0;
             status <= 5'd0;
             overrun_count <= 16'd0;
             timeout_count <= 16'd0;
@@ -324,6 +370,9 @@ module register_port #(
             end
             if (register_write & irq_address) begin
                 irq_enable <= host_wdata[4:0];
+            end
+            if (register_write & lag_select_address) begin
+                lag_select <= host_wdata[4:0];
             end
 
             // an event in the clock of its clear wins

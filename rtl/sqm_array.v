@@ -180,19 +180,52 @@ module sqm_array #(
     wire [127:0] eu_rdata_i;
     wire [127:0] eu_rdata_q;
 
+    wire [3:0]   lag_req;
+    wire [8:0]   lag_addr;
+    wire [3:0]   lag_gnt;
+    wire [3:0]   lag_rvalid;
+
+    wire [3:0]   bank_read_req;
+    wire [35:0]  bank_read_addr;
+    wire [3:0]   bank_read_gnt;
+    wire [3:0]   bank_read_valid;
+
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : gen_bank
+            // Read port sharing. Dumps come first inside the bank, then the epoch unit. A
+            // host request reaches the bank only in a clock without an epoch-unit request.
+            reg [2:0] lag_flight;
+
+            assign bank_read_req[b] = eu_req[b] | lag_req[b];
+            assign bank_read_addr[9*b +: 9] = eu_req[b] ? eu_addr[9*b +: 9] : lag_addr;
+            assign eu_gnt[b] = bank_read_gnt[b] & eu_req[b];
+            assign lag_gnt[b] = bank_read_gnt[b] & ~eu_req[b];
+
+            // The epoch unit asserts that every valid it sees belongs to one of its own
+            // reads. Each host grant is tracked for the three clocks to its data, and that
+            // valid goes to the register port alone.
+            always @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    lag_flight <= 3'b000;
+                end else begin
+                    lag_flight <= {lag_flight[1:0], lag_gnt[b]};
+                end
+            end
+
+            assign eu_rvalid[b] = bank_read_valid[b] & ~lag_flight[2];
+            assign lag_rvalid[b] = bank_read_valid[b] & lag_flight[2];
+
             accumulation_bank u_bank (
                 .clk         (clk),
                 .rst_n       (core_rst_n),
                 .test_hold   (test_hold),
                 .entry_valid (bank_valid[b]),
                 .entry       (bank_entry[38*b +: 38]),
-                .eu_req      (eu_req[b]),
-                .eu_addr     (eu_addr[9*b +: 9]),
-                .eu_gnt      (eu_gnt[b]),
-                .eu_rvalid   (eu_rvalid[b]),
+                .eu_req      (bank_read_req[b]),
+                .eu_addr     (bank_read_addr[9*b +: 9]),
+                .eu_gnt      (bank_read_gnt[b]),
+                .eu_rvalid   (bank_read_valid[b]),
                 .eu_rdata_i  (eu_rdata_i[32*b +: 32]),
                 .eu_rdata_q  (eu_rdata_q[32*b +: 32])
             );
@@ -321,6 +354,12 @@ module sqm_array #(
         .rm_rd_addr      (rm_rd_addr),
         .rm_rd_valid     (rm_rd_valid),
         .rm_rd_data      (rm_rd_data),
+        .lag_req         (lag_req),
+        .lag_addr        (lag_addr),
+        .lag_gnt         (lag_gnt),
+        .lag_rvalid      (lag_rvalid),
+        .lag_rdata_i     (eu_rdata_i),
+        .lag_rdata_q     (eu_rdata_q),
         .active          (active),
         .restart         (restart),
         .active_prev     (active_prev),
