@@ -49,5 +49,8 @@ lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/bank $(BUILD)/model $(BUILD)/signoff

@@ -1,0 +1,79 @@
+Run records
+===========
+
+Each run that decided something, newest last. Timing is at global placement with ideal clocks,
+placement parasitics, 5% derate and 0.35 ns setup uncertainty: setup at ss_100C_1v60, hold at
+ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts do not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - Synthesized cells
+     - Placed cells
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+   * - Synthesis, three lanes, delay mapping
+     - e264c71
+     - synthesis
+     - 142,481
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Synthesis, three lanes, speed script
+     - e264c71
+     - synthesis
+     - 57,953
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Synthesis, two lanes, speed script
+     - e264c71
+     - synthesis
+     - 42,685
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Two lanes, delay mapping
+     - b11396c
+     - global placement, not finished
+     - 101,480
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``first-placement``: two lanes, speed script, timing-driven placement
+     - 4a357e5
+     - global placement and repair
+     - 42,606
+     - 48,352
+     - 48.0%
+     - -4.761
+     - -397.5
+     - +0.060
+     - not routed
+     - not routed
+
+Records: ``first-placement.rst``. Picture: ``placement.png`` (placement of the same RTL without
+timing-driven placement, 47,049 cells, which gave -4.822 ns).

@@ -1,0 +1,108 @@
+include = "signoff/sqm_array.limits.toml"
+name = "sqm_array-$revision"
+design = "design.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, against clk in both modes (interface document)
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 10.0]
+
+# shift mode keeps the functional budgets on the other ports
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "epoch_strobe"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+# register port: request and acknowledge levels, each through a sync_bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.core_ack"]
+reason = "four-phase handshake levels between reg_clk and clk"
+
+# held on the reg_clk side for the whole transfer, used after the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_write", "u_register_port.host_addr", "u_register_port.host_wdata"]
+reason = "address, write data and write flag are held until the acknowledge returns"
+
+# held on the clk side until the request falls, copied after the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "read data is held until the request falls"
+
+# core reset, sampled on D by the two flops of its synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized on both edges"
+
+# register-port reset, asserted asynchronously and released through its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin of the register-port domain"
+
+# scan ports are added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
