@@ -54,12 +54,14 @@ module epoch_unit #(
     // Worst case: four lanes, all 16 slots active, banks free only in window
     // clocks 64 to 127 (plus the lane pipeline) of back-to-back windows, so
     // the first free period after window clock 128 is in window 1. A slot
-    // takes 17 grants two clocks apart and at most 2 clocks of slope wait,
-    // 16 x 36 = 576 free clocks or 9 periods of 64, the last grant by window
-    // clock 127 of window 9. The last record follows within 9 clocks to Ps,
-    // 2 + 16 of division, 3 of loop arithmetic and the writes, 32 clocks of
-    // state memory wait at most: 70 clocks.
-    // worst case = 9 x 320 + 128 + 70 = 3,078 clocks < 14 x 320 = 4,480
+    // takes 17 grants two clocks apart, and its last grant waits for the
+    // discriminator divider of the slot before, loaded 10 clocks after that
+    // slot's last grant and busy for 2 x 18 clocks and the take: 48 free
+    // clocks a slot at most, 16 x 48 = 768 or 12 periods of 64, the last
+    // grant by window clock 127 of window 12. The last record follows within
+    // 10 clocks to Ps, 2 x 18 of division, 3 of loop arithmetic and the
+    // writes, 32 clocks of state memory wait at most: 89 clocks.
+    // worst case = 12 x 320 + 128 + 89 = 4,057 clocks < 14 x 320 = 4,480
     // The restart rebuild takes 7 clocks a slot plus state memory waits and
     // is done in window 0, 16 segments or more before a lane reads the word.
     localparam [15:0] SLOT_MASK = (NUM_LANES >= 4) ? 16'hFFFF : ((16'd1 << (4 * NUM_LANES)) - 16'd1);
@@ -180,6 +182,7 @@ module epoch_unit #(
     reg         square_first;
     reg         square_second;
     reg         power_valid;
+    reg         power_final;
     reg         fit_first;
     reg         fit_second;
     reg  [21:0] magnitude_i;
@@ -260,7 +263,7 @@ module epoch_unit #(
 
     // phase and results half
 
-    wire processing_done = read_done & ~read_request & (read_flight == 3'd0) & ~square_first & ~square_second & ~power_valid & ~fit_first & ~fit_second & ~rising_done & ~falling_done & ~slope_busy & (delay_state == DELAY_IDLE) & (loop_state == LOOP_IDLE) & ~loop_next[4] & ~rm_wr_en;
+    wire processing_done = read_done & ~read_request & (read_flight == 3'd0) & ~square_first & ~square_second & ~power_valid & ~power_final & ~fit_first & ~fit_second & ~rising_done & ~falling_done & ~slope_busy & (delay_state == DELAY_IDLE) & (loop_state == LOOP_IDLE) & ~loop_next[4] & ~rm_wr_en;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -387,7 +390,7 @@ module epoch_unit #(
                     read_lag <= read_lag + 5'd1;
                 end
             end else if (!read_request && !read_done) begin
-                // The last lag of an edge loads the slope divider 9 clocks
+                // The last lag of an edge loads the slope divider 10 clocks
                 // after its grant, and lag 40 loads the discriminator
                 // divider. Hold them until the divider will be free: a
                 // division that has taken its first step finishes within 6
@@ -417,13 +420,15 @@ module epoch_unit #(
             square_first <= 1'b0;
             square_second <= 1'b0;
             power_valid <= 1'b0;
+            power_final <= 1'b0;
             fit_first <= 1'b0;
             fit_second <= 1'b0;
         end else begin
             square_first <= read_flight[2];
             square_second <= square_first;
             power_valid <= square_second;
-            fit_first <= power_valid;
+            power_final <= power_valid;
+            fit_first <= power_final;
             fit_second <= fit_first;
         end
     end
@@ -477,10 +482,14 @@ module epoch_unit #(
         tree_carry <= square_carry;
     end
 
-    // Ps = P >> 16. Only the carry out of the low 16 bits is needed, taken
-    // as a compare.
-    wire        power_carry = tree_sum[15:0] > ~tree_carry[15:0];
-    wire [28:0] power = tree_sum[44:16] + tree_carry[44:16] + {28'd0, power_carry};
+    // Ps = P >> 16, added in two clocks. The first takes the carry out of
+    // the low 16 bits as a compare, and the sums of bits 16 to 29 and 30 to
+    // 44 apart, with the carries out of the middle block for either carry
+    // in. The second adds the carries in. Every ripple stays within 16 bits.
+    reg         power_low_carry;
+    reg  [14:0] power_middle;
+    reg         power_middle_carry;
+    reg  [14:0] power_high;
 
     wire power_clk;
 
@@ -492,7 +501,27 @@ module epoch_unit #(
     );
 
     always @(posedge power_clk) begin
-        scaled_power <= power;
+        power_low_carry <= tree_sum[15:0] > ~tree_carry[15:0];
+        power_middle <= {1'b0, tree_sum[29:16]} + {1'b0, tree_carry[29:16]};
+        power_middle_carry <= tree_sum[29:16] >= ~tree_carry[29:16];
+        power_high <= tree_sum[44:30] + tree_carry[44:30];
+    end
+
+    wire        power_high_carry = power_low_carry ? power_middle_carry : power_middle[14];
+    wire [13:0] power_low_part = power_middle[13:0] + {13'd0, power_low_carry};
+    wire [14:0] power_high_part = power_high + {14'd0, power_high_carry};
+
+    wire scaled_clk;
+
+    clock_gate u_gate_scaled (
+        .clk       (clk),
+        .enable    (power_final),
+        .scan_en   (scan_en),
+        .gated_clk (scaled_clk)
+    );
+
+    always @(posedge scaled_clk) begin
+        scaled_power <= {power_high_part, power_low_part};
     end
 
     // Edge fits. Ps is held for two clocks; x = 2k - 7 is split into two
@@ -542,7 +571,7 @@ module epoch_unit #(
             falling_done <= 1'b0;
             {term_clear, term_zero, term_negative, term_shift} <= 5'd0;
         end else begin
-            {term_clear, term_zero, term_negative, term_shift} <= edge_terms(fit_lag_next, power_valid, fit_first);
+            {term_clear, term_zero, term_negative, term_shift} <= edge_terms(fit_lag_next, power_final, fit_first);
             rising_done <= fit_second & (fit_lag == 5'd7);
             falling_done <= fit_second & (fit_lag == 5'd16);
             fit_lag <= fit_lag_next;
@@ -623,17 +652,29 @@ module epoch_unit #(
             assert (!slope_busy);
     end
 
-    // Discriminator divider, one quotient bit per clock. E is loaded with L
-    // as divisor, then E - L and E + L are formed in place. A negative
-    // difference is divided as it stands by adding the divisor, to avoid a
-    // negation: a bit is 1 when the sum is at most zero.
+    // Discriminator divider, one quotient bit every two clocks. E is loaded
+    // with L as divisor, then E - L and E + L are formed in place. A
+    // negative difference is divided as it stands by adding the divisor, to
+    // avoid a negation: a bit is 1 when the sum is at most zero.
 
     wire        delay_load = fit_first & (fit_lag == 5'd16);
     reg         delay_subtract;
     reg         delay_double;
 
+    // Every add takes two clocks: bits 0 to 18 in the first, kept with
+    // their carry and the upper operand bits, and bits 19 to 31 in the
+    // second, where the sign also decides the quotient bit. The second half
+    // is kept short because the bit decision and the remainder select
+    // follow it.
+    reg         delay_phase;
+    reg  [19:0] delay_low;
+    reg  [12:0] delay_high_addend;
+
     wire [31:0] delay_operand = delay_double ? {1'b0, delay_divisor, 1'b0} : {2'd0, delay_divisor};
-    wire [31:0] delay_result = delay_remainder + (delay_operand ^ {32{delay_subtract}}) + {31'd0, delay_subtract};
+    wire [31:0] delay_addend = delay_operand ^ {32{delay_subtract}};
+    wire [19:0] delay_low_sum = {1'b0, delay_remainder[18:0]} + {1'b0, delay_addend[18:0]} + {19'd0, delay_subtract};
+    wire [12:0] delay_high_sum = delay_remainder[31:19] + delay_high_addend + {12'd0, delay_low[19]};
+    wire [31:0] delay_result = {delay_high_sum, delay_low[18:0]};
 
     // The sum is zero when every bit of a ^ b equals the carry that a zero
     // sum would bring in, a | b of the bit below: no wait for the adder.
@@ -652,25 +693,33 @@ module epoch_unit #(
         .gated_clk (delay_clk)
     );
 
+    wire delay_arithmetic = (delay_state == DELAY_DIFFERENCE) | (delay_state == DELAY_SUM) | (delay_state == DELAY_DIVIDE);
+    wire delay_step = ~delay_arithmetic | delay_phase;
+
     always @(posedge delay_clk) begin
-        case (delay_state)
-            DELAY_DIFFERENCE: begin
-                delay_remainder <= delay_result;
-                delay_negative <= delay_result[31];
-            end
-            DELAY_SUM: begin
-                delay_divisor <= delay_result[29:0];
-            end
-            DELAY_DIVIDE: begin
-                delay_remainder <= {delay_bit ? delay_result[30:0] : delay_remainder[30:0], 1'b0};
-                delay_quotient <= {delay_quotient[14:0], delay_bit};
-            end
-            default: begin
-                delay_remainder <= {3'd0, early_power};
-                delay_divisor <= {1'b0, scaled_power};
-                delay_slot <= fit_slot;
-            end
-        endcase
+        if (!delay_step) begin
+            delay_low <= delay_low_sum;
+            delay_high_addend <= delay_addend[31:19];
+        end else begin
+            case (delay_state)
+                DELAY_DIFFERENCE: begin
+                    delay_remainder <= delay_result;
+                    delay_negative <= delay_result[31];
+                end
+                DELAY_SUM: begin
+                    delay_divisor <= delay_result[29:0];
+                end
+                DELAY_DIVIDE: begin
+                    delay_remainder <= {delay_bit ? delay_result[30:0] : delay_remainder[30:0], 1'b0};
+                    delay_quotient <= {delay_quotient[14:0], delay_bit};
+                end
+                default: begin
+                    delay_remainder <= {3'd0, early_power};
+                    delay_divisor <= {1'b0, scaled_power};
+                    delay_slot <= fit_slot;
+                end
+            endcase
+        end
     end
 
     wire loop_take = (delay_state == DELAY_DONE) & (loop_state == LOOP_WAIT);
@@ -678,10 +727,14 @@ module epoch_unit #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_state <= DELAY_IDLE;
+            delay_phase <= 1'b0;
             delay_count <= 4'd0;
             delay_subtract <= 1'b0;
             delay_double <= 1'b0;
+        end else if (!delay_step) begin
+            delay_phase <= 1'b1;
         end else begin
+            delay_phase <= 1'b0;
             // operand controls for the coming step
             delay_subtract <= (delay_state == DELAY_IDLE) | ((delay_state == DELAY_SUM || delay_state == DELAY_DIVIDE) & ~delay_negative);
             delay_double <= delay_state == DELAY_DIFFERENCE;
