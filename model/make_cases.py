@@ -13,10 +13,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import sqm_model as model  # noqa: E402
 from sqm_model import (  # noqa: E402
-    M32, OP_CORE_RESET, OP_END, OP_READ, OP_READ_ANY, OP_WAIT, OP_WRITE, REG_DUMP_WAIT,
-    REG_EPOCH_STATUS, REG_IRQ_ENABLE, REG_RESULTS_STATUS, REG_SLOT_ENABLE, REG_STATUS,
+    LAG_BASE, M32, OP_CORE_RESET, OP_END, OP_READ, OP_READ_ANY, OP_WAIT, OP_WRITE, REG_DUMP_WAIT,
+    REG_EPOCH_STATUS, REG_IRQ_ENABLE, REG_LAG_SELECT, REG_RESULTS_STATUS, REG_SLOT_ENABLE, REG_STATUS,
     REG_STROBE_COUNTS, SEGMENT, STATE_BASE, STATUS_STROBE_OVERRUN, STATUS_STROBE_TIMEOUT,
-    STATUS_WRITE_REFUSED,
+    STATUS_WRITE_REFUSED, UNUSED_BASE,
 )
 
 SAMPLE_RATE = 16.368e6
@@ -101,7 +101,9 @@ class Case:
         self.base = 0
         self.length = 0
         self.last_wait = -1
-        self.pending = 0
+        self.pending = []
+        self.lag_in_processing = False
+        self.lag_latency = model.lag_read_latency(lanes)
 
     # satellites
 
@@ -136,18 +138,18 @@ class Case:
         """The last sample at which the operations since the last WAIT may still land."""
         if not self.pending:
             return self.last_wait + 1
-        return self.last_wait + model.OP_FIRST_LATENCY + model.OP_NEXT_LATENCY * (self.pending - 1)
+        return self.last_wait + model.OP_FIRST_LATENCY - model.OP_NEXT_LATENCY + sum(self.pending)
 
     def wait(self, sample, at_least=False):
         if at_least:
             sample = max(sample, int(math.ceil(self.busy)))
         self.script.append((OP_WAIT, sample, 0))
         self.last_wait = sample
-        self.pending = 0
+        self.pending = []
 
-    def operation(self, kind, argument, data):
+    def operation(self, kind, argument, data, latency=model.OP_NEXT_LATENCY):
         self.script.append((kind, argument, data))
-        self.pending += 1
+        self.pending.append(latency)
 
     def write(self, address, data):
         self.operation(OP_WRITE, address, data & M32)
@@ -159,6 +161,26 @@ class Case:
 
     def read_any(self, address):
         self.operation(OP_READ_ANY, address, 0)
+
+    def select_lags(self, buffer, slot, junk=0):
+        """Point LAG_SELECT at a slot's buffer and read it back."""
+        value = (buffer << 4) | slot
+        self.write(REG_LAG_SELECT, value | (junk & ~0x1F))
+        self.read(REG_LAG_SELECT, value, "LAG_SELECT")
+
+    def read_lags(self, lags=range(SEGMENT)):
+        for lag in lags:
+            for quadrature in (0, 1):
+                self.operation(OP_READ, LAG_BASE + 2 * lag + quadrature, None, self.lag_latency)
+
+    def lag_time(self, count=SEGMENT):
+        """Samples that the reads of count lags may take."""
+        return 2 * count * self.lag_latency + model.OP_FIRST_LATENCY
+
+    def read_context(self, slots, words=range(8, 16)):
+        for slot in slots:
+            for word in words:
+                self.read(STATE_BASE + 16 * slot + word)
 
     def core_reset(self, cycles=CORE_RESET_CYCLES):
         self.operation(OP_CORE_RESET, cycles, 0)
@@ -176,7 +198,8 @@ class Case:
     def build(self, directory):
         samples = synthesize(self.satellites, 0, self.length, self.seed)
         strobes = sorted(self.strobes)
-        result = model.run(self.lanes, samples, strobes, self.script + [(OP_END, 0, 0)])
+        result = model.run(self.lanes, samples, strobes, self.script + [(OP_END, 0, 0)],
+                           lag_in_processing=self.lag_in_processing)
         problems = [f"op {hazard.op_index}: {hazard.text}" for hazard in result.hazards]
 
         script = []
@@ -259,12 +282,19 @@ def status_bits(*bits):
 
 # cases
 
+def lag_epoch_length(case):
+    """Segments in an epoch whose whole run after the results are valid has room for a slot's 128 lag words."""
+    return model.EPOCH_UNIT_SEGMENTS + 2 + math.ceil((case.lag_time() + 2 * model.OP_MARGIN + 24) / SEGMENT)
+
+
 def workload(lanes, seed):
     case = Case("workload", lanes, seed)
     slots = list(range(case.slots))
     satellites = [case.satellite(prn) for prn in case.pick_prns(case.slots)]
     satellites[2].falling_delay = DISTORTION
-    strobes = [case.strobe(20 + 24 * epoch, 37) for epoch in range(6)]
+    length = lag_epoch_length(case)
+    strobes = [case.strobe(20 + length * epoch, 37) for epoch in range(6)]
+    processed = model.EPOCH_UNIT_SEGMENTS + 1
 
     case.wait(case.sample(1))
     for slot in slots:
@@ -272,7 +302,13 @@ def workload(lanes, seed):
     case.wait(case.sample(12, 20))
     case.write(REG_SLOT_ENABLE, mask(slots))
     case.read(REG_SLOT_ENABLE, mask(slots))
-    case.finish(20 + 24 * 5 + 16)
+
+    # every lag of one slot per epoch, read in the next epoch once its results are valid
+    for epoch, slot in zip(range(1, 5), [4, 1, 6, 3]):
+        case.wait(case.sample(20 + length * epoch + processed, model.OP_MARGIN))
+        case.select_lags(epoch & 1, slot)
+        case.read_lags()
+    case.finish(20 + length * 5 + 16)
 
     case.check("records", expect_records({epoch: set(slots) for epoch in range(1, 6)}))
     case.check("partial flags", expect_partial({slot: 1 for slot in slots}))
@@ -281,22 +317,33 @@ def workload(lanes, seed):
 
 def slot_start(lanes, seed):
     case = Case("slot_start", lanes, seed)
-    starts = [(0, 20, 0), (5, 40, 17), (4 * lanes - 2, 60, 40), (3, 80, 63)]
+    length = lag_epoch_length(case)
+    changes = [20 + length * epoch for epoch in range(6)] + [20 + length * 5 + 20]
+    starts = [(0, changes[0], 0), (5, changes[1], 17), (4 * lanes - 2, changes[2], 40), (3, changes[3], 63)]
     satellites = {slot: case.satellite(prn) for (slot, _, _), prn in zip(starts, case.pick_prns(4))}
     satellites[5].falling_delay = DISTORTION
     strobe_samples = {segment: case.strobe(segment, index) for _, segment, index in starts}
-    for segment, index in [(100, 5), (120, 21), (140, 9)]:
+    for segment, index in zip(changes[4:], [5, 21, 9]):
         case.strobe(segment, index)
 
+    # Each slot is set up early in the epoch before its start. The whole first (partial) epoch of
+    # every slot is read in the epoch after it, once its results are valid.
+    def read_first_epoch(number):
+        case.wait(case.sample(changes[number + 1] + model.EPOCH_UNIT_SEGMENTS + 1, model.OP_MARGIN))
+        case.select_lags((number + 1) & 1, starts[number][0])
+        case.read_lags()
+
     enabled = []
-    for slot, segment, _ in starts:
-        configure_at = 1 if segment == 20 else segment - 12
-        case.wait(case.sample(configure_at, 20))
+    for number, (slot, segment, _) in enumerate(starts):
+        case.wait(case.sample(1 if number == 0 else changes[number - 1] + 2, 20))
         case.configure(slot, satellites[slot], strobe_samples[segment])
         enabled.append(slot)
-        case.wait(case.sample(segment - 4, 20))
         case.write(REG_SLOT_ENABLE, mask(enabled))
-    case.finish(156)
+        if number >= 2:
+            read_first_epoch(number - 2)
+    read_first_epoch(2)
+    read_first_epoch(3)
+    case.finish(changes[-1] + 16)
 
     first_epoch = {slot: number + 1 for number, (slot, _, _) in enumerate(starts)}
     wanted = {epoch: {slot for slot, first in first_epoch.items() if first <= epoch} for epoch in range(1, 7)}
@@ -351,13 +398,20 @@ def reprogram(lanes, seed):
     case.read(prn_word, satellites[moved].prn, "PRN word in the epoch after the disable")
     case.write(REG_STATUS, status_bits(STATUS_WRITE_REFUSED))
 
-    # epoch 4: idle, so the new satellite goes in
+    # the state words and high lags of the moved slot's last epoch, which nothing changes while it is off
+    case.wait(case.sample(107, 40))
+    case.read_context([moved])
+    case.select_lags(0, moved, junk=0xFFFF_FF00)
+    case.read_lags(range(48, 64))
+
+    # epoch 4: idle, so the new satellite goes in; then the first lags of the toggled slot's restart
     case.wait(case.sample(136, 20))
     case.configure(moved, replacement, strobes[4])
     case.read(prn_word, replacement.prn, "PRN word once idle")
     case.read(REG_STATUS, 0, "STATUS after accepted writes")
-    case.wait(case.sample(142, 20))
     case.write(REG_SLOT_ENABLE, mask(slots))
+    case.select_lags(1, toggled)
+    case.read_lags(range(20))
     case.finish(196)
 
     wanted = {1: set(slots), 2: set(slots), 3: {toggled} | set(steady), 4: {toggled} | set(steady), 5: set(slots)}
@@ -452,10 +506,24 @@ def strobe_edges(lanes, seed):
     case.read(REG_STATUS, 0)
     case.read(REG_STROBE_COUNTS, 0)
 
+    # lag words are read only, and the addresses above them unused
+    case.wait(case.sample(36, 20))
+    case.write(REG_LAG_SELECT, 0x5A5A_5A00 | 0x10 | slots[0])
+    case.read(REG_LAG_SELECT, 0x10 | slots[0], "LAG_SELECT after a write with its unused bits set")
+    case.write(LAG_BASE + 0x45, 0x0BAD_CAFE)
+    case.write(UNUSED_BASE + 0x12, 0x0BAD_CAFE)
+    case.read(UNUSED_BASE + 0x12, 0, "unused address above the lag words")
+    case.read(REG_STATUS, status_bits(STATUS_WRITE_REFUSED), "STATUS after writes to lag words")
+    case.write(REG_STATUS, status_bits(STATUS_WRITE_REFUSED))
+    case.read(REG_STATUS, 0, "STATUS after its clear")
+
+    # Lag words fill what is left of each epoch once the bench has read the records
     case.wait(case.sample(72, 30))
     case.read(REG_EPOCH_STATUS, epoch_status(63, 22, 2), "EPOCH_STATUS after a strobe with the 64th sample")
     case.wait(case.sample(73, 20))
     case.read(REG_STATUS, 0)
+    case.select_lags(1, slots[0])
+    case.read_lags(range(24, 34))
 
     case.wait(case.sample(100, 30))
     case.read(REG_EPOCH_STATUS, epoch_status(6, 20, 3), "EPOCH_STATUS after two strobes in one segment")
@@ -466,9 +534,14 @@ def strobe_edges(lanes, seed):
     case.read(REG_STATUS, 0, "STATUS after its clear")
     case.write(REG_STROBE_COUNTS, 0)
     case.read(REG_STROBE_COUNTS, 0, "STROBE_COUNTS after its clear")
+    case.select_lags(0, slots[1])
+    case.read_lags(range(40, 56))
 
-    case.wait(case.sample(135, 30))
-    case.read(REG_EPOCH_STATUS, epoch_status(50, 23, 4))
+    case.wait(case.sample(115, 30))
+    case.read(REG_EPOCH_STATUS, epoch_status(50, 3, 4))
+    case.wait(case.sample(112 + model.EPOCH_UNIT_SEGMENTS + 1, model.OP_MARGIN))
+    case.select_lags(1, slots[1])
+    case.read_lags(range(0, 56, 2))
     case.finish(158)
 
     case.check("records", expect_records({1: set(slots), 2: set(slots), 3: set(slots), 4: set(slots)}))
@@ -479,29 +552,62 @@ def strobe_edges(lanes, seed):
 
 def timeout(lanes, seed):
     case = Case("timeout", lanes, seed)
-    slots = [2, 4 * lanes - 3]
-    satellites = {slot: case.satellite(prn) for slot, prn in zip(slots, case.pick_prns(2))}
+    slots = list(range(case.slots))
+    strong = 2
+    prns = case.pick_prns(case.slots)
+    satellites = {slot: case.satellite(prn) for slot, prn in zip(slots, prns)}
+    # One satellite at 45 degrees with no Doppler saturates the samples. Its replica carrier
+    # turns by one table step per segment from the restart, and stops on the 45-degree step
+    # (index 8) when its rate is cleared, so the whole wiped sample lands in I' (70 or -80). Its
+    # lags near the prompt then pass 2^21 over the 512 segments, and their powers reach bit 42.
+    satellites[strong] = Satellite(prns[strong], delay=float(case.random.uniform(0, 1023)), doppler=0.0,
+                                   carrier_phase=0.125, cn0=90.0)
+    case.satellites = list(satellites.values())
     first = case.strobe(20, 9)
-    case.strobe(560, 25)
+    case.strobe(582, 25)
 
     case.wait(case.sample(1))
     for slot in slots:
         case.configure(slot, satellites[slot], first)
+    case.write(STATE_BASE + 16 * strong + 1, 1 << 20)
     case.wait(case.sample(10, 20))
     case.write(REG_SLOT_ENABLE, mask(slots))
 
+    # pass 2 of segment 29 is the first to use the cleared rate
+    case.wait(case.sample(29, 63))
+    case.write(STATE_BASE + 16 * strong + 1, 0)
+
+    # lane 1 waits 64 clocks in every pass, so its count passes 2^16 after 256 segments
+    case.wait(case.sample(300, 14))
+    case.read(REG_DUMP_WAIT + 1, lambda value: value >= 1 << 16, "DUMP_WAIT[1] after 280 segments")
     case.wait(case.sample(300, 30))
     case.read(REG_EPOCH_STATUS, (9 << 26) | (280 << 14) | 1, "EPOCH_STATUS deep in a long epoch")
-    case.wait(case.sample(551, 30))
-    case.read(REG_EPOCH_STATUS, (0 << 26) | (19 << 14) | 2, "EPOCH_STATUS after a timeout")
-    case.wait(case.sample(552, 20))
+    case.wait(case.sample(301, 14))
+    case.read(REG_DUMP_WAIT, 0, "DUMP_WAIT[0] of the lane that is always granted first")
+    case.wait(case.sample(533, 30))
+    case.read(REG_EPOCH_STATUS, (0 << 26) | (1 << 14) | 2, "EPOCH_STATUS after a timeout")
+    case.wait(case.sample(558, 20))
     case.read(REG_STATUS, status_bits(STATUS_STROBE_TIMEOUT), "STATUS after a timeout")
     case.read(REG_STROBE_COUNTS, 1 << 16, "STROBE_COUNTS after a timeout")
     case.write(REG_STATUS, status_bits(STATUS_STROBE_TIMEOUT))
     case.read(REG_STATUS, 0, "STATUS after its clear")
-    case.finish(576)
+    case.select_lags(1, strong)
+    case.read_lags(range(12, 52))
+    case.finish(598)
 
     case.check("records", expect_records({1: set(slots), 2: set(slots)}))
+
+    def power(result):
+        largest = max(record.words[1] for record in result.records if record.epoch == 1)
+        return True if largest >= 1 << 26 else f"largest prompt power {largest:#x}"
+    case.check("prompt power reaches bit 42 of P", power)
+
+    def lag_size(result):
+        lag_reads = [index for index, (kind, address, _) in enumerate(case.script)
+                     if kind == OP_READ and LAG_BASE <= address < UNUSED_BASE]
+        largest = max(abs(model.signed(result.reads[index], 32)) for index in lag_reads)
+        return True if largest >= 1 << 21 else f"largest lag sum {largest}"
+    case.check("a lag sum passes 2^21", lag_size)
 
     def flags(result):
         for (epoch, slot), header in headers(result).items():
@@ -540,6 +646,11 @@ def contention(lanes, seed):
     full = waits_per_window(mask(slots))
     reduced = waits_per_window(mask(slots) & ~mask(dropped))
 
+    # Reads of a count that is rising must still hold their data while reg_ack is high
+    case.wait(case.sample(23, 20))
+    for _ in range(10):
+        case.read_any(REG_DUMP_WAIT + 1)
+
     # a read at sample 14 of segment m + 1 sees every drain up to window m - 1
     for lane in range(lanes):
         segment = 26 + lane
@@ -559,7 +670,28 @@ def contention(lanes, seed):
         case.wait(case.sample(80 + lane + 1, 14))
         case.read(REG_DUMP_WAIT + lane, reduced[lane] * (80 + lane - 1 - (72 + lane) + 1),
                   f"DUMP_WAIT[{lane}] with two slots off")
-    case.finish(20 + 24 * 5 + 16)
+
+    # Lag reads while the epoch unit works on the same buffer wait for it, and get the same words
+    # as those read after it
+    case.lag_in_processing = True
+    case.wait(case.sample(93, 40))
+    case.select_lags(1, 0)
+    case.read_lags(range(24, 32))
+    case.wait(case.sample(111, 10))
+    case.read_lags(range(24, 32))
+    case.wait(case.sample(116 + model.EPOCH_UNIT_SEGMENTS + 1, model.OP_MARGIN))
+    case.select_lags(0, 5)
+    case.read_lags(range(56, 64))
+
+    # Nothing runs after epoch 5, so every state word and both buffers hold still from then on.
+    # The dropped slot's buffer 0 still holds epoch 2.
+    case.write(REG_SLOT_ENABLE, 0)
+    case.wait(case.sample(140 + model.EPOCH_UNIT_SEGMENTS + 1, model.OP_MARGIN))
+    case.read_context(slots)
+    for buffer, slot in [(1, case.slots - 1), (0, dropped[0])]:
+        case.select_lags(buffer, slot)
+        case.read_lags()
+    case.finish(math.ceil((case.busy - case.base) / SEGMENT) + 1)
 
     wanted = {1: set(slots), 2: set(slots)}
     wanted.update({epoch: set(slots) - set(dropped) for epoch in (3, 4, 5)})
@@ -586,6 +718,7 @@ def core_reset(lanes, seed):
         case.read(REG_RESULTS_STATUS, 0, "RESULTS_STATUS after a core reset")
         case.read(REG_SLOT_ENABLE, 0, "SLOT_ENABLE after a core reset")
         case.read(REG_STATUS, 0, "STATUS after a core reset")
+        case.read(REG_LAG_SELECT, 0, "LAG_SELECT after a core reset")
         case.write(REG_IRQ_ENABLE, 1)
         for slot in read_words:
             for address in host_words(slot):
@@ -608,20 +741,28 @@ def core_reset(lanes, seed):
     case.core_reset()
     remember()
 
-    # second run: two epochs with records, reset during a context write-back
+    # second run: two epochs with records, reset during a context write-back. The bank words of
+    # epoch 2 of the first run, which no drain was writing at the reset, are still there.
     after_reset(slots)
     strobes = [case.strobe(28, 15), case.strobe(52, 33), case.strobe(76, 44)]
     configure_all(strobes[0])
+    case.select_lags(0, 0)
+    case.read_lags(range(16))
     case.wait(case.sample(22, 20), at_least=True)
     case.write(REG_SLOT_ENABLE, mask(slots))
-    case.wait(case.sample(114, 35))
+    case.wait(case.sample(102, 0))
+    case.select_lags(0, 4)
+    case.read_lags(range(24, 46))
+    case.wait(case.sample(114, 35), at_least=True)
     case.core_reset()
     remember()
 
-    # third run
+    # third run, after reading the same lags again
     after_reset([0, 5, case.slots - 1])
     strobes = [case.strobe(24, 60), case.strobe(48, 2), case.strobe(72, 31)]
     configure_all(strobes[0])
+    case.select_lags(0, 4)
+    case.read_lags(range(24, 44))
     case.wait(case.sample(19, 20), at_least=True)
     case.write(REG_SLOT_ENABLE, mask(slots))
     case.finish(88)

@@ -40,9 +40,12 @@ REG_IRQ_ENABLE = 0x003
 REG_RESULTS_STATUS = 0x004
 REG_EPOCH_STATUS = 0x005
 REG_STROBE_COUNTS = 0x006
+REG_LAG_SELECT = 0x007
 REG_DUMP_WAIT = 0x008
 STATE_BASE = 0x100
 RESULTS_BASE = 0x200
+LAG_BASE = 0x300
+UNUSED_BASE = 0x380
 
 STATUS_RESULTS_READY = 0
 STATUS_STROBE_OVERRUN = 1
@@ -64,6 +67,16 @@ OP_MARGIN = 24
 OP_FIRST_LATENCY = 16
 OP_NEXT_LATENCY = 8
 BENCH_TRANSFER = 10
+
+# Window clocks from a pass's start (its prefetch) to the end of its write-back and drain, with
+# room for the lane pipeline
+PASS_SPAN_CLOCKS = 208
+
+
+def lag_read_latency(num_lanes):
+    """Samples that a lag read may take: a transfer, plus the longest run of grants on its bank."""
+    busy = 256 if num_lanes == 4 else 16 * num_lanes
+    return OP_NEXT_LATENCY + math.ceil((busy + 8) / CLOCKS_PER_SAMPLE)
 
 
 def signed(value, bits):
@@ -278,6 +291,8 @@ class EpochJob:
     latest: float
     bench_done: float
     events: list = field(default_factory=list)
+    reader_end: float = 0.0
+    cut: float = math.inf
 
 
 @dataclass
@@ -338,7 +353,10 @@ class SqmArray:
     def reset_core(self, time, first=False):
         if first:
             self.all_jobs = []
+            self.dumps = []
         else:
+            for job in self.all_jobs:
+                job.cut = min(job.cut, time)
             for job in self.jobs:
                 job.bench_done = min(job.bench_done, time)
                 for event in job.events:
@@ -346,7 +364,11 @@ class SqmArray:
             for slot in range(16):
                 for word in range(8, 16):
                     self.state[16 * slot + word] = None
-            self.bank_defined[:] = False
+            # The banks keep their words, except those that a drain may have been writing
+            for parity, slot, start, end in self.dumps:
+                if start < time + OP_MARGIN and end > time - OP_MARGIN:
+                    self.bank_defined[:, (parity << 8) | (slot << 4) | np.arange(16)] = False
+            self.dumps = []
             self.base = int(math.floor(time)) + 1
         self.enable = 0
         self.restart_flags = 0
@@ -356,6 +378,7 @@ class SqmArray:
         self.restart_prev = 0
         self.status = 0
         self.irq_enable = 0
+        self.lag_select = 0
         self.overruns = 0
         self.timeouts = 0
         self.wait_log = [[] for _ in range(4)]
@@ -471,7 +494,11 @@ class SqmArray:
                 continue
             drains.append(lane)
             self.run_slot_pass(slot, segment, parity, first_segment, start_index, (restart >> slot) & 1)
+            end = time + PASS_SPAN_CLOCKS / CLOCKS_PER_SAMPLE
             self.events.append(["prefetch", slot, time, time + 63 / CLOCKS_PER_SAMPLE])
+            self.events.append(["context", slot, time, end])
+            self.events.append(["bank", (parity, slot), time, end])
+            self.dumps.append((parity, slot, time, end))
         drain_time = time + 128 / CLOCKS_PER_SAMPLE
         for rank, lane in enumerate(drains):
             if rank:
@@ -519,10 +546,12 @@ class SqmArray:
     def epoch_unit(self, closed, closed_segments, timeout, time):
         # Rebuild restarting slots into the loop word of the closed epoch's parity: the slot runs
         # on its start rate in the restart epoch, and the epoch after it reads this word.
+        latest = time + EPOCH_UNIT_SEGMENTS * SEGMENT
         for slot in range(self.num_slots):
             if (self.restart >> slot) & 1:
                 self.state[16 * slot + 13 + 2 * (closed & 1)] = self.read_state(16 * slot + 4)
                 self.state[16 * slot + 14] = 0
+                self.events.append(["loop", slot, time, latest])
         if not self.active_prev:
             return
 
@@ -546,17 +575,18 @@ class SqmArray:
             if (self.active >> slot) & 1 and not (self.restart >> slot) & 1:
                 self.state[words + 14] = new_filter & M32
                 self.state[words + 13 + 2 * half] = new_rate
+                self.events.append(["loop", slot, time, latest])
             header = ((closed << 18) | (int(timeout) << 17) | (((self.restart_prev >> slot) & 1) << 16)
                       | ((self.read_state(words) & 0x3F) << 10) | (closed_segments & 0x3FF))
             records.append(Record(closed, slot, [header] + values, 0.0))
 
         start = time + 128 / CLOCKS_PER_SAMPLE
         earliest = self.earliest_finish(time, len(records))
-        latest = time + EPOCH_UNIT_SEGMENTS * SEGMENT
         bench_done = latest + (8 * len(records) + 3) * BENCH_TRANSFER
         self.half_valid[half] = False
         job = EpochJob(closed, half, records, start, earliest, latest, bench_done,
-                       [["results", half, start, latest], ["strobe_status", STATUS_RESULTS_READY, start, bench_done]])
+                       [["results", half, start, latest], ["strobe_status", STATUS_RESULTS_READY, start, bench_done],
+                        ["epoch_unit", half, time, latest]], bench_done)
         self.jobs.append(job)
         self.all_jobs.append(job)
         self.events.extend(job.events)
@@ -610,6 +640,8 @@ class SqmArray:
             self.status &= ~data & 0x1F
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = data & 0x1F
+        elif address == REG_LAG_SELECT:
+            self.lag_select = data & 0x1F
         elif address == REG_STROBE_COUNTS:
             self.overruns = 0
             self.timeouts = 0
@@ -645,13 +677,30 @@ class SqmArray:
             return (self.start_index << 26) | (self.segment_count << 14) | self.epoch_number
         if address == REG_STROBE_COUNTS:
             return (self.timeouts << 16) | self.overruns
+        if address == REG_LAG_SELECT:
+            return self.lag_select
         if REG_DUMP_WAIT <= address < REG_DUMP_WAIT + self.num_lanes:
             return self.dump_wait(address - REG_DUMP_WAIT)
         if STATE_BASE <= address < RESULTS_BASE:
             return self.state[address - STATE_BASE]
-        if RESULTS_BASE <= address < 0x300:
+        if RESULTS_BASE <= address < LAG_BASE:
             return self.results[address - RESULTS_BASE]
+        if LAG_BASE <= address < UNUSED_BASE:
+            return self.lag_word(address)
         return 0
+
+    def lag_word(self, address):
+        """The I or Q bank word of a lag of the slot and buffer that LAG_SELECT names."""
+        lag, quadrature = (address - LAG_BASE) >> 1, (address - LAG_BASE) & 1
+        bank = lag & 3
+        word = ((self.lag_select >> 4) << 8) | ((self.lag_select & 0xF) << 4) | (lag >> 2)
+        if not self.bank_defined[bank, word]:
+            return None
+        sums = self.bank_q if quadrature else self.bank_i
+        return int(sums[bank, word]) & M32
+
+    def lag_keys(self):
+        return (self.lag_select >> 4) & 1, self.lag_select & 0xF
 
 
 def wrap32(values):
@@ -660,10 +709,15 @@ def wrap32(values):
 
 # script driver
 
-def operation_events(kind, address, data):
+def operation_events(kind, address, data, lag_keys=None, lag_in_processing=False):
     """The events whose time decides the outcome of a register operation, as (kind, keys)."""
     if kind == OP_READ_ANY:
         return []
+    if LAG_BASE <= address < UNUSED_BASE and kind == OP_READ:
+        events = [("bank", {lag_keys})]
+        return events if lag_in_processing else events + [("epoch_unit", {lag_keys[0]})]
+    if STATE_BASE <= address < RESULTS_BASE and kind == OP_READ and (address & 0xF) >= 8:
+        return [("context" if (address & 0xF) < 13 else "loop", {(address - STATE_BASE) >> 4})]
     if address == REG_SLOT_ENABLE:
         return [("epoch_change", None)] if kind == OP_WRITE else []
     if address == REG_STATUS:
@@ -673,25 +727,31 @@ def operation_events(kind, address, data):
         return [("strobe_status", {STATUS_STROBE_OVERRUN, STATUS_STROBE_TIMEOUT})]
     if address == REG_EPOCH_STATUS:
         return [("window", None)]
-    if address == REG_RESULTS_STATUS or RESULTS_BASE <= address < 0x300:
+    if address == REG_RESULTS_STATUS or RESULTS_BASE <= address < LAG_BASE:
         return [("results", None)]
     if STATE_BASE <= address < RESULTS_BASE and kind == OP_WRITE and (address & 0xF) in (0, 2, 3, 4):
         return [("epoch_change", None)]
     return []
 
 
-def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
-    """Run a case; returns records, the value of every READ and READ_ANY, hazards and the state memory."""
+def run(num_lanes, samples, strobes, script, margin=OP_MARGIN, lag_in_processing=False):
+    """Run a case; returns records, the value of every READ and READ_ANY, hazards and the state memory.
+
+    With lag_in_processing, lag reads may meet the epoch unit on the bank's read port; they then
+    wait for it, at worst until the epoch unit's deadline.
+    """
     model = SqmArray(num_lanes)
     model.load(samples, strobes)
     result = RunResult(samples=len(samples))
     hazards = result.hazards
     landings = []
+    port_use = []
     wait_time = -1
     after_wait = 0
     busy_until = -1.0
     life_start = -math.inf
     clocks = CLOCKS_PER_SAMPLE * len(samples)
+    lag_latency = lag_read_latency(num_lanes)
 
     for index, (kind, argument, data) in enumerate(script):
         if kind == OP_END:
@@ -707,10 +767,21 @@ def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
             continue
 
         after_wait += 1
-        low = wait_time
-        high = wait_time + OP_FIRST_LATENCY + OP_NEXT_LATENCY * (after_wait - 1)
-        busy_until = high
         address = argument & 0x3FF
+        low = wait_time
+        lag_read = kind in (OP_READ, OP_READ_ANY) and LAG_BASE <= address < UNUSED_BASE
+        latency = lag_latency if lag_read else OP_NEXT_LATENCY
+        if after_wait == 1:
+            high = wait_time + OP_FIRST_LATENCY - OP_NEXT_LATENCY + latency
+        else:
+            high = busy_until + latency
+        if lag_read and lag_in_processing:
+            parity = model.lag_keys()[0]
+            for job in model.all_jobs:
+                if job.half == parity and job.start - margin < high and low < job.latest + margin:
+                    high = max(high, job.latest + latency)
+        port_use.append((low, high, high - max(busy_until, wait_time)))
+        busy_until = high
 
         if kind == OP_CORE_RESET:
             # The bench must be idle on the port, so the reset falls right after the WAIT's sample.
@@ -720,6 +791,7 @@ def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
             if not 8 <= offset <= 56:
                 hazards.append(Hazard(index, f"CORE_RESET at sample {offset} of a segment"))
             for job in model.all_jobs:
+                delay_reader(job, port_use)
                 if job.earliest - margin < wait_time < job.bench_done + margin:
                     hazards.append(Hazard(index, f"CORE_RESET may meet the finish or the read-out of epoch {job.epoch}"))
             clocks += argument + 16
@@ -734,10 +806,7 @@ def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
             offset = (wait_time - model.base) % SEGMENT
             if after_wait != 1 or not 13 <= offset <= 16:
                 hazards.append(Hazard(index, f"DUMP_WAIT access at sample {offset} of a segment, op {after_wait} after its WAIT"))
-        if kind == OP_READ and STATE_BASE <= address < RESULTS_BASE and (address & 0xF) >= 8:
-            hazards.append(Hazard(index, "READ of a word that a lane or the epoch unit writes"))
-
-        events = operation_events(kind, address, data)
+        events = operation_events(kind, address, data, model.lag_keys(), lag_in_processing)
         if kind == OP_WRITE and STATE_BASE <= address < RESULTS_BASE and (address & 0xF) == 1:
             if model.state[address - STATE_BASE] != (data & M32):
                 events.append(("prefetch", {(address - STATE_BASE) >> 4}))
@@ -753,6 +822,8 @@ def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
             result.reads[index] = value
 
     model.flush()
+    for job in model.all_jobs:
+        delay_reader(job, port_use)
 
     # an operation after a core reset cannot meet the events that the reset ended
     for index, low, high, event_kind, keys, since in landings:
@@ -768,6 +839,19 @@ def run(num_lanes, samples, strobes, script, margin=OP_MARGIN):
     result.epochs = model.epoch_log
     result.clocks = clocks
     return result
+
+
+def delay_reader(job, port_use):
+    """The bench reads results only while the script leaves the port free, so script operations
+    during a read-out push its end back by their own time."""
+    end = job.reader_end
+    for low, high, latency in port_use:
+        if high > job.start and low < end:
+            end += latency
+    job.bench_done = min(end, job.cut)
+    for event in job.events:
+        if event[0] == "strobe_status":
+            event[3] = job.bench_done
 
 
 # self-checks
@@ -908,6 +992,16 @@ def check_epoch_sums():
         if model.bank_i[lag & 3, address] != totals_i[lag] or model.bank_q[lag & 3, address] != totals_q[lag]:
             failures.append(f"bank word of lag {lag} differs from the per-sample run")
             break
+    model.write(REG_LAG_SELECT, 0xFFFF_FFE0 | (parity << 4) | slot)
+    if model.read(REG_LAG_SELECT) != (parity << 4) | slot:
+        failures.append(f"LAG_SELECT reads 0x{model.read(REG_LAG_SELECT):x}")
+    lag_words = [model.read(address) for address in range(LAG_BASE, UNUSED_BASE)]
+    wanted = [int(value) & M32 for pair in zip(totals_i, totals_q) for value in pair]
+    if lag_words != wanted:
+        failures.append("lag words read through LAG_SELECT differ from the per-sample run")
+    model.write(REG_LAG_SELECT, 0x10 | (slot + 1))
+    if model.read(LAG_BASE) is not None:
+        failures.append("a lag word of a buffer that was never dumped reads as defined")
     header = model.records[0].words[0]
     if header != (1 << 18) | (1 << 16) | (13 << 10) | (segments - 16):
         failures.append(f"record header {header:#010x}")
@@ -921,31 +1015,44 @@ def check_epoch_sums():
 def check_hazards():
     """Misplaced host operations must be reported, and the same script with safe timing must pass."""
     generator = np.random.default_rng(3)
-    samples = generator.integers(0, 256, SEGMENT * 48)
+    samples = generator.integers(0, 256, SEGMENT * 64)
     strobes = [SEGMENT * 20 + 9, SEGMENT * 40 + 9]
     slot = 1
     setup = [(OP_WAIT, 64, 0)] + [(OP_WRITE, STATE_BASE + 16 * slot + word, value)
                                    for word, value in enumerate([3, 1000, 0, generator_word(5), 1 << 28])]
 
-    def script(enable_at, status_at, wait_at, rate_at):
+    def script(enable_at, status_at, wait_at, rate_at, keep_running, lag_at, other_buffer, context_at):
         return setup + [
             (OP_WAIT, enable_at, 0), (OP_WRITE, REG_SLOT_ENABLE, 1 << slot),
             (OP_WAIT, status_at, 0), (OP_READ, REG_EPOCH_STATUS, 0),
             (OP_WAIT, wait_at, 0), (OP_READ, REG_DUMP_WAIT + 1, 0),
             (OP_WAIT, rate_at, 0), (OP_WRITE, STATE_BASE + 16 * slot + 1, 2000),
+            (OP_WAIT, SEGMENT * 30, 0), (OP_WRITE, REG_SLOT_ENABLE, int(keep_running) << slot),
+            (OP_WAIT, lag_at, 0), (OP_WRITE, REG_LAG_SELECT, 0x10 | slot), (OP_READ, LAG_BASE + 0x41, 0),
+            (OP_WRITE, REG_LAG_SELECT, (0 if other_buffer else 0x10) | slot), (OP_READ, LAG_BASE + 0x12, 0),
+            (OP_WAIT, context_at, 0), (OP_READ, STATE_BASE + 16 * slot + 12, 0),
+            (OP_READ, STATE_BASE + 16 * slot + 13, 0),
             (OP_END, 0, 0)]
 
-    # slot 1 runs pass 1: its prefetch lies 12 to 25 samples into the next segment
-    safe = run(2, samples, strobes, script(SEGMENT * 12, SEGMENT * 24 + 30, SEGMENT * 25 + 14, SEGMENT * 27 + 50))
-    unsafe = run(2, samples, strobes, script(SEGMENT * 21 - 10, SEGMENT * 24 + 5, SEGMENT * 25 + 30, SEGMENT * 27 + 10))
+    # Slot 1 runs pass 1: its prefetch lies 12 to 25 samples into the next segment. Once it is
+    # disabled at the second strobe, its state words and epoch 1's buffer stay as they are.
+    safe = run(2, samples, strobes, script(SEGMENT * 12, SEGMENT * 24 + 30, SEGMENT * 25 + 14, SEGMENT * 27 + 50,
+                                           False, SEGMENT * 56, False, SEGMENT * 58))
+    unsafe = run(2, samples, strobes, script(SEGMENT * 21 - 10, SEGMENT * 24 + 5, SEGMENT * 25 + 30, SEGMENT * 27 + 10,
+                                             True, SEGMENT * 44, True, SEGMENT * 45 + 10))
     failures = [f"safe script: op {hazard.op_index}: {hazard.text}" for hazard in safe.hazards]
     flagged = {hazard.op_index for hazard in unsafe.hazards}
     for index, what in [(7, "enable at the strobe's segment end"), (9, "EPOCH_STATUS at a window start"),
-                        (11, "DUMP_WAIT during a drain"), (13, "carrier rate inside a prefetch")]:
+                        (11, "DUMP_WAIT during a drain"), (13, "carrier rate inside a prefetch"),
+                        (18, "lag read while the epoch unit reads the buffer"),
+                        (20, "lag read of the buffer being summed"), (22, "lag history read during its write-back"),
+                        (23, "loop rate read while the epoch unit may write it")]:
         if index not in flagged:
             failures.append(f"no hazard for {what}")
     if len(safe.records) != 1:
         failures.append(f"safe script gives {len(safe.records)} records")
+    if None in (safe.reads[18], safe.reads[20], safe.reads[22], safe.reads[23]):
+        failures.append("a safe lag or state read has no defined value")
     return failures
 
 
@@ -968,6 +1075,9 @@ def apply_mutation(name):
         def shifted_rows(extended, count):
             return np.lib.stride_tricks.sliding_window_view(extended, SEGMENT)[:count, ::-1]
         globals()["sign_rows"] = shifted_rows
+    elif name == "lag-order":
+        original = SqmArray.lag_word
+        SqmArray.lag_word = lambda self, address: original(self, address ^ 1)
     elif name == "discriminator-round":
         def floored(early, late):
             if early + late == 0:
@@ -978,7 +1088,7 @@ def apply_mutation(name):
         raise ValueError(f"unknown mutation {name}")
 
 
-MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round"]
+MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round", "lag-order"]
 
 
 def self_test(verbose=True):

@@ -19,6 +19,7 @@ module sqm_array_tb;
     localparam logic [9:0] ADDR_RESULTS_STATUS = 10'h004;
     localparam logic [9:0] ADDR_EPOCH_STATUS = 10'h005;
     localparam logic [9:0] ADDR_STROBE_COUNTS = 10'h006;
+    localparam logic [9:0] ADDR_LAG_SELECT = 10'h007;
     localparam logic [9:0] ADDR_DUMP_WAIT = 10'h008;
     localparam logic [9:0] ADDR_RESULTS = 10'h200;
 
@@ -117,6 +118,7 @@ module sqm_array_tb;
 
     // Check counts
     int record_words = 0;
+    int early_words = 0;
     int records_checked = 0;
     int epochs_checked = 0;
     int script_reads = 0;
@@ -129,6 +131,8 @@ module sqm_array_tb;
     int writes_taken = 0;
     int writes_lost = 0;
     int transfers = 0;
+    int lag_reads = 0;
+    int longest_lag_read = 0;
 
     // Case data
     logic [8:0] sample_mem [SAMPLE_LIMIT];
@@ -158,6 +162,7 @@ module sqm_array_tb;
     int next_sample = 0;
     int strobe_next = 0;
     logic random_stream = 1'b0;
+    logic strobe_request = 1'b0;
     logic stream_done = 1'b0;
     int streamed = 0;
     logic core_reset_pending = 1'b0;
@@ -181,6 +186,7 @@ module sqm_array_tb;
     int served_half [2];
     int served_epoch [2];
     int served_count = 0;
+    logic ready_fresh = 1'b1;
 
     // Epoch bookkeeping for the rate figure, counted from the last core reset
     int epoch_start [EPOCH_LIMIT];
@@ -208,13 +214,14 @@ module sqm_array_tb;
 
     task automatic finish_pass();
         int total;
-        total = record_words + script_reads + register_checks + sweep_checks + epoch_status_checks;
-        $display("checked %0d record words in %0d records of %0d epochs, %0d RESULTS_STATUS rechecks",
-                 record_words, records_checked, epochs_checked, status_rechecks);
+        total = record_words + early_words + script_reads + register_checks + sweep_checks + epoch_status_checks;
+        $display("checked %0d record words in %0d records of %0d epochs, %0d RESULTS_STATUS rechecks, %0d words at RESULTS_READY",
+                 record_words, records_checked, epochs_checked, status_rechecks, early_words);
         $display("checked %0d script reads (%0d more unchecked, %0d script writes), %0d register values, %0d EPOCH_STATUS values",
                  script_reads, script_unchecked_reads, script_writes, register_checks, epoch_status_checks);
         $display("checked %0d reset outcomes (%0d swept writes taken, %0d not taken) over %0d transfers",
                  sweep_checks, writes_taken, writes_lost, transfers);
+        if (lag_reads > 0) $display("%0d lag reads took up to %0d reg_clk cycles each", lag_reads, longest_lag_read);
         if (total == 0) fail("the run checked nothing");
         finished = 1'b1;
         $display("BENCH PASS");
@@ -410,6 +417,10 @@ module sqm_array_tb;
         hold_cycles = from_script ? 0 : $urandom_range(2);
         transfer(1'b0, address, 32'd0, value);
         hold_cycles = 0;
+        if (address[9:7] == 3'b110) begin
+            lag_reads++;
+            if (transfer_cycles > longest_lag_read) longest_lag_read = transfer_cycles;
+        end
         port_release();
     endtask
 
@@ -464,7 +475,7 @@ module sqm_array_tb;
         for (int lane = 0; lane < 4; lane++) begin
             check_register(ADDR_DUMP_WAIT + lane, 32'd0, $sformatf("DUMP_WAIT[%0d] after reset", lane));
         end
-        check_register(10'h007, 32'd0, "unused register");
+        check_register(ADDR_LAG_SELECT, 32'd0, "LAG_SELECT after reset");
 
         // Refused write sets WRITE_REFUSED
         host_write(1'b0, 10'h3FF, 32'h5A5A_0FF0);
@@ -480,6 +491,8 @@ module sqm_array_tb;
         strobe = 1'b0;
         if (random_stream) begin
             smp_data = $urandom();
+            strobe = strobe_request;
+            strobe_request = 1'b0;
         end else begin
             smp_data = sample_mem[next_sample][7:0];
             if (strobe_next < strobe_count && strobe_mem[strobe_next] == next_sample) begin
@@ -585,6 +598,7 @@ module sqm_array_tb;
 
     task automatic start_core_era();
         core_resets++;
+        ready_fresh = 1'b1;
         done_epoch[0] = -1;
         done_epoch[1] = -1;
         irq_enable_shadow = 5'd0;
@@ -684,12 +698,43 @@ module sqm_array_tb;
         end
     endtask
 
+    // Records are complete when RESULTS_READY rises, so the last record of the group, the last
+    // that the epoch unit writes, is read before anything else. This needs an interrupt that only
+    // a newly valid half can have raised: none may have been served after the last clear.
+    task automatic check_last_record();
+        int epoch;
+        int last;
+        int slot;
+        int half;
+        int resets;
+        int word;
+        logic [31:0] value;
+        resets = core_resets;
+        epoch = expected_epoch();
+        if (epoch < 0) return;
+        last = record_next;
+        while (last + 1 < record_count && record_epoch(last + 1) == epoch && record_era[last + 1] == core_era) last++;
+        slot = expect_mem[9 * last][7:0];
+        half = epoch % 2;
+        for (int i = 0; i < 3; i++) begin
+            word = i == 0 ? 7 : i == 1 ? 3 : 0;
+            host_read(1'b0, ADDR_RESULTS + 128 * half + 8 * slot + word, value);
+            if (resets != core_resets) return;
+            early_words++;
+            if (value != expect_mem[9 * last + 1 + word]) begin
+                fail($sformatf("epoch %0d slot %0d word %0d reads 0x%08h at RESULTS_READY, expected 0x%08h",
+                               epoch, slot, word, value, expect_mem[9 * last + 1 + word]));
+            end
+        end
+    endtask
+
     task automatic serve_status(output logic quiet);
         logic [31:0] status;
         logic [31:0] halves;
         logic irq_seen;
         int resets;
         resets = core_resets;
+        if (irq && ready_fresh && irq_enable_shadow == 5'd1) check_last_record();
         host_read(1'b0, ADDR_STATUS, status);
         irq_seen = irq_at_acknowledge;
         quiet = !status[0];
@@ -701,6 +746,7 @@ module sqm_array_tb;
         host_read(1'b0, ADDR_RESULTS_STATUS, halves);
         serve_ready(halves);
         host_write(1'b0, ADDR_STATUS, 32'd1);
+        ready_fresh = 1'b1;
         forever begin
             host_read(1'b0, ADDR_RESULTS_STATUS, halves);
             if (resets == core_resets) begin
@@ -714,6 +760,7 @@ module sqm_array_tb;
             end
             serve_ready(halves);
             if (served_count == 0) break;
+            ready_fresh = 1'b0;
         end
     endtask
 
@@ -987,7 +1034,97 @@ module sqm_array_tb;
             end
         end
         verify_words();
+        held_clear();
+        clear_race();
         finish_pass();
+    endtask
+
+    // A strobe within 16 segments of a core reset is an overrun at the end of its segment
+    task automatic overrun_strobe(input int segments);
+        int target;
+        @(negedge clk);
+        strobe_request = 1'b1;
+        target = streamed + 64 * segments;
+        wait (streamed >= target);
+    endtask
+
+    // A write acts once, however long the host keeps its request up: an overrun while the
+    // request of a W1C clear is still held must stay set
+    task automatic held_clear();
+        logic [31:0] unused;
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (40) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        host_edge();
+        overrun_strobe(2);
+        check_register(ADDR_STATUS, 32'h0000_0002, "STATUS after an overrun");
+        check_register(ADDR_STROBE_COUNTS, 32'd1, "STROBE_COUNTS after an overrun");
+
+        port_acquire(1'b0);
+        hold_cycles = 400;
+        fork
+            transfer(1'b1, ADDR_STATUS, 32'h0000_0002, unused);
+            begin
+                wait (reg_ack);
+                overrun_strobe(1);
+            end
+        join
+        hold_cycles = 0;
+        port_release();
+        check_register(ADDR_STATUS, 32'h0000_0002, "STATUS after an overrun during a held W1C clear");
+        check_register(ADDR_STROBE_COUNTS, 32'd2, "STROBE_COUNTS after the second overrun");
+    endtask
+
+    // A W1C clear acts in one clock, so an overrun just after the acknowledge of the clear must
+    // stay set. Each try moves the clear by a clock past the end of the strobe's segment. The
+    // core clears before it raises its acknowledge, which passes two reg_clk flops before reg_ack
+    // shows it (75 ns at least), and the overrun comes two clocks after the last sample, so the
+    // outcome is certain while reg_ack is seen less than six clocks after that sample.
+    task automatic clear_race();
+        logic [31:0] unused;
+        int first;
+        int last;
+        int applicable;
+        int mark;
+        realtime segment_end;
+
+        // rst_n is released right after a sample, which the core still ignores, so the next
+        // sample is the first of segment 0
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (40) @(negedge clk);
+        mark = streamed;
+        wait (streamed != mark);
+        rst_n = 1'b1;
+        first = streamed;
+        applicable = 0;
+        for (int k = 1; k <= 14; k++) begin
+            last = first + 64 * k + 63;
+            wait (streamed > last - 64);
+            strobe_request = 1'b1;
+            wait (streamed >= last - 4);
+            repeat (k - 1) @(negedge clk);
+            fork
+                begin
+                    wait (streamed > last);
+                    segment_end = $realtime;
+                end
+                begin
+                    port_acquire(1'b0);
+                    transfer(1'b1, ADDR_STATUS, 32'h0000_0002, unused);
+                    port_release();
+                end
+            join
+            if (acknowledge_time < segment_end + 6.0 * clk_period) begin
+                applicable++;
+                check_register(ADDR_STATUS, 32'h0000_0002,
+                               $sformatf("STATUS after an overrun at the end of a segment %0.1f ns before reg_ack of its clear",
+                                         acknowledge_time - segment_end));
+            end
+        end
+        if (applicable < 8) fail($sformatf("only %0d clears were acknowledged in time to judge them", applicable));
     endtask
 
     // EPOCH_STATUS after a core reset counts only the samples that followed it
@@ -1110,6 +1247,63 @@ module sqm_array_tb;
         finish_pass();
     endtask
 
+    // Memories must ignore the host while scan_en or test_mode is high
+    task automatic scan_write(input int slot);
+        logic [31:0] fresh;
+        fresh = word_value[slot] ^ 32'h8421_0FF0 ^ $urandom();
+        @(negedge clk);
+        scan_en = 1'b1;
+        host_write(1'b0, word_address(slot), fresh);
+        @(negedge clk);
+        scan_en = 1'b0;
+        check_register(word_address(slot), word_value[slot],
+                       $sformatf("carrier rate of slot %0d after a write with scan_en high", slot));
+    endtask
+
+    // Both resets low around every change of test_mode
+    task automatic enter_test_mode(input logic value);
+        @(negedge clk);
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (40) @(negedge clk);
+        test_mode = value;
+        repeat (40) @(negedge clk);
+        reg_rst_n = 1'b1;
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        host_edge();
+    endtask
+
+    task automatic test_scan_hold();
+        watchdog_ns = 2.0e6;
+        reset_all();
+        check_reset_values();
+        init_words();
+        verify_words();
+
+        // scan_en high across whole transfers
+        for (int slot = 0; slot < num_slots; slot++) scan_write(slot);
+        verify_words();
+
+        // the same port and words take the write once scan_en is low
+        for (int slot = 0; slot < num_slots; slot += 3) begin
+            word_value[slot] = word_value[slot] ^ 32'h0F0F_1234;
+            host_write(1'b0, word_address(slot), word_value[slot]);
+        end
+        verify_words();
+
+        // in test mode the register port runs on clk, and its writes must not reach the memory
+        enter_test_mode(1'b1);
+        for (int slot = 1; slot < num_slots; slot += 2) begin
+            host_write(1'b0, word_address(slot), word_value[slot] ^ 32'h00FF_0001);
+        end
+        enter_test_mode(1'b0);
+        check_core_cleared(1'b1, 32'd0);
+        verify_words();
+        finish_pass();
+    endtask
+
     // Run selection
     initial begin
         void'($value$plusargs("period_ns=%f", clk_period));
@@ -1123,6 +1317,8 @@ module sqm_array_tb;
             test_reg_reset();
         end else if (test_name == "core_reset_sweep") begin
             test_core_reset_sweep();
+        end else if (test_name == "scan_hold") begin
+            test_scan_hold();
         end else begin
             run_case(case_folder);
         end
