@@ -5,7 +5,8 @@ Before the RTL was written the plan of sqm_array was reviewed by working concret
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. A second reading of the plan added cases 9 to
 13. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
-row stays open until that test or run passes; the status column says where each stands.
+row stays open until that test or run passes; the status column says where each stands at commit
+b5a797e.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ row stays open until that test or run passes; the status column says where each 
        history, the epoch unit rebuilds the loop state, and the first results are partial
      - bench run ``slot_start``; gate-level runs from random states (no result before a slot is
        enabled)
-     - RUNSTATUS
+     - bench run passes; gate-level runs wait for the final netlist
    * - 2
      - A lane's prefetch of a state word on the edge where a host write to it is latched gets an
        undefined read (about one host write in 320, and the epoch unit's loop writes at a fixed phase)
@@ -35,7 +36,7 @@ row stays open until that test or run passes; the status column says where each 
        forward the write data
      - bench run ``aiding`` (back-to-back rewrites over many segments land in every clock of the
        window, results against the model); RTL assertion in ``state_memory``
-     - RUNSTATUS
+     - bench run passes
    * - 3
      - A core reset after the core has acknowledged a read clears the acknowledge and the read data,
        so the register side completes with zero data; a register-port reset during a write clears
@@ -45,7 +46,7 @@ row stays open until that test or run passes; the status column says where each 
        every phase of the handshake
      - bench runs ``reg_reset`` and ``core_reset_sweep`` (each reset alone at every offset of a read
        and a write, then an access in the first cycle after the reset)
-     - RUNSTATUS
+     - bench runs pass
    * - 4
      - A slot reprogrammed mid-epoch files one satellite's fit under another's PRN and mixes both in
        one buffer
@@ -54,7 +55,7 @@ row stays open until that test or run passes; the status column says where each 
        slot is idle (not enabled, not in the current or the closed epoch); records carry PRN, epoch
        and partial flag
      - bench run ``reprogram``
-     - RUNSTATUS
+     - bench run passes
    * - 5
      - A core reset while a results half is written leaves a torn half that reads as complete; an
        asynchronous clear near a clock edge could disturb an SRAM write
@@ -63,13 +64,13 @@ row stays open until that test or run passes; the status column says where each 
        flops with a synchronous reset
      - bench run ``core_reset`` (reset during a results write and during a context write-back; no
        half valid afterwards, host words unchanged)
-     - RUNSTATUS
+     - bench run passes
    * - 6
      - Without a strobe the bank sums of a strong signal wrap after about 1.17 s
      - medium
      - An epoch closes on its own after 512 segments, flagged as a timeout
      - bench run ``timeout``
-     - RUNSTATUS
+     - bench run passes
    * - 7
      - A clock trunk from the southwest pin to the middle of the bank array brings the clock back to
        lane 0 over 4.6 mm: 4.5 to 4.7 ns of insertion at ss against the 3.8 ns limit
@@ -95,7 +96,7 @@ row stays open until that test or run passes; the status column says where each 
        and a restarting slot's first pass skips samples 0 to k - 1, so the start words hold at the
        strobe sample
      - bench run ``slot_start`` (k = 0, 17, 40, 63)
-     - RUNSTATUS
+     - bench run passes
    * - 10
      - A slot disabled and enabled again within one epoch reads 1 at both epoch changes, so it kept
        the old satellite's code state under the new PRN
@@ -103,7 +104,7 @@ row stays open until that test or run passes; the status column says where each 
      - A restart flag per slot, set by every 0-to-1 write of its enable bit and consumed at the next
        epoch change; start words and PRN are refused unless the slot is idle
      - bench run ``reprogram``
-     - RUNSTATUS
+     - bench run passes
    * - 11
      - In scan capture the register-port flops run on clk through the clock mux, but func treats
        the crossing as asynchronous and a shift mode with scan_en held at 1 disables the functional
@@ -122,7 +123,7 @@ row stays open until that test or run passes; the status column says where each 
        synchronous reset blocks every later access
      - crossings check (rst_n through a synchronizer); recovery and removal timing of the core reset;
        bench run ``core_reset`` (host words unchanged)
-     - RUNSTATUS
+     - bench run passes; crossings and recovery timing wait for the final netlist
    * - 13
      - A results half stays valid while the next-but-one epoch overwrites it, so a host that reads
        late gets a record that mixes two epochs under one epoch number
@@ -131,7 +132,7 @@ row stays open until that test or run passes; the status column says where each 
        epoch beside it in RESULTS_STATUS; the host checks it before and after reading a record
      - every bench run that checks records (RESULTS_STATUS read before and after each half);
        ``core_reset``
-     - RUNSTATUS
+     - record checks pass; a directed late read of a half being overwritten is not written yet
 
 Left open by the review: the wire count through the west ends of the shared channels (crossbar
 outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the

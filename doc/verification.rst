@@ -19,7 +19,7 @@ either side of the event it depends on.
 
 ``make model-test`` runs the model's own checks: the first ten chips of PRN 1 to 32 against
 IS-GPS-200, the sine/cosine table, one pass against a plain per-sample loop, one whole epoch, the
-epoch-unit arithmetic on hand-worked cases, and the margin check. Four deliberate mutations of the
+epoch-unit arithmetic on hand-worked cases, and the margin check. Five deliberate mutations of the
 model must each make it fail.
 
 A case folder holds four files that ``$readmemh`` reads:
@@ -78,6 +78,15 @@ has been made, and has a watchdog.
    * - ``core_reset_sweep``
      - rst_n at its minimum length at every offset of a read and a write with samples flowing; both
        resets together after random traffic
+   * - ``scan_hold``
+     - Host writes with scan_en high, then with test_mode high, never reach the state memory. It is
+       an extra bench of the sign-off configuration, because with the chains stitched a high
+       scan_en shifts every flop and the run cannot pass on the final netlist
+
+Every case run also reads lag sums through LAG_SELECT and compares them with the model: a whole
+slot per epoch in ``workload``, the first epoch of every started slot in ``slot_start``, reads
+during the epoch unit's own reads in ``contention``, and reads across a core reset in
+``core_reset``. ``timeout`` runs long enough to carry DUMP_WAIT past 2^16.
 
 Unit bench and proof
 --------------------

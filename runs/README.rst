@@ -75,5 +75,17 @@ ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts do not exi
      - not routed
      - not routed
 
-Records: ``first-placement.rst``. Picture: ``placement.png`` (placement of the same RTL without
-timing-driven placement, 47,049 cells, which gave -4.822 ns).
+   * - ``second-placement``: epoch unit's squarer and divider split over two clocks
+     - b5a797e
+     - global placement and repair
+     - 43,181
+     - 48,985
+     - 48.0%
+     - -2.264
+     - -90.7
+     - +0.062
+     - not routed
+     - not routed
+
+Records: ``first-placement.rst``, ``second-placement.rst``. Picture: ``placement.png``, of the
+second placement.

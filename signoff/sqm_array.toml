@@ -19,6 +19,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Host writes with scan_en or test_mode high must not reach the memories. Once the
+# chains are stitched, raising scan_en shifts every flop, so this run cannot pass on
+# the final netlist and stays out of the design's own bench list.
+[[extra_bench]]
+top = "sqm_array_tb"
+files = ["tb/sqm_array_tb.sv"]
+plusargs = ["+test=scan_hold"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
