@@ -47,7 +47,7 @@ lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
 	  -v $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early

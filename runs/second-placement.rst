@@ -39,7 +39,8 @@ ripple chains under the stock adder cells. The same split over two clocks is the
 The lanes stay within 0.6 ns.
 
 The floorplan check now passes the supply connections (global_connect after the last
-legalization). Seven of the eight chains trace from scan_in to scan_out through the repair
-buffers; chain 7 (1,201 of 1,488 flops traced) breaks at a cell that the check does not follow,
-so chain integrity after repair is still open. ``signoff run --early`` passed on the first
+legalization) and traces all eight chains from scan_in to scan_out (1,487 and 1,488 flops) through
+the repair buffers, probe buffers included, which it first did not follow. With one pin moved to the
+north edge it fails, as it should (``make check-floorplan-demo``). The constraint checks of both
+modes are clean on this database. ``signoff run --early`` passed on the first
 placement's database; it was not repeated on this one.

@@ -188,7 +188,7 @@ proc next_on_chain {net depth} {
     if {$depth == 0} { return "" }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|probec)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|probe)} [[$inst getMaster] getName]]} {
             set next [next_on_chain [[$inst findITerm X] getNet] [expr {$depth - 1}]]
             if {$next ne ""} { return $next }
         }
@@ -202,7 +202,7 @@ proc ports_on_net {net depth} {
     if {$depth == 0} { return $ports }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|probec)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|probe)} [[$inst getMaster] getName]]} {
             lappend ports {*}[ports_on_net [[$inst findITerm X] getNet] [expr {$depth - 1}]]
         }
     }
