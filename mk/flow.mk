@@ -16,8 +16,8 @@ ORFS_WORK := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/sqm_array/base
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc constraints/shared.sdc
-FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.odb flow/common.tcl flow/floorplan.tcl
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb flow/common.tcl flow/scan.tcl flow/reports.tcl flow/place.tcl \
+FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/reports.tcl flow/place.tcl \
     constraints/func.sdc constraints/shared.sdc
 
 export FLOW_DIR
@@ -55,13 +55,15 @@ $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.key $(SRAM_LIBS)
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/synth_cells.txt flow/cell_count.tcl
 
-$(FLOW_DIR)/floorplan.key: FORCE
+# A stage's key holds its scripts and the key of the stage before it, so a
+# change anywhere upstream reaches it by content
+$(FLOW_DIR)/floorplan.key: $(FLOW_DIR)/synth.key FORCE
 	$(call stage_key,floorplan,$(FLOORPLAN_INPUTS))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key $(FLOW_DIR)/synth.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_DIR)/placed.key: FORCE
+$(FLOW_DIR)/placed.key: $(FLOW_DIR)/floorplan.key FORCE
 	$(call stage_key,place,$(PLACE_INPUTS))
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.key $(FLOW_DIR)/floorplan.odb
