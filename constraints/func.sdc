@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports test_mode]
 # No scan shift. The flow lifts this to time the shift paths as well.
 set_case_analysis 0 [get_ports scan_en]
 
+# The timer's search for clocks at registers passes the clock mux despite the
+# case analysis on its select, so clk's arc through it is cut by name too.
+set_disable_timing -from A1 -to X [get_cells u_clock_mux/u_cell]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

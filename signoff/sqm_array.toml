@@ -7,7 +7,7 @@ patience = 4
 revision = "base"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
@@ -37,6 +37,12 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell meets; the
+# flow reads their Liberty without it and the SDC holds every pin to 0.75 ns.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "characterized only up to 0.04 ns of input slew, which no sky130hd cell drives"
 
 # scan ports, against clk in both modes (interface document)
 [[timing.port]]
