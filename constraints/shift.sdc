@@ -34,8 +34,10 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {reg_req reg_write reg_addr[*
 set_output_delay {*}$core_clock -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# reg_clk stops at the clock mux in test mode; a delay keeps the port constrained
-set_input_delay {*}$core_clock 0.0 [get_ports reg_clk]
+# reg_clk stops at the clock mux in test mode; it gets the scan ports' budget so that
+# the port stays constrained
+set_input_delay {*}$core_clock -max 10.0 [get_ports reg_clk]
+set_input_delay {*}$core_clock -min 0.0 [get_ports reg_clk]
 
 # Resets
 set_input_delay {*}$core_clock 0.0 [get_ports {rst_n reg_rst_n}]

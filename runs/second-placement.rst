@@ -42,5 +42,9 @@ The floorplan check now passes the supply connections (global_connect after the 
 legalization) and traces all eight chains from scan_in to scan_out (1,487 and 1,488 flops) through
 the repair buffers, probe buffers included, which it first did not follow. With one pin moved to the
 north edge it fails, as it should (``make check-floorplan-demo``). The constraint checks of both
-modes are clean on this database. ``signoff run --early`` passed on the first
-placement's database; it was not repeated on this one.
+modes are clean on this database once the func SDC cuts clk's arc through the clock mux (81
+register-port flops otherwise report both clocks despite the case analysis on test_mode) and the
+shift SDC gives reg_clk an input delay; both lines are in the committed SDC. ``signoff run --early`` on this database
+first failed sdc, because reg_clk had no budget in shift. reg_clk now carries the scan ports'
+10 ns in shift, in the SDC and in the sign-off configuration, and the run passes lock, sdc,
+constrained, exceptions and placement (taps): SIGNOFF PARTIAL.

@@ -74,6 +74,12 @@ name = ["reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# reg_clk goes nowhere in test mode, where the clock mux selects clk
+[[timing.port]]
+name = "reg_clk"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 [[timing.port]]
 name = "irq"
 modes = ["shift"]

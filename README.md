@@ -14,7 +14,7 @@ Placement after global placement and repair, run `second-placement` (commit b5a7
 
 ## Targets and results
 
-Figures come from the runs named beside them; the commit is the one each run built. Nothing is
+Figures come from the runs named beside them; the commit is the one each run built. README figures as of the commit that last changed this file. Nothing is
 routed yet, so every layout figure is from global placement with ideal clocks.
 
 | Target (specification) | Measured | Run, commit |
@@ -22,7 +22,7 @@ routed yet, so every layout figure is from global placement with ideal clocks.
 | Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | WNS -2.264 ns, TNS -90.7 ns at placement (not met) | `second-placement`, b5a797e |
 | Hold 50 ps at ff_n40C_1v95 | +0.062 ns at placement | `second-placement`, b5a797e |
 | Register port 20 MHz, 1.5 ns uncertainty | no reg_clk path fails at placement | `second-placement`, b5a797e |
-| Port budgets (5.5, 6.5, 20, 6.0 ns) | constraints pass `signoff --early` (sdc, constrained, exceptions) | `first-placement`, 5d65ee2 |
+| Port budgets (5.5, 6.5, 20, 6.0 ns) | constraints pass `signoff --early` (sdc, constrained, exceptions, taps) on the placed database | `second-placement`, SDC of this commit |
 | Insertion delay at most 3.8 ns, skew 0.7 ns | no clock tree yet | - |
 | Modes func and shift, 8 scan chains, clock gating | both SDCs written; 8 chains of 1,487 and 1,488 flops, all traced from scan_in to scan_out by the floorplan check | `second-placement`, b5a797e |
 | Rectangle 1.5:1, 45% at the start | core 3,254.96 x 2,170.56 um, 45.0% at floorplan, 48.0% placed | `second-placement`, b5a797e |
