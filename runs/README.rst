@@ -87,5 +87,20 @@ ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts do not exi
      - not routed
      - not routed
 
+   * - ``make flow-ci`` from a clean checkout (SDC with the clock-mux cut)
+     - 90c8f6d
+     - global placement and repair
+     - 43,276
+     - 49,191
+     - 48.0%
+     - -1.948
+     - not recorded
+     - +0.062
+     - not routed
+     - not routed
+
+The clean-checkout run also passed the constraint checks of both modes and the floorplan check
+(all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
+
 Records: ``first-placement.rst``, ``second-placement.rst``. Picture: ``placement.png``, of the
 second placement.

@@ -19,7 +19,7 @@ routed yet, so every layout figure is from global placement with ideal clocks.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | WNS -2.264 ns, TNS -90.7 ns at placement (not met) | `second-placement`, b5a797e |
+| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | WNS -2.264 ns, TNS -90.7 ns at placement (not met); -1.948 ns in the clean-checkout CI flow | `second-placement`, b5a797e; `make flow-ci`, 90c8f6d |
 | Hold 50 ps at ff_n40C_1v95 | +0.062 ns at placement | `second-placement`, b5a797e |
 | Register port 20 MHz, 1.5 ns uncertainty | no reg_clk path fails at placement | `second-placement`, b5a797e |
 | Port budgets (5.5, 6.5, 20, 6.0 ns) | constraints pass `signoff --early` (sdc, constrained, exceptions, taps) on the placed database | `second-placement`, SDC of this commit |
