@@ -59,9 +59,9 @@ module epoch_unit #(
     // slot's last grant and busy for 2 x 18 clocks and the take: 48 free
     // clocks a slot at most, 16 x 48 = 768 or 12 periods of 64, the last
     // grant by window clock 127 of window 12. The last record follows within
-    // 10 clocks to Ps, 2 x 18 of division, 3 of loop arithmetic and the
-    // writes, 32 clocks of state memory wait at most: 89 clocks.
-    // worst case = 12 x 320 + 128 + 89 = 4,057 clocks < 14 x 320 = 4,480
+    // 10 clocks to Ps, 2 x 18 of division, 15 of loop arithmetic and the
+    // writes, 32 clocks of state memory wait at most: 101 clocks.
+    // worst case = 12 x 320 + 128 + 101 = 4,069 clocks < 14 x 320 = 4,480
     // The restart rebuild takes 7 clocks a slot plus state memory waits and
     // is done in window 0, 16 segments or more before a lane reads the word.
     localparam [15:0] SLOT_MASK = (NUM_LANES >= 4) ? 16'hFFFF : ((16'd1 << (4 * NUM_LANES)) - 16'd1);
@@ -129,17 +129,34 @@ module epoch_unit #(
         end
     endfunction
 
+    // Two's complement of a word when negative is set, built without a
+    // carry chain: a bit flips when any bit below it is set, counting any
+    // bits dropped below the word. The synthesis flow maps every + to a
+    // ripple of adder cells, which is too slow for these negations.
+    function [31:0] negate;
+        input [31:0] word;
+        input        negative;
+        input        dropped;
+        reg          below;
+        integer i;
+        begin
+            below = dropped;
+            for (i = 0; i < 32; i = i + 1) begin
+                negate[i] = word[i] ^ (negative & below);
+                below = below | word[i];
+            end
+        end
+    endfunction
+
     // Bank words are saturated to 22-bit magnitudes (at most 2^22 - 1).
     // An epoch of at most 512 segments keeps every word within 3,670,016
     // in size, so P is exact for every word the banks can hold.
     function [21:0] magnitude;
         input [31:0] word;
-        reg [31:0] ones;
-        reg        oversize;
+        reg [31:0] size;
         begin
-            ones = word ^ {32{word[31]}};
-            oversize = (|ones[31:22]) | (word[31] & (&ones[21:0]));
-            magnitude = oversize ? 22'h3FFFFF : ones[21:0] + {21'd0, word[31]};
+            size = negate(word, word[31], 1'b0);
+            magnitude = (|size[31:22]) ? 22'h3FFFFF : size[21:0];
         end
     endfunction
 
@@ -185,7 +202,7 @@ module epoch_unit #(
     reg         power_final;
     reg         fit_first;
     reg         fit_second;
-    reg  [21:0] magnitude_i;
+    reg  [21:0] square_input;
     reg  [21:0] magnitude_q;
     reg  [44:0] tree_sum;
     reg  [44:0] tree_carry;
@@ -195,20 +212,24 @@ module epoch_unit #(
     reg  [4:0]  fit_lag;
     reg  [3:0]  fit_slot;
     reg  [31:0] sum_power;
+    reg  [1:0]  sum_carry;
     reg  [34:0] sum_weighted;
+    reg  [2:0]  weight_carry;
     reg  [28:0] early_power;
     reg         rising_done;
     reg         falling_done;
 
     // slope divider
     reg         slope_busy;
-    reg  [2:0]  slope_count;
+    reg  [3:0]  slope_count;
     reg         slope_pending;
     reg         slope_negative;
     reg         slope_falling;
     reg  [3:0]  slope_slot;
     reg  [4:0]  slope_remainder;
     reg  [27:0] slope_quotient;
+    reg         slope_dropped;
+    reg  [2:0]  slope_carry;
 
     // discriminator divider
     reg  [2:0]  delay_state;
@@ -221,6 +242,7 @@ module epoch_unit #(
 
     // loop stage
     reg  [2:0]  loop_state;
+    reg  [2:0]  loop_phase;
     reg         loop_started;
     reg  [1:0]  loop_issued;
     reg  [1:0]  loop_returned;
@@ -231,6 +253,8 @@ module epoch_unit #(
     reg  [5:0]  loop_prn;
     reg  [31:0] filter_word;
     reg  [31:0] rate_word;
+    reg  [27:0] loop_low;
+    reg  [3:0]  loop_carry;
 
     wire [4:0]  loop_next = next_slot(active_prev & SLOT_MASK, loop_slot, ~loop_started);
 
@@ -393,9 +417,9 @@ module epoch_unit #(
                 // The last lag of an edge loads the slope divider 10 clocks
                 // after its grant, and lag 40 loads the discriminator
                 // divider. Hold them until the divider will be free: a
-                // division that has taken its first step finishes within 6
+                // division past its first four clocks finishes within 8
                 // clocks and waits at most 2 for the results port.
-                if ((read_lag == 5'd7 || read_lag == 5'd16) && slope_busy && !slope_pending && slope_count == 3'd0)
+                if ((read_lag == 5'd7 || read_lag == 5'd16) && slope_busy && !slope_pending && slope_count < 4'd4)
                     read_request <= 1'b0;
                 else if (read_lag == 5'd16 && delay_state != DELAY_IDLE)
                     read_request <= 1'b0;
@@ -434,7 +458,10 @@ module epoch_unit #(
     end
 
     // Capture. The bank of each read in flight is kept here, so the capture
-    // does not wait for a decode of eu_rvalid.
+    // does not wait for a decode of eu_rvalid. The squarer input is a
+    // register of its own, loaded with the I magnitude at the capture and
+    // with the Q magnitude in the clock after, so no select is in front of
+    // the tree.
     wire [1:0]  bank = flight_bank[5:4];
     wire [31:0] word_i = eu_rdata_i[32*bank +: 32];
     wire [31:0] word_q = eu_rdata_q[32*bank +: 32];
@@ -443,14 +470,22 @@ module epoch_unit #(
 
     clock_gate u_gate_capture (
         .clk       (clk),
-        .enable    (read_flight[2]),
+        .enable    (read_flight[2] | square_first),
         .scan_en   (scan_en),
         .gated_clk (capture_clk)
     );
 
     always @(posedge capture_clk) begin
-        magnitude_i <= magnitude(word_i);
-        magnitude_q <= magnitude(word_q);
+        if (read_flight[2])
+            magnitude_q <= magnitude(word_q);
+        square_input <= read_flight[2] ? magnitude(word_i) : magnitude_q;
+    end
+
+    // Q moves into the squarer input in the clock after its capture, which
+    // must not be the capture of the next lag.
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(read_flight[2] && square_first));
     end
 
     // squarer: I^2 in the first clock, Q^2 plus I^2 in the second
@@ -461,7 +496,7 @@ module epoch_unit #(
     square_tree #(
         .WIDTH (22)
     ) u_square_tree (
-        .x            (square_second ? magnitude_q : magnitude_i),
+        .x            (square_input),
         .addend_sum   ({45{square_second}} & tree_sum),
         .addend_carry ({45{square_second}} & tree_carry),
         .sum          (square_sum),
@@ -525,8 +560,8 @@ module epoch_unit #(
     end
 
     // Edge fits. Ps is held for two clocks; x = 2k - 7 is split into two
-    // signed powers of two (-7 = -8 + 1, -5 = -4 - 1, ..., 7 = 8 - 1) and
-    // added one per clock.
+    // signed powers of two (-7 = -8 + 1, -5 = -4 - 1, ..., 7 = 8 - 1), and
+    // each term is formed in one clock and added in the next.
 
     wire        rising = fit_lag <= 5'd7;
     wire        falling = fit_lag >= 5'd9;
@@ -538,13 +573,33 @@ module epoch_unit #(
     reg         term_zero;
     reg         term_clear;
 
+    // No carry runs through more than 11 bits of a sum in one clock. The
+    // weighted sum adds bits 0 to 8, 9 to 17, 18 to 26 and 27 to 34 side by
+    // side, and each part takes the carry out of the part below one add
+    // later. The sum of powers adds bits 0 to 10 and 22 to 31 in the first
+    // clock of a lag and bits 11 to 21 in the second, and bits 22 to 31
+    // take their carry in at the next lag. The slope divider adds the
+    // carries left in the weighted sum, and the mean write the one left in
+    // the sum of powers.
+    reg  [34:0] weight_addend;
+    reg         weight_negative;
+    reg         weight_clear;
+    reg         weight_add;
+
     wire [34:0] weight_term = {6'd0, scaled_power} << term_shift;
     wire [34:0] weight_operand = ({35{~term_zero}} & weight_term) ^ {35{term_negative}};
-    wire [34:0] weight_base = term_clear ? 35'd0 : sum_weighted;
-    wire [34:0] weight_next = weight_base + weight_operand + {34'd0, term_negative};
+    wire [34:0] weight_base = weight_clear ? 35'd0 : sum_weighted;
+    wire [2:0]  weight_base_carry = weight_clear ? 3'b000 : weight_carry;
+    wire [9:0]  weight_part0 = {1'b0, weight_base[8:0]} + {1'b0, weight_addend[8:0]} + {9'd0, weight_negative};
+    wire [9:0]  weight_part1 = {1'b0, weight_base[17:9]} + {1'b0, weight_addend[17:9]} + {9'd0, weight_base_carry[0]};
+    wire [9:0]  weight_part2 = {1'b0, weight_base[26:18]} + {1'b0, weight_addend[26:18]} + {9'd0, weight_base_carry[1]};
+    wire [7:0]  weight_part3 = weight_base[34:27] + weight_addend[34:27] + {7'd0, weight_base_carry[2]};
 
-    wire [31:0] power_base = term_clear ? 32'd0 : sum_power;
-    wire [31:0] power_next = power_base + {3'd0, scaled_power};
+    wire [11:0] sum_lower_added = {1'b0, sum_power[10:0]} + {1'b0, scaled_power[10:0]};
+    wire [11:0] sum_lower = term_clear ? {1'b0, scaled_power[10:0]} : sum_lower_added;
+    wire [11:0] sum_middle = {1'b0, sum_power[21:11]} + {1'b0, scaled_power[21:11]} + {11'd0, sum_carry[0]};
+    wire [9:0]  sum_upper_added = sum_power[31:22] + {3'd0, scaled_power[28:22]} + {9'd0, sum_carry[1]};
+    wire [9:0]  sum_upper = term_clear ? {3'd0, scaled_power[28:22]} : sum_upper_added;
 
     wire fit_clk;
 
@@ -556,11 +611,33 @@ module epoch_unit #(
     );
 
     always @(posedge fit_clk) begin
-        sum_weighted <= weight_next;
+        weight_addend <= weight_operand;
+        weight_negative <= term_negative;
+        weight_clear <= term_clear;
         if (fit_first)
-            sum_power <= power_next;
+            {sum_carry[0], sum_power[10:0]} <= sum_lower;
+        if (fit_first)
+            sum_power[31:22] <= sum_upper;
+        if (fit_first && term_clear)
+            sum_power[21:11] <= 11'd0;
+        if (fit_second)
+            {sum_carry[1], sum_power[21:11]} <= sum_middle;
         if (fit_first && fit_lag == 5'd0)
             early_power <= scaled_power;
+    end
+
+    wire weight_clk;
+
+    clock_gate u_gate_weight (
+        .clk       (clk),
+        .enable    (weight_add),
+        .scan_en   (scan_en),
+        .gated_clk (weight_clk)
+    );
+
+    always @(posedge weight_clk) begin
+        sum_weighted <= {weight_part3, weight_part2[8:0], weight_part1[8:0], weight_part0[8:0]};
+        weight_carry <= {weight_part2[9], weight_part1[9], weight_part0[9]};
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -569,8 +646,10 @@ module epoch_unit #(
             fit_slot <= 4'd0;
             rising_done <= 1'b0;
             falling_done <= 1'b0;
+            weight_add <= 1'b0;
             {term_clear, term_zero, term_negative, term_shift} <= 5'd0;
         end else begin
+            weight_add <= (fit_first | fit_second) & in_edge;
             {term_clear, term_zero, term_negative, term_shift} <= edge_terms(fit_lag_next, power_final, fit_first);
             rising_done <= fit_second & (fit_lag == 5'd7);
             falling_done <= fit_second & (fit_lag == 5'd16);
@@ -580,14 +659,21 @@ module epoch_unit #(
         end
     end
 
+    // The middle part of the sum of powers is added in the clock after the
+    // first of a lag, which must not be the first of the next lag.
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(fit_first && fit_second));
+    end
+
     // Slope divider, four quotient bits per clock. trunc(N / 84) is the
     // sign of N times floor((|N| >> 2) / 21), and |N| < 2^34 leaves the top
-    // four quotient bits zero, so 28 bits are divided.
-
-    // |N| >> 2 of a negative N is ~N >> 2 plus the carry of ~N + 1 out of
-    // the two bits dropped.
-    wire        weight_round = sum_weighted[34] & (sum_weighted[1:0] == 2'b00);
-    wire [31:0] slope_dividend = (sum_weighted[33:2] ^ {32{sum_weighted[34]}}) + {31'd0, weight_round};
+    // four quotient bits zero, so 28 bits are divided. The last weighted
+    // term is added in the clock of the load, so N is taken in the clock
+    // after it, as the weighted sum holds it. The next three clocks add the
+    // carries left into bits 9, 18 and 27, and the clock after them forms
+    // |N| >> 2 in place.
+    wire [31:0] slope_dividend = negate({slope_remainder[3:0], slope_quotient}, slope_remainder[4], slope_dropped);
     wire        slope_load = rising_done | falling_done;
 
     reg  [4:0]  slope_step_remainder;
@@ -616,11 +702,23 @@ module epoch_unit #(
 
     always @(posedge slope_clk) begin
         if (slope_load) begin
-            slope_remainder <= {1'b0, slope_dividend[31:28]};
-            slope_quotient <= slope_dividend[27:0];
-            slope_negative <= sum_weighted[34];
             slope_falling <= falling_done;
             slope_slot <= fit_slot;
+        end else if (slope_count == 4'd0) begin
+            slope_remainder <= sum_weighted[34:30];
+            slope_quotient <= sum_weighted[29:2];
+            slope_dropped <= |sum_weighted[1:0];
+            slope_carry <= weight_carry;
+        end else if (slope_count == 4'd1) begin
+            {slope_carry[0], slope_quotient[15:7]} <= {1'b0, slope_quotient[15:7]} + {9'd0, slope_carry[0]};
+        end else if (slope_count == 4'd2) begin
+            {slope_carry[0], slope_quotient[24:16]} <= {1'b0, slope_quotient[24:16]} + {9'd0, slope_carry[1]} + {9'd0, slope_carry[0]};
+        end else if (slope_count == 4'd3) begin
+            {slope_remainder, slope_quotient[27:25]} <= {slope_remainder, slope_quotient[27:25]} + {7'd0, slope_carry[2]} + {7'd0, slope_carry[0]};
+        end else if (slope_count == 4'd4) begin
+            slope_negative <= slope_remainder[4];
+            slope_remainder <= {1'b0, slope_dividend[31:28]};
+            slope_quotient <= slope_dividend[27:0];
         end else begin
             slope_remainder <= slope_step_remainder;
             slope_quotient <= slope_step_quotient;
@@ -632,14 +730,14 @@ module epoch_unit #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slope_busy <= 1'b0;
-            slope_count <= 3'd0;
+            slope_count <= 4'd0;
             slope_pending <= 1'b0;
         end else if (slope_load) begin
             slope_busy <= 1'b1;
-            slope_count <= 3'd0;
+            slope_count <= 4'd0;
         end else if (slope_busy && !slope_pending) begin
-            slope_count <= slope_count + 3'd1;
-            if (slope_count == 3'd6)
+            slope_count <= slope_count + 4'd1;
+            if (slope_count == 4'd11)
                 slope_pending <= 1'b1;
         end else if (slope_written) begin
             slope_busy <= 1'b0;
@@ -659,25 +757,31 @@ module epoch_unit #(
 
     wire        delay_load = fit_first & (fit_lag == 5'd16);
     reg         delay_subtract;
-    reg         delay_double;
 
-    // Every add takes two clocks: bits 0 to 18 in the first, kept with
-    // their carry and the upper operand bits, and bits 19 to 31 in the
-    // second, where the sign also decides the quotient bit. The second half
-    // is kept short because the bit decision and the remainder select
-    // follow it.
+    // Every add takes two clocks. The addend of a step, the divisor
+    // doubled or inverted as the step needs, is formed when the step before
+    // ends. The first clock adds the four bytes apart, the lowest with the
+    // carry in and the others both without and with a carry in. The second
+    // picks each byte by the carry out of the byte below, and the sign then
+    // decides the quotient bit and the remainder.
     reg         delay_phase;
-    reg  [19:0] delay_low;
-    reg  [12:0] delay_high_addend;
+    reg  [31:0] delay_addend;
+    reg  [8:0]  delay_byte0;
+    reg  [8:0]  delay_byte1;
+    reg  [8:0]  delay_byte1_carry;
+    reg  [8:0]  delay_byte2;
+    reg  [8:0]  delay_byte2_carry;
+    reg  [7:0]  delay_byte3;
+    reg  [7:0]  delay_byte3_carry;
 
-    wire [31:0] delay_operand = delay_double ? {1'b0, delay_divisor, 1'b0} : {2'd0, delay_divisor};
-    wire [31:0] delay_addend = delay_operand ^ {32{delay_subtract}};
-    wire [19:0] delay_low_sum = {1'b0, delay_remainder[18:0]} + {1'b0, delay_addend[18:0]} + {19'd0, delay_subtract};
-    wire [12:0] delay_high_sum = delay_remainder[31:19] + delay_high_addend + {12'd0, delay_low[19]};
-    wire [31:0] delay_result = {delay_high_sum, delay_low[18:0]};
+    wire [8:0]  delay_pick1 = delay_byte0[8] ? delay_byte1_carry : delay_byte1;
+    wire [8:0]  delay_pick2 = delay_pick1[8] ? delay_byte2_carry : delay_byte2;
+    wire [7:0]  delay_pick3 = delay_pick2[8] ? delay_byte3_carry : delay_byte3;
+    wire [31:0] delay_result = {delay_pick3, delay_pick2[7:0], delay_pick1[7:0], delay_byte0[7:0]};
 
     // The sum is zero when every bit of a ^ b equals the carry that a zero
     // sum would bring in, a | b of the bit below: no wait for the adder.
+    wire [31:0] delay_operand = {2'd0, delay_divisor};
     wire [30:0] delay_either = delay_remainder[30:0] | delay_operand[30:0];
     wire        delay_zero = &((delay_remainder ^ delay_operand) ~^ {delay_either, 1'b0});
     wire        delay_bit = delay_negative ? (delay_result[31] | delay_zero) : ~delay_result[31];
@@ -696,18 +800,26 @@ module epoch_unit #(
     wire delay_arithmetic = (delay_state == DELAY_DIFFERENCE) | (delay_state == DELAY_SUM) | (delay_state == DELAY_DIVIDE);
     wire delay_step = ~delay_arithmetic | delay_phase;
 
+    // The byte sums are taken in every clock of the divider, and only those
+    // of the first clock of a step are used.
     always @(posedge delay_clk) begin
-        if (!delay_step) begin
-            delay_low <= delay_low_sum;
-            delay_high_addend <= delay_addend[31:19];
-        end else begin
+        delay_byte0 <= {1'b0, delay_remainder[7:0]} + {1'b0, delay_addend[7:0]} + {8'd0, delay_subtract};
+        delay_byte1 <= {1'b0, delay_remainder[15:8]} + {1'b0, delay_addend[15:8]};
+        delay_byte1_carry <= {1'b0, delay_remainder[15:8]} + {1'b0, delay_addend[15:8]} + 9'd1;
+        delay_byte2 <= {1'b0, delay_remainder[23:16]} + {1'b0, delay_addend[23:16]};
+        delay_byte2_carry <= {1'b0, delay_remainder[23:16]} + {1'b0, delay_addend[23:16]} + 9'd1;
+        delay_byte3 <= delay_remainder[31:24] + delay_addend[31:24];
+        delay_byte3_carry <= delay_remainder[31:24] + delay_addend[31:24] + 8'd1;
+        if (delay_step) begin
             case (delay_state)
                 DELAY_DIFFERENCE: begin
                     delay_remainder <= delay_result;
                     delay_negative <= delay_result[31];
+                    delay_addend <= {1'b0, delay_divisor, 1'b0};
                 end
                 DELAY_SUM: begin
                     delay_divisor <= delay_result[29:0];
+                    delay_addend <= {2'd0, delay_result[29:0]} ^ {32{~delay_negative}};
                 end
                 DELAY_DIVIDE: begin
                     delay_remainder <= {delay_bit ? delay_result[30:0] : delay_remainder[30:0], 1'b0};
@@ -716,6 +828,7 @@ module epoch_unit #(
                 default: begin
                     delay_remainder <= {3'd0, early_power};
                     delay_divisor <= {1'b0, scaled_power};
+                    delay_addend <= ~{3'd0, scaled_power};
                     delay_slot <= fit_slot;
                 end
             endcase
@@ -730,14 +843,12 @@ module epoch_unit #(
             delay_phase <= 1'b0;
             delay_count <= 4'd0;
             delay_subtract <= 1'b0;
-            delay_double <= 1'b0;
         end else if (!delay_step) begin
             delay_phase <= 1'b1;
         end else begin
             delay_phase <= 1'b0;
-            // operand controls for the coming step
+            // carry in for the coming step
             delay_subtract <= (delay_state == DELAY_IDLE) | ((delay_state == DELAY_SUM || delay_state == DELAY_DIVIDE) & ~delay_negative);
-            delay_double <= delay_state == DELAY_DIFFERENCE;
             case (delay_state)
                 DELAY_IDLE: begin
                     if (delay_load)
@@ -772,12 +883,23 @@ module epoch_unit #(
 
     // Loop stage: read PRN, S and F of the next slot while its lags are
     // read, then take D and form F' = sat(F + D) and
-    // R' = S + (D >>> 5) + (F' >>> 12) through one adder.
+    // R' = S + (D >>> 5) + (F' >>> 12) through one adder. Every add takes
+    // five clocks, seven bits in each of the first four and the top four
+    // bits in the last, each with the carry out of the clock before. The
+    // last clock adds fewer bits because it also tests for overflow and
+    // saturates.
 
+    wire        loop_arithmetic = (loop_state == LOOP_FILTER) | (loop_state == LOOP_PROPORTIONAL) | (loop_state == LOOP_INTEGRAL);
     wire [31:0] loop_d = {{16{loop_discriminator[15]}}, loop_discriminator};
     wire [31:0] loop_a = (loop_state == LOOP_FILTER) ? filter_word : rate_word;
     wire [31:0] loop_b = (loop_state == LOOP_FILTER) ? loop_d : (loop_state == LOOP_PROPORTIONAL) ? {{5{loop_d[31]}}, loop_d[31:5]} : {{12{filter_word[31]}}, filter_word[31:12]};
-    wire [31:0] loop_sum = loop_a + loop_b;
+    wire        loop_last = loop_phase == 3'd4;
+    wire [7:0]  loop_part0 = {1'b0, loop_a[6:0]} + {1'b0, loop_b[6:0]};
+    wire [7:0]  loop_part1 = {1'b0, loop_a[13:7]} + {1'b0, loop_b[13:7]} + {7'd0, loop_carry[0]};
+    wire [7:0]  loop_part2 = {1'b0, loop_a[20:14]} + {1'b0, loop_b[20:14]} + {7'd0, loop_carry[1]};
+    wire [7:0]  loop_part3 = {1'b0, loop_a[27:21]} + {1'b0, loop_b[27:21]} + {7'd0, loop_carry[2]};
+    wire [3:0]  loop_part4 = loop_a[31:28] + loop_b[31:28] + {3'd0, loop_carry[3]};
+    wire [31:0] loop_sum = {loop_part4, loop_low};
     wire        loop_overflow = (loop_a[31] == loop_b[31]) & (loop_sum[31] != loop_a[31]);
     wire [31:0] filter_next = loop_overflow ? {loop_a[31], {31{~loop_a[31]}}} : loop_sum;
     wire        loop_update = active[loop_slot] & ~restart[loop_slot];
@@ -789,7 +911,7 @@ module epoch_unit #(
 
     clock_gate u_gate_loop (
         .clk       (clk),
-        .enable    (loop_take | restart_data | loop_data | (loop_state == LOOP_FILTER) | (loop_state == LOOP_PROPORTIONAL) | (loop_state == LOOP_INTEGRAL)),
+        .enable    (loop_take | restart_data | loop_data | loop_arithmetic),
         .scan_en   (scan_en),
         .gated_clk (loop_clk)
     );
@@ -805,9 +927,17 @@ module epoch_unit #(
             rate_word <= sm_rd_data;
         if (loop_data && loop_returned == 2'd2)
             filter_word <= sm_rd_data;
-        if (loop_state == LOOP_FILTER)
+        if (loop_arithmetic && loop_phase == 3'd0)
+            {loop_carry[0], loop_low[6:0]} <= loop_part0;
+        if (loop_arithmetic && loop_phase == 3'd1)
+            {loop_carry[1], loop_low[13:7]} <= loop_part1;
+        if (loop_arithmetic && loop_phase == 3'd2)
+            {loop_carry[2], loop_low[20:14]} <= loop_part2;
+        if (loop_arithmetic && loop_phase == 3'd3)
+            {loop_carry[3], loop_low[27:21]} <= loop_part3;
+        if (loop_state == LOOP_FILTER && loop_last)
             filter_word <= filter_next;
-        if (loop_state == LOOP_PROPORTIONAL || loop_state == LOOP_INTEGRAL)
+        if ((loop_state == LOOP_PROPORTIONAL || loop_state == LOOP_INTEGRAL) && loop_last)
             rate_word <= loop_sum;
     end
 
@@ -816,6 +946,7 @@ module epoch_unit #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_state <= LOOP_IDLE;
+            loop_phase <= 3'd0;
             loop_started <= 1'b0;
             loop_slot <= 4'd0;
             loop_issued <= 2'd0;
@@ -823,6 +954,7 @@ module epoch_unit #(
             loop_written <= 2'd0;
             loop_records <= 3'd0;
         end else begin
+            loop_phase <= (loop_arithmetic && !loop_last) ? loop_phase + 3'd1 : 3'd0;
             case (loop_state)
                 LOOP_IDLE: begin
                     loop_issued <= 2'd0;
@@ -849,15 +981,19 @@ module epoch_unit #(
                         loop_state <= LOOP_FILTER;
                 end
                 LOOP_FILTER: begin
-                    loop_state <= LOOP_PROPORTIONAL;
+                    if (loop_last)
+                        loop_state <= LOOP_PROPORTIONAL;
                 end
                 LOOP_PROPORTIONAL: begin
-                    loop_state <= LOOP_INTEGRAL;
+                    if (loop_last)
+                        loop_state <= LOOP_INTEGRAL;
                 end
                 LOOP_INTEGRAL: begin
-                    loop_state <= LOOP_WRITE;
-                    loop_written <= loop_update ? 2'd0 : 2'd2;
-                    loop_records <= 3'b111;
+                    if (loop_last) begin
+                        loop_state <= LOOP_WRITE;
+                        loop_written <= loop_update ? 2'd0 : 2'd2;
+                        loop_records <= 3'b111;
+                    end
                 end
                 default: begin
                     if (sm_wr_gnt)
@@ -899,7 +1035,8 @@ module epoch_unit #(
     assign slope_written = slope_write;
     assign records_written = loop_write ? loop_pick : 3'b000;
 
-    wire [31:0] slope_value = ({4'd0, slope_quotient} ^ {32{slope_negative}}) + {31'd0, slope_negative};
+    wire [31:0] slope_value = negate({4'd0, slope_quotient}, slope_negative, 1'b0);
+    wire [9:0]  mean_upper = sum_power[31:22] + {9'd0, sum_carry[1]};
     wire [31:0] header = {epoch_number, epoch_timeout, restart_prev[loop_slot], loop_prn, epoch_segments};
 
     reg  [7:0]  result_address;
@@ -911,7 +1048,7 @@ module epoch_unit #(
             result_data = {3'd0, scaled_power};
         end else if (mean_write) begin
             result_address = {parity, fit_slot, falling_done ? 3'd7 : 3'd5};
-            result_data = {3'd0, sum_power[31:3]};
+            result_data = {3'd0, mean_upper, sum_power[21:3]};
         end else if (slope_pending) begin
             result_address = {parity, slope_slot, slope_falling ? 3'd6 : 3'd4};
             result_data = slope_value;
