@@ -1,0 +1,3 @@
+# Verilog netlist of an OpenROAD database
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
