@@ -17,15 +17,21 @@ foreach master $sram_masters {
     read_liberty -corner fast $flow_dir/lib/${master}_fast.lib
 }
 
+# Probe cells carry metal on every layer, and the lpflow cells are for other
+# supply domains
 proc read_stage_db {name} {
     read_db $::flow_dir/$name.odb
+    set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 }
 
 # Functional constraints with scan_en left free, so that shift paths are timed
-# and get hold repair as well.
+# and get hold repair as well. Setup from the scan inputs counts only in
+# shift, at 50 ns, where sign-off times it; at the functional period it would
+# only draw buffers onto the chains' first flops.
 proc read_flow_sdc {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # Signals on met1 to met4, clocks on met3 and met4, power on met4 and met5

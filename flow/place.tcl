@@ -37,9 +37,10 @@ foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
 
-# Chains and scan enable on the placed flops
+# Chains and scan enable on the placed flops, then a buffer at every port
 stitch_chains 8 60.0
 connect_scan_enable
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 global_connect
 
 # Repair at both corners

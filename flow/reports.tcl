@@ -64,3 +64,11 @@ proc timing_report {} {
     report_checks -path_delay min -scenes fast -group_path_count 1 -digits 3
     path_depth_report slow 20
 }
+
+# Insertion delay of clk at the slow and fast corners, from the pin to every
+# register and macro clock pin
+proc clock_report {} {
+    foreach corner {slow fast} {
+        report_clock_latency -clock clk -scenes $corner
+    }
+}

@@ -27,6 +27,28 @@ proc replace_scan_flops {} {
     return $count
 }
 
+# Remove a net that drives nothing, its driver once none of the driver's
+# outputs is loaded, and so on back through buffers to the tie cell
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        set driver [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} return
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other isSpecial]} continue
+        if {[$iterm isOutputSignal]} return
+        lappend inputs $other
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_unloaded $input }
+}
+
 proc scan_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -69,10 +91,23 @@ proc stitch_chains {chains column_width} {
         set ordered [lsort -integer -index 0 $ordered]
         set insts [lmap item $ordered { lindex $item 2 }]
 
-        # A chain must not end on a synchronizer's first stage
-        if {[string match *stage1* [[lindex $insts end] getName]]} {
-            set insts [concat [lrange $insts 0 end-2] [lindex $insts end] [lindex $insts end-1]]
+        # The flop nearest the scan_out pin ends the chain, since scan_out
+        # keeps its output budget in func too. A chain must not end on a
+        # synchronizer's first stage.
+        set sink_box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
+        set nearest -1
+        set nearest_distance 0
+        for {set index 0} {$index < [llength $insts]} {incr index} {
+            set inst [lindex $insts $index]
+            if {[string match *stage1* [$inst getName]]} continue
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - [$sink_box xMin]) + abs($y - [$sink_box yMin])}]
+            if {$nearest < 0 || $distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
         }
+        set insts [concat [lreplace $insts $nearest $nearest] [list [lindex $insts $nearest]]]
 
         set source [$block findBTerm "scan_in\[$chain\]"]
         set net [$source getNet]
@@ -95,25 +130,17 @@ proc stitch_chains {chains column_width} {
         set tie [$sink getNet]
         $sink disconnect
         $sink connect $net
-        if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
-            set driver [[lindex [$tie getITerms] 0] getInst]
-            odb::dbNet_destroy $tie
-            set used 0
-            foreach iterm [$driver getITerms] {
-                set other [$iterm getNet]
-                if {$other ne "NULL" && ![$other isSpecial]} { incr used }
-            }
-            if {!$used} { odb::dbInst_destroy $driver }
-        }
+        if {$tie ne "NULL"} { remove_unloaded $tie }
         lappend lengths [llength $insts]
     }
     puts "Stitched $chains chains of [join $lengths {, }] flops"
     return $lengths
 }
 
-# scan_en reaches every scan flop. The resizer spent over half an hour on that
-# one net during placement, so the flow builds its tree itself: a buf_4 for
-# the flops of each small tile, a buf_16 for the buffers of each large one.
+# scan_en reaches every scan flop and clock gate. The resizer spent over half
+# an hour on that one net during placement, so the flow builds its tree
+# itself: a buf_4 for the enables of each small tile, a buf_16 for the buffers
+# of each larger one, and a root buffer at the pin.
 proc buffer_tree {loads tile master prefix} {
     set block [ord::get_db_block]
     set tile [expr {round($tile * [$block getDbUnitsPerMicron])}]
@@ -126,12 +153,13 @@ proc buffer_tree {loads tile master prefix} {
     set buffer_master [[ord::get_db] findMaster $master]
     dict for {key members} $bins {
         set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$key]
-        set net [odb::dbNet_create $block ${prefix}_$key]
+        set net [odb::dbNet_create $block ${prefix}_net_$key]
         [$buffer findITerm X] connect $net
         set sum_x 0
         set sum_y 0
         foreach member $members {
             lassign $member x y load
+            $load disconnect
             $load connect $net
             incr sum_x $x
             incr sum_y $y
@@ -145,10 +173,19 @@ proc buffer_tree {loads tile master prefix} {
 
 proc connect_scan_enable {} {
     set block [ord::get_db_block]
+    set port_net [[$block findBTerm scan_en] getNet]
     set enables [lmap inst [scan_flops] { $inst findITerm SCE }]
+    foreach iterm [$port_net getITerms] { lappend enables $iterm }
     set inputs [buffer_tree $enables 60.0 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
     set inputs [buffer_tree $inputs 240.0 sky130_fd_sc_hd__buf_16 scan_enable_branch]
-    set root [[$block findBTerm scan_en] getNet]
-    foreach input $inputs { $input connect $root }
-    puts "scan_en: [llength $enables] flops behind [llength $inputs] branch buffers"
+    set inputs [buffer_tree $inputs 960.0 sky130_fd_sc_hd__buf_16 scan_enable_trunk]
+    set root [lindex [buffer_tree $inputs 1e6 sky130_fd_sc_hd__buf_16 scan_enable_root] 0]
+
+    # The root buffer sits at the pin
+    set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set root_inst [$root getInst]
+    $root_inst setLocation [expr {max([$core xMin], min([$core xMax] - 20000, [$pin_box xMin]))}] [$core yMin]
+    $root connect $port_net
+    puts "scan_en: [llength $enables] enable pins behind [llength $inputs] trunk buffers"
 }
