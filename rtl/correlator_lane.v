@@ -134,18 +134,8 @@ module correlator_lane #(
     reg [9:0]  g2;
     reg [5:0]  prn;
 
-    // Both NCO adds are carry-select: the upper halves are formed for either
-    // carry while the lower halves add, since a 32-bit ripple of the kit's
-    // adder cells does not fit the clock at the slow corner.
-    wire [16:0] carrier_low = {1'b0, carrier_phase[15:0]} + {1'b0, carrier_rate[15:0]};
-    wire [15:0] carrier_high = carrier_phase[31:16] + carrier_rate[31:16];
-    wire [15:0] carrier_high_carry = carrier_phase[31:16] + carrier_rate[31:16] + 16'd1;
-    wire [31:0] carrier_step = {carrier_low[16] ? carrier_high_carry : carrier_high, carrier_low[15:0]};
-
-    wire [16:0] code_low = {1'b0, code_phase[15:0]} + {1'b0, code_rate[15:0]};
-    wire [16:0] code_high = {1'b0, code_phase[31:16]} + {1'b0, code_rate[31:16]};
-    wire [16:0] code_high_carry = {1'b0, code_phase[31:16]} + {1'b0, code_rate[31:16]} + 17'd1;
-    wire [32:0] code_step = {code_low[16] ? code_high_carry : code_high, code_low[15:0]};
+    wire [31:0] carrier_step = carrier_phase + carrier_rate;
+    wire [32:0] code_step = {1'b0, code_phase} + {1'b0, code_rate};
 
     // A code carry is registered and steps the generators in the next clock,
     // which keeps the adder out of the generator path. code_state is the
