@@ -16,11 +16,16 @@ help:
 	@echo "bank-proof   formal proof of the bank sums"
 	@echo "cases        regenerate tests/cases from the reference model"
 	@echo "model-test   self-checks of the reference model"
-	@echo "synth floorplan place   physical flow stages"
+	@echo "synth floorplan place cts global-route detail-route final gds"
+	@echo "             physical flow stages, each saving its database"
+	@echo "views        hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "scan-shift four-state clock-insertion"
+	@echo "             the project's own checks of the final netlist and layout"
 	@echo "flow-ci      synthesis to global placement with its checks"
 	@echo "signoff-ci   signoff run --only lock,design,bench,mutants"
 	@echo "early        signoff run --early on the placed database"
 	@echo "ci           everything CI runs"
+	@echo "signoff      the layout to GDS, the views, the sign-off command and the own checks"
 
 include $(wildcard mk/*.mk)
 
@@ -51,6 +56,19 @@ signoff-ci:
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+
+# The one target that rebuilds every result from committed files. Every check
+# runs, and the target fails at the end if any of them failed.
+signoff: views
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 || failed="$$failed sign-off"; \
+	tail -n 40 $(BUILD)/signoff/full.log; \
+	for check in scan-shift four-state clock-insertion check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/bank $(BUILD)/model $(BUILD)/signoff

@@ -5,8 +5,8 @@ Before the RTL was written the plan of sqm_array was reviewed by working concret
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. A second reading of the plan added cases 9 to
 13. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
-row stays open until that test or run passes; the status column says where each stands at commit
-b5a797e.
+row stays open until that test or run passes; the status column says where each stands at the commit
+that last changed this file.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +75,15 @@ b5a797e.
      - A clock trunk from the southwest pin to the middle of the bank array brings the clock back to
        lane 0 over 4.6 mm: 4.5 to 4.7 ns of insertion at ss against the 3.8 ns limit
      - high
-     - The tree is rooted at the pin with one straight trunk to the array; lanes and sample buffer
-       tap its first millimetre; no clock gates on the eastern branches; 3.4 ns per branch at ss
-     - insertion and skew script on the routed layout at every corner, flops and all 20 macro clock
-       pins
-     - open: no clock tree yet
+     - The tree is rooted at the pin (an inverter beside it) and built by the flow's own script with
+       the same depth to every sink: four inverter levels for distance, then a gate, the clock mux
+       or a group buffer, then a leaf; no clock gates on the bank branches; subtrees balanced with
+       delay cells. The planned straight trunk with taps was not built, since the stock builder and
+       a first buffer-only tree showed that levels and gate loads, not the trunk's route, set the
+       insertion (``runs/clock-tree.rst``)
+     - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
+       macro clock pins
+     - open: see the routed run records
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half
@@ -87,7 +91,8 @@ b5a797e.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: placed, not yet routed
+     - open: the first global route overflowed by one track at 51 to 71 edges along bank 0's
+       write-port edge; that channel is now 148.8 um (``runs/first-route.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

@@ -674,6 +674,105 @@ arrays (idle 64 of 320 clocks), each shadow queue (it moves only on a copy or a 
 buffer halves (written every fifth clock) and the epoch unit's datapath. No chain ends on the first
 stage of a synchronizer.
 
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. At commit 7b4ab20 synthesis gives 42,556 cells
+with 517,349 um2 of standard cells, and the ten macros cover 2,657,733 um2. At 45% starting
+utilization the core needs (517,349 + 2,657,733) / 0.45 = 7,055,738 um2. With a width of 1.5 times
+the height this is 3,253.2 x 2,168.8 um, which the floorplan rounds to the site width (0.46 um)
+and the row height (2.72 um): a core of 3,253.12 x 2,167.84 um (797 rows, 7.052 mm2). The die adds
+22 sites on each side and four rows at the bottom and top (10.12 um and 10.88 um), for
+3,273.36 x 2,189.60 um.
+
+.. list-table:: Macro placement (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (I, Q)
+     - y
+   * - Bank 0
+     - MX
+     - 1,717.04 and 2,490.14
+     - 53.46
+   * - Bank 1
+     - R0
+     - 1,717.04 and 2,490.14
+     - 619.26
+   * - Bank 2
+     - MX
+     - 1,717.04 and 2,490.14
+     - 1,171.26
+   * - Bank 3
+     - R0
+     - 1,717.04 and 2,490.14
+     - 1,723.26
+   * - Results memory
+     - MX
+     - 1,087.26
+     - 72.50
+   * - State memory
+     - R0
+     - 1,087.26
+     - 893.60
+
+The eight bank macros form two columns (I west, Q east) of four rows at the east edge, 90 um apart
+and 90 um from the core's east edge. Banks 0 and 1, and 2 and 3, face each other with their
+write-port edges across a shared channel, where the read-modify-write logic and the arbiters are
+placed. The channel between banks 1 and 2 takes their read data. The inner channels are 135 um,
+except that between banks 0 and 1, which also carries the epoch unit's and register port's wires
+to the banks and is 148.8 um after the first global route overflowed there. The outer read
+channels take the height that is left (41.4 um). Every bank's top edge lies 0.8 um above a multiple
+of 6.9 um, which lets the router reach the SRAM pins. The state and results macros form a column
+150 um west of the bank array, which leaves room for the crossbar. Each macro has a 6 um halo, so
+every channel keeps at least 14 um of rows and its cells get taps.
+
+Pins are on the west and south edges only. clk is the southmost west pin, rst_n just above it, and
+the sample pins, valid and strobe sit at the middle of the west edge. The register port, irq,
+test_mode and scan_en lie on the south edge below the results macro, and each scan_in and scan_out
+pair below the strip of flops that its chain serves.
+
+The power grid has met1 rails under the rows, met4 straps every 27.14 um and met5 straps every
+27.2 um, both 1.6 um wide, and joins the SRAM rings (vccd1, vssd1) on met4. Signals are routed on
+met1 to met4.
+
+Clock tree
+----------
+
+The tree of clk is built by ``flow/clock_tree.tcl`` after placement. Every register and macro clock
+pin sees the same depth of cells from the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placement and load
+   * - Root
+     - clkinv_16
+     - At the clk pin, so the port drives only a short net
+   * - Distribution
+     - clkinv_16
+     - At the centre of the branches
+   * - Branch, region
+     - clkinv_16
+     - At the centre of their children, at most 4 and 10 children
+   * - Gate, mux or group
+     - sdlclkp_4, the clock mux, or clkbuf_16
+     - A clock gate with more than three leaves is cloned, each clone at the centre of its share
+   * - Leaf
+     - clkbuf_16
+     - At most 28 registers or macro pins
+
+Inverters are used on the long wires because their intrinsic delay is about half that of a buffer
+at ss, and there are four of them on every path. The bank registers and macros hang on group
+buffers only, so no clock gate sits on the eastern branches. Each level groups the level below by
+recursive bisection into groups of about equal count. After the build, the latest arrival under each
+gate, mux and group is measured at ss, and the earlier subtrees get clkbuf_2 delay cells in front of
+them until they lie within about 0.15 ns of the latest. Insertion delay and skew are measured on the
+routed layout at every corner by ``make clock-insertion``.
+
 Sizes and margins
 -----------------
 

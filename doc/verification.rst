@@ -120,3 +120,33 @@ RTL assertions
      - Windows are at least 320 clocks; prefetch and write-back finish in their windows
    * - ``epoch_unit``
      - The next epoch change finds the buffer finished; read data arrives when expected
+
+Gate-level checks of the layout
+-------------------------------
+
+Three checks of the project's own run on the final netlist and layout, in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make scan-shift``
+     - Icarus on the final netlist in shift mode: a 3,200-bit pseudo-random pattern through all
+       eight chains at once. Each chain's length, found from the first 64 bits out, must equal the
+       length traced in the netlist, and every bit must come out unchanged, with no X or Z.
+   * - ``make four-state``
+     - Icarus on the final netlist with every flop starting at X: both resets at more than their
+       minimum lengths, 400 idle clocks, then a register write and read. irq, reg_ack and the chip
+       selects and write enables of all ten macros must never be X or Z after reset. scan_out is
+       not checked, since its value is unused outside shift.
+   * - ``make clock-insertion``
+     - Insertion delay (late rise arrival of clk, OCV derates in) at every flop and macro clock
+       pin, at most 3.8 ns, and skew (latest minus earliest) at most 0.7 ns, at ss, tt and ff in
+       both modes with the extracted parasitics of each corner; and the slew at every pin of the
+       clock network against the SDC's limits
+
+Each has a demonstration target that must fail on a bad input: ``scan-shift-demo`` cuts chain 3
+in the middle, ``four-state-demo`` takes the reset off the RESULTS_READY status flop (the irq flop
+itself would not do, since its input depends only on reset registers), and
+``clock-insertion-demo`` puts one flop behind twelve delay cells.

@@ -226,6 +226,21 @@ proc build_clock_tree {} {
     foreach trunk $trunks {
         [lindex $trunk 2] connect $root_net
     }
+
+    # reg_clk reaches only the clock mux, through a buffer at its pin
+    set reg_port_net [$::block findNet reg_clk]
+    set reg_buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__clkbuf_4] clkbuf_reg_clk]
+    set reg_net [odb::dbNet_create $::block clknet_reg_clk]
+    $reg_net setSigType CLOCK
+    set pin_box [lindex [[lindex [[$::block findBTerm reg_clk] getBPins] 0] getBoxes] 0]
+    $reg_buffer setLocation [$pin_box xMin] [$core yMin]
+    $reg_buffer setPlacementStatus PLACED
+    foreach iterm [$reg_port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $reg_net
+    }
+    [$reg_buffer findITerm A] connect $reg_port_net
+    [$reg_buffer getFirstOutput] connect $reg_net
 }
 
 # Latest arrival of clk at a pin at the slow corner, in ns

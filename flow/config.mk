@@ -15,10 +15,10 @@ export SYNTH_HIERARCHICAL = 1
 # is the ss period scaled to the tt Liberty that synthesis reads.
 export ABC_CLOCK_PERIOD_IN_PS = 6000
 
-# SRAM macros, with the flow's copy of their Liberty
+# SRAM macros, with the flow's copies of their Liberty and LEF
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(FLOW_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_DIR)/lib/$(m)_slow.lib)
 

@@ -89,8 +89,15 @@ if {$core_height >= $array_height} {
 if {$shared_channel < 2 * $halo + 40} {
     error "core height $core_height um leaves only $shared_channel um between bank rows"
 }
-puts [format "Bank channels: outer %.1f um, inner %.1f um, sides %.1f um" \
-    $outer_channel $shared_channel $side_channel]
+
+# The channel between banks 0 and 1 also carries the epoch unit's and the
+# register port's wires to the banks. At 135 um it overflowed by one track
+# along bank 0's pin edge in the first global route, so it takes two more
+# gcells (13.8 um) from the outer channels.
+set extra_channel {13.8 0.0 0.0}
+set outer_channel [expr {$outer_channel - [tcl::mathop::+ {*}$extra_channel] / 2}]
+puts [format "Bank channels: outer %.1f um, inner %.1f um (banks 0 and 1: %.1f um), sides %.1f um" \
+    $outer_channel $shared_channel [expr {$shared_channel + [lindex $extra_channel 0]}] $side_channel]
 
 # A top edge 0.8 um above a multiple of 6.9 um lets the router reach the SRAM
 # pins; other offsets overflowed. Coordinates go on the 5 nm grid.
@@ -105,7 +112,8 @@ set i_x [on_grid [expr {$q_x - $side_channel - $bank_width}]]
 foreach inst [masters_named $bank_master] {
     set name [$inst getName]
     regexp {gen_bank\\?\[(\d)} $name -> bank
-    set y [expr {$core_y0 + $outer_channel + $bank * ($bank_height + $shared_channel)}]
+    set y [expr {$core_y0 + $outer_channel + $bank * ($bank_height + $shared_channel) \
+        + [tcl::mathop::+ 0.0 {*}[lrange $extra_channel 0 [expr {$bank - 1}]]]}]
     set x [expr {[string match *u_sram_q* $name] ? $q_x : $i_x}]
     set orient [expr {$bank % 2 ? "R0" : "MX"}]
     place_macro -macro_name $name -location [list $x [snap_top $y $bank_height]] -orientation $orient -exact

@@ -19,15 +19,25 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc 
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/reports.tcl flow/place.tcl \
     constraints/func.sdc constraints/shared.sdc
+CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
+GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
+DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
+FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl
 
 export FLOW_DIR
 export PROJECT_DIR := $(CURDIR)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-demo FORCE
+.PHONY: synth floorplan place cts global-route detail-route final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo FORCE
 
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+global-route: $(FLOW_DIR)/global_route.odb
+detail-route: $(FLOW_DIR)/routed.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+flow: gds
 
 # A key holds the hash of a stage's inputs and is rewritten only when it changes
 define stage_key
@@ -44,10 +54,19 @@ $(FLOW_DIR)/lib/%_slow.lib $(FLOW_DIR)/lib/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V
 	sed -e '/max_transition *: *0.04 *;/d' -e '1s/_lib)/_slow_lib)/' $< > $(FLOW_DIR)/lib/$*_slow.lib
 	sed -e '/max_transition *: *0.04 *;/d' -e '1s/_lib)/_fast_lib)/' $< > $(FLOW_DIR)/lib/$*_fast.lib
 
+# The SRAM LEFs state no gate area, so the antenna check and repair would not
+# see their inputs. The flow reads a copy that gives each input pin 0.06 um2.
+SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(FLOW_DIR)/lef/$(m).lef)
+
+$(FLOW_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
 $(FLOW_DIR)/synth.key: FORCE
 	$(call stage_key,lanes=$(NUM_LANES),$(SYNTH_INPUTS))
 
-$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.key $(SRAM_LIBS)
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.key $(SRAM_LIBS) $(SRAM_LEFS)
 	rm -rf $(ORFS_WORK)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	    WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) synth
@@ -69,6 +88,52 @@ $(FLOW_DIR)/placed.key: $(FLOW_DIR)/floorplan.key FORCE
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/placed.key $(FLOW_DIR)/floorplan.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
 
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/placed.key FORCE
+	$(call stage_key,cts,$(CTS_INPUTS))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/placed.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+
+$(FLOW_DIR)/global_route.key: $(FLOW_DIR)/cts.key FORCE
+	$(call stage_key,global_route,$(GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.key $(FLOW_DIR)/cts.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl
+
+$(FLOW_DIR)/routed.key: $(FLOW_DIR)/global_route.key FORCE
+	$(call stage_key,detail_route,$(DETAIL_ROUTE_INPUTS))
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key $(FLOW_DIR)/global_route.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
+
+# Views of the routed layout, and the parasitics of each corner in a session
+# of its own
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/routed.key FORCE
+	$(call stage_key,final,$(FINAL_INPUTS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/routed.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; \
+	done
+
+# GDS: the routed DEF streamed with the cells' and SRAMs' layouts. The layer
+# file names its LEFs relative to the DEF's folder.
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(FLOW_DIR)/klayout.lyt \
+	    --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    --reference-dir $(FLOW_DIR)
+	klayout -zz -rd design_name=sqm_array -rd in_def=$(FLOW_DIR)/final.def \
+	    -rd in_files="$(CELL_GDS) $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || (tail $(FLOW_DIR)/gds.log; exit 1)
+
 # CI: the whole flow through global placement, then its checks
 flow-ci: $(FLOW_DIR)/placed.odb
 	MODE=func $(OPENROAD_RUN) -log $(FLOW_DIR)/check_func.log flow/check_constraints.tcl
@@ -78,6 +143,10 @@ flow-ci: $(FLOW_DIR)/placed.odb
 check-floorplan:
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
+# The same targets held on the routed database
+check-floorplan-final: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/check_floorplan_final.log scripts/check_floorplan.tcl
+
 # The check must fail on a placed database with one pin moved to the north edge
 check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	$(OPENROAD_RUN) flow/move_pin_north.tcl
@@ -85,3 +154,18 @@ check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	    > $(FLOW_DIR)/check_floorplan_demo.log 2>&1; then \
 	    echo "check_floorplan passed a pin on the north edge"; exit 1; fi
 	grep -h "FAIL" $(FLOW_DIR)/check_floorplan_demo.log
+
+# Hand-off views of the revision
+VIEWS_DIR := $(abspath $(BUILD)/views/$(REVISION))
+
+.PHONY: views
+views: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -threads 4 -exit \
+	        -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	    cp $(FLOW_DIR)/final_$$corner.spef $(VIEWS_DIR)/sqm_array_$$corner.spef; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/
+	cp constraints/shared.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)

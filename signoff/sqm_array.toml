@@ -27,11 +27,15 @@ top = "sqm_array_tb"
 files = ["tb/sqm_array_tb.sv"]
 plusargs = ["+test=scan_hold"]
 
+# The flow's copies of the SRAM LEFs give each input pin a gate area for the
+# antenna rule; geometry and pins are the kit's
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.port]]
 name = "*"

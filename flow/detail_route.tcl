@@ -1,0 +1,24 @@
+# Detailed route on met1 to met4, antenna repair, then fill
+
+source flow/common.tcl
+read_stage_db global_route
+set ::clock_tree_built 1
+read_flow_sdc
+set_layers
+set_propagated_clock [all_clocks]
+
+set route_args [list -bottom_routing_layer met1 -top_routing_layer $max_routing_layer \
+    -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes where the routed wires break the antenna rule, and the nets routed again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $flow_dir/antenna_route.rpt
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+write_db $flow_dir/routed.odb
