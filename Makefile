@@ -22,7 +22,7 @@ help:
 	@echo "scan-shift four-state clock-insertion"
 	@echo "             the project's own checks of the final netlist and layout"
 	@echo "flow-ci      synthesis to global placement with its checks"
-	@echo "signoff-ci   signoff run --only lock,design,bench,mutants"
+	@echo "signoff-ci   signoff run --only lock,design,bench,mutants,coverage"
 	@echo "early        signoff run --early on the placed database"
 	@echo "ci           everything CI runs"
 	@echo "signoff      the layout to GDS, the views, the sign-off command and the own checks"
@@ -52,7 +52,7 @@ lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
 	  -v $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early

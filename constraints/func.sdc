@@ -44,7 +44,7 @@ set_input_delay {*}$register_clock -min 0.0 [get_ports {reg_req reg_write reg_ad
 set_output_delay {*}$register_clock -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan ports, as in shift
+# Scan inputs, as in shift
 set_input_delay {*}$core_clock -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 
@@ -52,7 +52,10 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 # the enable then has the cycle for its tree to every scan flop.
 set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_output_delay {*}$core_clock -max 10.0 [get_ports {scan_out[*]}]
+
+# Outside shift, scan_out shows the last flop of its chain and nothing
+# samples it, so it has the whole period
+set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets

@@ -48,13 +48,15 @@ load_ff = 10
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "characterized only up to 0.04 ns of input slew, which no sky130hd cell drives"
 
-# scan ports, against clk in both modes (interface document)
+# scan ports, against clk (interface document)
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 input_ns = [0.0, 10.0]
 
+# scan_out is sampled only in shift; in func it has the whole period
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 # shift mode keeps the functional budgets on the other ports
