@@ -7,7 +7,7 @@ read_flow_sdc
 set_layers
 set_propagated_clock [all_clocks]
 
-set route_args [list -bottom_routing_layer met1 -top_routing_layer $max_routing_layer \
+set route_args [list \
     -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 

@@ -22,12 +22,13 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/rep
 CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
+REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl
 FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl
 
 export FLOW_DIR
 export PROJECT_DIR := $(CURDIR)
 
-.PHONY: synth floorplan place cts global-route detail-route final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo FORCE
+.PHONY: synth floorplan place cts global-route detail-route repair final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo FORCE
 
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -35,6 +36,7 @@ place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 global-route: $(FLOW_DIR)/global_route.odb
 detail-route: $(FLOW_DIR)/routed.odb
+repair: $(FLOW_DIR)/repaired.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
@@ -106,15 +108,25 @@ $(FLOW_DIR)/routed.key: $(FLOW_DIR)/global_route.key FORCE
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key $(FLOW_DIR)/global_route.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
 
+# Repair on the routed layout's own parasitics, extracted a corner a session
+$(FLOW_DIR)/repaired.key: $(FLOW_DIR)/routed.key FORCE
+	$(call stage_key,repair,$(REPAIR_INPUTS))
+
+$(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repaired.key $(FLOW_DIR)/routed.odb
+	for corner in slow fast; do \
+	    STAGE=routed CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_routed_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/repair.log flow/repair.tcl
+
 # Views of the routed layout, and the parasitics of each corner in a session
 # of its own
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/routed.key FORCE
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/repaired.key FORCE
 	$(call stage_key,final,$(FINAL_INPUTS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/routed.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repaired.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl
 	for corner in slow typical fast; do \
-	    CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; \
+	    STAGE=final CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; \
 	done
 
 # GDS: the routed DEF streamed with the cells' and SRAMs' layouts. The layer

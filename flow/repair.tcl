@@ -1,0 +1,54 @@
+# Timing repair on the routed layout: the last setup and hold misses, judged
+# on the extracted parasitics of the slow and fast corners, with only the
+# changed nets routed again
+
+source flow/common.tcl
+source flow/reports.tcl
+read_stage_db routed
+set ::clock_tree_built 1
+read_flow_sdc
+set_layers
+set_propagated_clock [all_clocks]
+read_spef -corner slow $flow_dir/routed_slow.spef
+read_spef -corner fast $flow_dir/routed_fast.spef
+timing_report
+
+# Where each cell stands now, to find the nets that the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Wires of every net on a new, resized or moved cell are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "repair touched [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_route.rpt
+
+detailed_route \
+    -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $flow_dir/antenna_repair.rpt
+write_db $flow_dir/repaired.odb
