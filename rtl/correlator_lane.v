@@ -123,27 +123,66 @@ module correlator_lane #(
         end
     end
 
-    // Running NCO state
-    reg [31:0] carrier_phase;
+    // Running NCO state. Each phase is kept as four bytes and the carries out
+    // of the lower three, which the byte above takes in at the next step, so
+    // that no add is longer than 8 bits. The phase is the base plus the carries
+    // at bits 8, 16 and 24.
+    reg [31:0] carrier_base;
+    reg [3:1]  carrier_carry;
     reg [31:0] carrier_rate;
-    reg [31:0] code_phase;
+    reg [31:0] code_base;
+    reg [3:1]  code_carry;
     reg [31:0] code_rate;
-    reg        code_pending;
     reg [9:0]  chip_count;
     reg [9:0]  g1;
     reg [9:0]  g2;
     reg [5:0]  prn;
 
-    wire [31:0] carrier_step = carrier_phase + carrier_rate;
-    wire [32:0] code_step = {1'b0, code_phase} + {1'b0, code_rate};
+    // Phase of a split state, with its wrap in bit 32. A byte can take its own
+    // carry and one from below, so it adds 0, 1 or 2, and the carries from
+    // below look ahead over bytes that are all ones.
+    function [32:0] joined;
+        input [31:0] base;
+        input [3:1]  carry;
+        reg          up2;
+        reg          up3;
+        begin
+            up2 = carry[1] & (&base[15:8]);
+            up3 = (&base[23:17]) & ((carry[2] & up2) | ((carry[2] | up2) & base[16]));
+            joined[7:0] = base[7:0];
+            joined[15:8] = base[15:8] + {7'd0, carry[1]};
+            joined[23:16] = base[23:16] + {6'd0, carry[2] & up2, carry[2] ^ up2};
+            joined[31:24] = base[31:24] + {6'd0, carry[3] & up3, carry[3] ^ up3};
+            joined[32] = (&base[31:25]) & ((carry[3] & up3) | ((carry[3] | up3) & base[24]));
+        end
+    endfunction
 
-    // A code carry is registered and steps the generators in the next clock,
-    // which keeps the adder out of the generator path. code_state is the
-    // generator state that the current sample sees.
-    wire [9:0]  count_step = (chip_count == 10'd1022) ? 10'd0 : chip_count + 10'd1;
-    wire [9:0]  g1_step = {g1[8:0], g1[2] ^ g1[9]};
-    wire [9:0]  g2_step = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
-    wire [29:0] code_state = code_pending ? {count_step, g1_step, g2_step} : {chip_count, g1, g2};
+    // Byte steps. Each add takes its carry in through a low bit of its own,
+    // which keeps it one adder, and that bit is dropped.
+    wire [31:0] carrier_step;
+    wire [31:0] code_step;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  carrier_step_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  code_step_carry;
+    wire [3:0]  carrier_carry_in = {carrier_carry, 1'b0};
+    wire [3:0]  code_carry_in = {code_carry, 1'b0};
+
+    genvar j;
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : gen_byte
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [9:0] carrier_sum = {1'b0, carrier_base[8 * j +: 8], 1'b1} + {1'b0, carrier_rate[8 * j +: 8], carrier_carry_in[j]};
+            wire [9:0] code_sum = {1'b0, code_base[8 * j +: 8], 1'b1} + {1'b0, code_rate[8 * j +: 8], code_carry_in[j]};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign carrier_step[8 * j +: 8] = carrier_sum[8:1];
+            assign carrier_step_carry[j] = carrier_sum[9];
+            assign code_step[8 * j +: 8] = code_sum[8:1];
+            assign code_step_carry[j] = code_sum[9];
+        end
+    endgenerate
 
     // The generators change places with the spare one clock after the
     // phases, once the carry of the last sample has been applied.
@@ -162,6 +201,8 @@ module correlator_lane #(
     // tail, so both see one fixed port instead of a five-way mux.
     reg [31:0] spare_carrier_phase;
     reg [31:0] spare_code_phase;
+    reg [3:1]  spare_carrier_carry;
+    reg [3:1]  spare_code_carry;
     reg [31:0] spare_code_state;
     reg [63:0] spare_history;
 
@@ -172,19 +213,55 @@ module correlator_lane #(
 
     always @(posedge clk) begin
         if (context_swap) begin
-            carrier_phase <= spare_carrier_phase;
-            code_phase <= spare_code_phase;
+            carrier_base <= spare_carrier_phase;
+            carrier_carry <= 3'd0;
+            code_base <= spare_code_phase;
+            code_carry <= 3'd0;
             carrier_rate <= fetched_carrier_rate;
             code_rate <= fetched_code_rate;
             prn <= fetched_prn;
         end else if (sample_valid) begin
-            carrier_phase <= carrier_step;
-            code_phase <= code_step[31:0];
+            carrier_base <= carrier_step;
+            carrier_carry <= carrier_step_carry[2:0];
+            code_base <= code_step;
+            code_carry <= code_step_carry[2:0];
         end
     end
 
+    // Joined phases
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] carrier_joined = joined(carrier_base, carrier_carry);
+    wire [32:0] code_joined = joined(code_base, code_carry);
+    wire [32:0] spare_carrier_joined = joined(spare_carrier_phase, spare_carrier_carry);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [32:0] spare_code_joined = joined(spare_code_phase, spare_code_carry);
+    wire [5:0]  carrier_index = carrier_joined[31:26];
+
+    // The code carry of a step is the top byte's carry, corrected by the wraps
+    // of the split states before and after it, so that a phase of 2^32 or more
+    // counts once. The top carry and the first wrap are registered, and the
+    // second wrap is read from the new state, which after a context swap is in
+    // the spare.
+    reg code_stepped;
+    reg code_step_wrap;
+
     always @(posedge clk) begin
-        code_pending <= sample_valid & code_step[32];
+        code_stepped <= sample_valid;
+        code_step_wrap <= sample_valid & (code_step_carry[3] ^ code_joined[32]);
+    end
+
+    wire code_wrapped = code_swap ? spare_code_joined[32] : code_joined[32];
+    wire code_pending = code_step_wrap ^ (code_stepped & code_wrapped);
+
+    // A code carry steps the generators in the clock after its sample, which
+    // keeps the adders out of the generator path. code_state is the generator
+    // state that the current sample sees.
+    wire [9:0]  count_step = (chip_count == 10'd1022) ? 10'd0 : chip_count + 10'd1;
+    wire [9:0]  g1_step = {g1[8:0], g1[2] ^ g1[9]};
+    wire [9:0]  g2_step = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
+    wire [29:0] code_state = code_pending ? {count_step, g1_step, g2_step} : {chip_count, g1, g2};
+
+    always @(posedge clk) begin
         if (code_swap)
             {chip_count, g1, g2} <= spare_code_state[29:0];
         else if (code_pending)
@@ -241,7 +318,7 @@ module correlator_lane #(
     wire [3:0] sine;
 
     carrier_table u_carrier_table (
-        .phase  (carrier_phase[31:26]),
+        .phase  (carrier_index),
         .cosine (cosine),
         .sine   (sine)
     );
@@ -456,10 +533,19 @@ module correlator_lane #(
     wire        chain_shift = (wr_gnt && write_busy) || chain_word || chain_zero;
     wire [31:0] chain_in = chain_zero ? 32'd0 : rd_data;
 
+    // The finished phases enter the chain split and are joined at the code
+    // swap, one clock later, which keeps the carry lookahead out of the swap
+    // path. The write-back starts two clocks after the code swap, and no
+    // shift may fall in either swap (see the checks below).
     always @(posedge clk) begin
         if (context_swap) begin
             spare_carrier_phase <= carrier_step;
-            spare_code_phase <= code_step[31:0];
+            spare_carrier_carry <= carrier_step_carry[2:0];
+            spare_code_phase <= code_step;
+            spare_code_carry <= code_step_carry[2:0];
+        end else if (code_swap) begin
+            spare_carrier_phase <= spare_carrier_joined[31:0];
+            spare_code_phase <= spare_code_joined[31:0];
         end else if (chain_shift) begin
             spare_carrier_phase <= spare_code_phase;
             spare_code_phase <= spare_code_state;
@@ -547,6 +633,8 @@ module correlator_lane #(
                 assert (!fetch_busy && fetch_returned == fetch_total && fetch_filled == 3'd5 && !rate_busy);
             if (context_swap || (t2_last && done_active))
                 assert (!write_busy);
+            if (context_swap || code_swap)
+                assert (!chain_shift);
         end
     end
 
