@@ -150,3 +150,61 @@ Each has a demonstration target that must fail on a bad input: ``scan-shift-demo
 in the middle, ``four-state-demo`` takes the reset off the RESULTS_READY status flop (the irq flop
 itself would not do, since its input depends only on reset registers), and
 ``clock-insertion-demo`` puts one flop behind twelve delay cells.
+
+Mutants that survive
+--------------------
+
+The sign-off's mutation check draws mutants over all modules and over the control logic. The
+mutants below survived the bench in a draw, and each was worked out against the RTL. A mutant
+that raised RESULTS_READY one clock early, by dropping the results write from the epoch unit's
+finish condition, is now caught: the ``workload`` run checks the clock at which irq rises in
+every epoch. It must rise 749, 1,407 or 3,392 clocks after window clock 0 of the next epoch at
+two, three or four lanes, the figures of the RTL's schedule with every slot active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports do not show it
+     - How it was shown
+   * - ``square_tree``: the ``b & d`` term of the first full-adder carry of stage 5, column 42,
+       stuck at 0
+     - The carry differs only for I^2 + Q^2 of at least 3,080,192^2. A sample gives at most
+       I'^2 + Q'^2 = 6,784 with the sine/cosine table, and an epoch holds at most 32,768
+       samples, so a lag's I^2 + Q^2 is at most 32,768^2 x 6,784, about 7.28 x 10^12, below
+       9.49 x 10^12.
+     - A SymbiYosys proof (``abc pdr``) of the mutated tree against the real one over both
+       clocks of a lag, for every I and Q within that bound. The same check fails at
+       I = 3,080,192, Q = 0.
+   * - ``epoch_unit``: ``DELAY_SUM`` no longer clears ``delay_count``
+     - The count is already 0 there. It changes only in ``DELAY_DIVIDE`` and leaves it by
+       wrapping from 15 to 0.
+     - k-induction (smtbmc with z3) of "``delay_count`` is 0 outside ``DELAY_DIVIDE``" on the
+       real and on the mutated epoch unit. A copy that leaves the division at 14 does not pass.
+   * - ``epoch_unit``: ``~square_first`` dropped from ``processing_done``
+     - The finish also needs the loop stage idle with no slot left. The loop stage finishes the
+       last slot only after taking its discriminator, which the divider loads from lag 40 four
+       clocks after that lag leaves ``square_first``. So ``square_first`` is 0 whenever the
+       other terms hold.
+     - Reasoning. In every clock of the eleven runs, ``square_first`` was never high while the
+       loop stage was idle with no slot left, and the mutant's irq, reg_ack and reg_rdata
+       matched the RTL's.
+   * - ``correlator_lane`` of lane 1: ``fetch_pass`` loads in every clock except that of
+       ``fetch_start``
+     - ``fetch_pass`` drives only the read address, which the state memory takes only from the
+       granted lane. Prefetch reads are granted from window clock 64 q + 3 and end before the
+       context swap at 64 q + 63, which the lane's assertion checks. In those clocks the
+       mutated register holds the pass of the clock before, which is q as well.
+     - Reasoning. Every grant to lane 1 in the eleven runs fell in those clocks with
+       ``fetch_pass`` equal to the pass, and the mutant's irq, reg_ack and reg_rdata matched
+       the RTL's.
+   * - ``correlator_lane`` of lane 0: ``chain_free`` ignores the restart condition
+     - In a restart prefetch the fourth read can be granted in the clock in which the zero
+       carrier phase enters the chain, one clock early. Its data arrive three clocks later,
+       after the zero, and the start words cannot change while the slot is active, so every
+       context word and result is the same. Only the order of the lanes' state memory reads
+       changes. When lane 1 reads nothing in that pass, a host or epoch-unit read of the state
+       memory can be served up to two clocks earlier or later, a latency that the interface
+       leaves open. The epoch unit's loop reads then wait for the divider in any case.
+     - Reasoning. In the eleven runs the mutant reordered only lane grants, never a grant to
+       the epoch unit or the host, and its irq, reg_ack and reg_rdata matched the RTL's.

@@ -43,6 +43,10 @@ module sqm_array_tb;
     localparam int TRANSFER_LIMIT = 2000;
     localparam int POLL_CLOCKS = 640;
 
+    // Clocks from window clock 0 of an epoch to the rise of irq for the epoch before it, with
+    // every slot active and none restarting, at 2, 3 and 4 lanes
+    localparam int READY_CLOCKS [3] = '{749, 1407, 3392};
+
     // Ports
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -133,6 +137,7 @@ module sqm_array_tb;
     int transfers = 0;
     int lag_reads = 0;
     int longest_lag_read = 0;
+    int ready_checks = 0;
 
     // Case data
     logic [8:0] sample_mem [SAMPLE_LIMIT];
@@ -214,7 +219,7 @@ module sqm_array_tb;
 
     task automatic finish_pass();
         int total;
-        total = record_words + early_words + script_reads + register_checks + sweep_checks + epoch_status_checks;
+        total = record_words + early_words + script_reads + register_checks + sweep_checks + epoch_status_checks + ready_checks;
         $display("checked %0d record words in %0d records of %0d epochs, %0d RESULTS_STATUS rechecks, %0d words at RESULTS_READY",
                  record_words, records_checked, epochs_checked, status_rechecks, early_words);
         $display("checked %0d script reads (%0d more unchecked, %0d script writes), %0d register values, %0d EPOCH_STATUS values",
@@ -222,6 +227,7 @@ module sqm_array_tb;
         $display("checked %0d reset outcomes (%0d swept writes taken, %0d not taken) over %0d transfers",
                  sweep_checks, writes_taken, writes_lost, transfers);
         if (lag_reads > 0) $display("%0d lag reads took up to %0d reg_clk cycles each", lag_reads, longest_lag_read);
+        if (ready_checks > 0) $display("checked the clock of %0d RESULTS_READY interrupts", ready_checks);
         if (total == 0) fail("the run checked nothing");
         finished = 1'b1;
         $display("BENCH PASS");
@@ -842,6 +848,34 @@ module sqm_array_tb;
         end
     endtask
 
+    // The workload run keeps one set of slots after its first epoch, and the epoch unit goes
+    // before the host on every port they share, so its results are ready at one fixed clock of
+    // each epoch. The clocks are those of the RTL's schedule, and a change of that schedule
+    // must update READY_CLOCKS.
+    task automatic watch_ready();
+        logic previous;
+        int first;
+        int clocks;
+        previous = irq;
+        forever begin
+            @(negedge clk);
+            if (irq && !previous) begin
+                first = -1;
+                for (int s = 0; s < strobe_count; s++) begin
+                    if (strobe_mem[s] / 64 < era_segments) first = strobe_mem[s] / 64;
+                end
+                if (first < 0) fail("irq rose before the first epoch change");
+                clocks = $rtoi(($realtime - segment_end_time[first]) / clk_period - 2.5);
+                ready_checks++;
+                if (clocks != READY_CLOCKS[num_lanes - 2]) begin
+                    fail($sformatf("irq rose at clock %0d of the epoch that starts at segment %0d, expected at clock %0d",
+                                   clocks, first, READY_CLOCKS[num_lanes - 2]));
+                end
+            end
+            previous = irq;
+        end
+    endtask
+
     // Case runs
     task automatic run_case(input string folder);
         load_case(folder);
@@ -855,9 +889,15 @@ module sqm_array_tb;
             read_results();
             run_script();
         join_none
+        if (test_name == "workload") begin
+            fork
+                watch_ready();
+            join_none
+        end
         wait (script_done && stream_done && record_next >= record_count && !reader_busy);
         if (record_words + script_reads == 0) fail("the case compared no record and no script read");
         if (test_name == "workload") begin
+            if (ready_checks != epochs_checked) fail($sformatf("%0d RESULTS_READY interrupts for %0d epochs of records", ready_checks, epochs_checked));
             if (figure_time <= 0.0) fail("no complete epoch was placed by EPOCH_STATUS, so the rate cannot be measured");
             $display("FIGURE sustained_msps %0.4f", figure_samples / (figure_time / 1000.0));
         end
