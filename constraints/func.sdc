@@ -44,8 +44,9 @@ set_input_delay {*}$register_clock -min 0.0 [get_ports {reg_req reg_write reg_ad
 set_output_delay {*}$register_clock -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan inputs, as in shift
-set_input_delay {*}$core_clock -max 10.0 [get_ports {scan_in[*]}]
+# Outside shift the scan inputs reach only the scan data pins of flops whose
+# scan_en is low, so they have the whole period
+set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 
 # scan_en is held low above, and this counts only where the flow lifts that:

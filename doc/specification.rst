@@ -677,13 +677,13 @@ stage of a synchronizer.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. At commit 7b4ab20 synthesis gives 42,556 cells
-with 517,349 um2 of standard cells, and the ten macros cover 2,657,733 um2. At 45% starting
-utilization the core needs (517,349 + 2,657,733) / 0.45 = 7,055,738 um2. With a width of 1.5 times
-the height this is 3,253.2 x 2,168.8 um, which the floorplan rounds to the site width (0.46 um)
-and the row height (2.72 um): a core of 3,253.12 x 2,167.84 um (797 rows, 7.052 mm2). The die adds
+The outline is derived from the synthesized netlist. At commit b849889 synthesis gives 42,439 cells
+with 515,312 um2 of standard cells, and the ten macros cover 2,657,733 um2. At 45% starting
+utilization the core needs (515,312 + 2,657,733) / 0.45 = 7,051,211 um2. With a width of 1.5 times
+the height this is 3,252.2 x 2,168.1 um, which the floorplan rounds to the site width (0.46 um)
+and the row height (2.72 um): a core of 3,252.20 x 2,167.84 um (797 rows, 7.050 mm2). The die adds
 22 sites on each side and four rows at the bottom and top (10.12 um and 10.88 um), for
-3,273.36 x 2,189.60 um.
+3,272.44 x 2,189.60 um.
 
 .. list-table:: Macro placement (lower-left corner, um)
    :header-rows: 1
@@ -694,27 +694,27 @@ and the row height (2.72 um): a core of 3,253.12 x 2,167.84 um (797 rows, 7.052 
      - y
    * - Bank 0
      - MX
-     - 1,717.04 and 2,490.14
+     - 1,716.12 and 2,489.22
      - 53.46
    * - Bank 1
      - R0
-     - 1,717.04 and 2,490.14
+     - 1,716.12 and 2,489.22
      - 619.26
    * - Bank 2
      - MX
-     - 1,717.04 and 2,490.14
+     - 1,716.12 and 2,489.22
      - 1,171.26
    * - Bank 3
      - R0
-     - 1,717.04 and 2,490.14
+     - 1,716.12 and 2,489.22
      - 1,723.26
    * - Results memory
      - MX
-     - 1,087.26
+     - 1,086.34
      - 72.50
    * - State memory
      - R0
-     - 1,087.26
+     - 1,086.34
      - 893.60
 
 The eight bank macros form two columns (I west, Q east) of four rows at the east edge, 90 um apart

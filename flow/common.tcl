@@ -25,13 +25,10 @@ proc read_stage_db {name} {
 }
 
 # Functional constraints with scan_en left free, so that shift paths are timed
-# and get hold repair as well. Setup from the scan inputs counts only in
-# shift, at 50 ns, where sign-off times it; at the functional period it would
-# only draw buffers onto the chains' first flops.
+# and get hold repair as well.
 proc read_flow_sdc {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # Signals on met1 to met4, clocks on met3 and met4, power on met4 and met5

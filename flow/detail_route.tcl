@@ -12,8 +12,10 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Diodes where the routed wires break the antenna rule, and the nets routed again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
+# The SRAM data inputs on met4 were the last to clear: after three rounds
+# at a 10% margin, four din0 nets still broke the rule.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }
 check_antennas -report_file $flow_dir/antenna_route.rpt

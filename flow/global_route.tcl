@@ -13,13 +13,17 @@ set_propagated_clock [all_clocks]
 # on met3 and met4, overflowed by one track at 71 edges at the mouths of the
 # shared channel between banks 0 and 1, at 22% overall use.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+
+# Overflow is reported and left to the detailed router rather than stopping
+# the run; the run records give its count
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose \
+    -allow_congestion
 
 # Repair on the routed estimate, then route the changed nets again
 estimate_parasitics -global_routing
@@ -31,10 +35,17 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
 
-# Antenna diodes, with margin for the SRAM inputs whose LEF area is estimated
+# Antenna diodes, with margin for the SRAM inputs whose LEF area is estimated,
+# then slew and load again on the nets that took diodes
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $flow_dir/antenna_global.rpt
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_diodes.rpt
 
 estimate_parasitics -global_routing
 utilization_report

@@ -1,14 +1,30 @@
 # Timing repair on the routed layout: the last setup and hold misses, judged
 # on the extracted parasitics of the slow and fast corners, with only the
-# changed nets routed again
+# changed nets routed again. A first pass repairs in func; a second
+# (REPAIR_MODE=shift) repairs hold in shift, where the register-port flops
+# run on clk through the clock mux and their port paths have other hold.
 
 source flow/common.tcl
 source flow/reports.tcl
-read_stage_db routed
-set ::clock_tree_built 1
-read_flow_sdc
+set repair_mode $::env(REPAIR_MODE)
+if {$repair_mode eq "func"} {
+    read_stage_db routed
+    set ::clock_tree_built 1
+    read_flow_sdc
+} else {
+    read_stage_db repaired_func
+    set ::clock_tree_built 1
+    read_sdc constraints/shift.sdc
+}
 set_layers
 set_propagated_clock [all_clocks]
+remove_fillers
+global_route -start_incremental
+
+# Nets that the repair makes or changes have no extracted parasitics and are
+# estimated from placement; the global router's own estimate cannot build
+# their trees (RSZ-0074). Every other net keeps its extracted parasitics.
+estimate_parasitics -placement
 read_spef -corner slow $flow_dir/routed_slow.spef
 read_spef -corner fast $flow_dir/routed_fast.spef
 timing_report
@@ -20,9 +36,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
+# Sizing and pin swaps only for setup: a new buffer's net has no global route
+# for the resizer to estimate it from (RSZ-0074)
+if {$repair_mode eq "func"} {
+    # Slew and load first, since the antenna diodes came after the last repair
+    repair_design -slew_margin 5
+    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -46,9 +66,9 @@ puts "repair touched [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_route.rpt
 
 detailed_route \
-    -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    -output_drc $flow_dir/repair_${repair_mode}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $flow_dir/antenna_repair.rpt
-write_db $flow_dir/repaired.odb
+check_antennas -report_file $flow_dir/antenna_repair_${repair_mode}.rpt
+write_db $flow_dir/[expr {$repair_mode eq "func" ? "repaired_func" : "repaired"}].odb

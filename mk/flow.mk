@@ -116,7 +116,8 @@ $(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repaired.key $(FLOW_DIR)/routed.odb
 	for corner in slow fast; do \
 	    STAGE=routed CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_routed_$$corner.log flow/extract.tcl || exit 1; \
 	done
-	$(OPENROAD_RUN) -log $(FLOW_DIR)/repair.log flow/repair.tcl
+	REPAIR_MODE=func $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_func.log flow/repair.tcl
+	REPAIR_MODE=shift $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_shift.log flow/repair.tcl
 
 # Views of the routed layout, and the parasitics of each corner in a session
 # of its own

@@ -1,9 +1,10 @@
 Run records
 ===========
 
-Each run that decided something, newest last. Timing is at global placement with ideal clocks,
-placement parasitics, 5% derate and 0.35 ns setup uncertainty: setup at ss_100C_1v60, hold at
-ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts do not exist.
+Each run that decided something, newest last. Timing has 5% derate and 0.35 ns setup
+uncertainty, setup at ss_100C_1v60 and hold at ff_n40C_1v95, on placement parasitics with ideal
+clocks up to global placement, with the built tree after it, and on global-route parasitics after
+global route. Overflow is the global router's total; DRC counts come from the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +100,32 @@ ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts do not exi
      - not routed
      - not routed
 
+   * - ``first-route``: clock tree and first global route
+     - a57e7ef (flow 87a9ffc)
+     - global route, stopped on overflow
+     - 42,556
+     - 49,355 after the tree
+     - 48.3%
+     - -0.618
+     - -2.26
+     - +0.098
+     - 71, then 51
+     - not routed
+
+   * - ``second-route``: wider bank 0-1 channel
+     - 7b4ab20 (flow 1aa600a)
+     - global route and repair
+     - 42,556
+     - 57,562 (1,496 diodes)
+     - 48.9%
+     - -0.902
+     - -7.36
+     - +0.012
+     - 0
+     - see the record
+
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
-Records: ``first-placement.rst``, ``second-placement.rst``. Picture: ``placement.png``, of the
-second placement.
+Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
+``first-route.rst``, ``second-route.rst``. Picture: ``placement.png``, of the second placement.

@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 revision = "base"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,11 +32,11 @@ plusargs = ["+test=scan_hold"]
 # antenna rule; geometry and pins are the kit's
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.port]]
 name = "*"
@@ -48,12 +49,13 @@ load_ff = 10
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "characterized only up to 0.04 ns of input slew, which no sky130hd cell drives"
 
-# scan ports, against clk (interface document)
+# scan ports, against clk in shift (interface document); in func scan_en is
+# held low and scan_in and scan_out have the whole period
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 
-# scan_out is sampled only in shift; in func it has the whole period
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
@@ -122,6 +124,14 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin of the register-port domain"
+
+# Under test_mode both resets bypass their synchronizers and clear the
+# registers directly; the tester moves them only with the clock stopped
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "reset bypass of test mode, changed only while clk is stopped"
 
 # scan ports are added by the flow
 [[inserted]]
