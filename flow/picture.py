@@ -1,5 +1,5 @@
-# Placement picture for the run records, from a DEF and the kit's LEF views
-# klayout -zz -r flow/picture.py -rd placed=PLACED.def -rd out=PICTURE.png
+# Layout picture for the run records, from a DEF and the kit's LEF views
+# klayout -zz -r flow/picture.py -rd placed=LAYOUT.def -rd out=PICTURE.png [-rd routing=1]
 import os
 import pya
 
@@ -15,7 +15,8 @@ options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs
 config.produce_net_names = False
-config.produce_routing = False
+with_routing = globals().get("routing", "0") == "1"
+config.produce_routing = with_routing
 config.produce_special_routing = False
 
 view = pya.LayoutView()

@@ -114,18 +114,19 @@ global route. Overflow is the global router's total; DRC counts come from the de
 
    * - ``second-route``: wider bank 0-1 channel
      - 7b4ab20 (flow 1aa600a)
-     - global route and repair
-     - 42,556
-     - 57,562 (1,496 diodes)
+     - GDS and whole sign-off run (extracted timing below)
+     - 42,546
+     - 58,048 (1,496 diodes)
      - 48.9%
-     - -0.902
-     - -7.36
-     - +0.012
+     - -3.051
+     - not recorded
+     - -0.245 (shift)
      - 0
-     - see the record
+     - 0 (router and KLayout)
 
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
-``first-route.rst``, ``second-route.rst``. Picture: ``placement.png``, of the second placement.
+``first-route.rst``, ``second-route.rst``. Pictures: ``placement.png``, of the second placement, and
+``layout.png``, of the routed second route.
