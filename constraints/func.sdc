@@ -45,8 +45,8 @@ set_output_delay {*}$register_clock -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Outside shift the scan inputs reach only the scan data pins of flops whose
-# scan_en is low, so they have the whole period
-set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_in[*]}]
+# scan_en is low, so they keep only a nominal 1 ns outside the block
+set_input_delay {*}$core_clock -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 
 # scan_en is held low above, and this counts only where the flow lifts that:
@@ -55,8 +55,8 @@ set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # Outside shift, scan_out shows the last flop of its chain and nothing
-# samples it, so it has the whole period
-set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
+# samples it, so it keeps only a nominal 1 ns outside the block
+set_output_delay {*}$core_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets

@@ -151,7 +151,7 @@ configuration repeats.
 In scan shift (test_mode = 1) clk runs at 20 MHz, scan_in has 10 ns of input delay and scan_out
 10 ns of output delay, against clk. In the functional mode scan_out carries the last flop of its
 chain, which nothing outside samples, and scan_in reaches only the scan data pins of flops whose
-scan_en is low, so both only have to settle within the clock period (delays of 0).
+scan_en is low, so both keep only a nominal 1 ns of input and output delay there.
 
 Register port protocol
 ----------------------

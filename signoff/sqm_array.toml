@@ -50,7 +50,7 @@ name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "characterized only up to 0.04 ns of input slew, which no sky130hd cell drives"
 
 # scan ports, against clk in shift (interface document); in func scan_en is
-# held low and scan_in and scan_out have the whole period
+# held low and scan_in and scan_out keep a nominal 1 ns
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 modes = ["shift"]
@@ -64,12 +64,12 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 
 # shift mode keeps the functional budgets on the other ports
 [[timing.port]]
