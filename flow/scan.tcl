@@ -73,6 +73,7 @@ proc stitch_chains {chains column_width} {
     set total [llength $flops]
     set column_width [expr {round($column_width * [$block getDbUnitsPerMicron])}]
     set lengths {}
+    set register_clock_net [[[$block findInst u_clock_mux/u_cell] findITerm X] getNet]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
@@ -91,15 +92,16 @@ proc stitch_chains {chains column_width} {
         set ordered [lsort -integer -index 0 $ordered]
         set insts [lmap item $ordered { lindex $item 2 }]
 
-        # The flop nearest the scan_out pin ends the chain, since scan_out
-        # keeps its output budget in func too. A chain must not end on a
-        # synchronizer's first stage.
+        # The flop nearest the scan_out pin ends the chain. It must not be a
+        # synchronizer's first stage, nor a flop of the register-port clock,
+        # whose value on scan_out would cross into clk's port timing in func.
         set sink_box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
         set nearest -1
         set nearest_distance 0
         for {set index 0} {$index < [llength $insts]} {incr index} {
             set inst [lindex $insts $index]
             if {[string match *stage1* [$inst getName]]} continue
+            if {[[$inst findITerm CLK] getNet] eq $register_clock_net} continue
             lassign [inst_center $inst] x y
             set distance [expr {abs($x - [$sink_box xMin]) + abs($y - [$sink_box yMin])}]
             if {$nearest < 0 || $distance < $nearest_distance} {
