@@ -92,7 +92,9 @@ that last changed this file.
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
      - open: the first global route overflowed by one track at 51 to 71 edges along bank 0's
-       write-port edge; that channel is now 148.8 um (``runs/first-route.rst``)
+       write-port edge; with that channel at 148.8 um the second route had no overflow
+       (``runs/second-route.rst``), but the frozen RTL's placement overflowed by 98 edges along
+       bank 1's read edge (``runs/third-route.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

@@ -124,9 +124,21 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - 0
      - 0 (router and KLayout)
 
+   * - ``third-route``: frozen RTL (byte-wise NCO)
+     - b849889 (flow a64a2cb)
+     - global route and repair; not yet detail-routed
+     - 42,439
+     - 49,101 after the tree
+     - 48.3% after the tree
+     - -0.236
+     - -2.1
+     - +0.051
+     - 98
+     - not routed
+
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
-``first-route.rst``, ``second-route.rst``. Pictures: ``placement.png``, of the second placement, and
+``first-route.rst``, ``second-route.rst``, ``third-route.rst``. Pictures: ``placement.png``, of the second placement, and
 ``layout.png``, of the routed second route.

@@ -21,7 +21,7 @@ were written. The design is not signed off.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | not met: WNS -3.05 ns in func at ss (scan inputs under their old 10 ns func budget, since given the whole period), carrier NCO -0.90 ns (rewritten since); frozen RTL at placement -0.099 ns, after the tree -0.146 ns | sign-off on `second-route`; `third-route` in progress |
+| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | not met: WNS -3.05 ns in func at ss (scan inputs under their old 10 ns func budget, since changed), carrier NCO -0.90 ns (rewritten since); frozen RTL: -0.099 ns placed, -0.146 ns after the tree, -0.236 ns after global-route repair (3 endpoints) | sign-off on `second-route`; `third-route` |
 | Hold 50 ps uncertainty, every corner | not met: -0.245 ns in shift (reg_req to reg_ack), -0.004 ns in func at ff | sign-off on `second-route` |
 | Register port 20 MHz, 1.5 ns uncertainty | reg_clk paths pass | sign-off on `second-route` |
 | Port budgets (5.5, 6.5, 20, 6.0 ns) | met in both modes; one port register (core reset synchronizer) 0.51 ns from the mean arrival, against 0.5 | sign-off on `second-route` |
@@ -30,7 +30,7 @@ were written. The design is not signed off.
 | Rectangle 1.5:1, 45% at the start | core 3,253.12 x 2,167.84 um, 45.0% at floorplan, 48.9% routed | sign-off on `second-route` |
 | Pins west and south only, clk southmost west | floorplan check passes | `make flow-ci` |
 | Signals met1 to met4, grid met4 and met5 | routed on met1 to met4, 0 router violations, DRC and LVS clean | sign-off on `second-route` |
-| Global route without overflow (R8) | 0 overflow on the 148.8 um bank 0-1 channel; the frozen RTL's placement overflowed by 98 edges and goes to the detailed router | `second-route`; `third-route` |
+| Global route without overflow (R8) | 0 overflow on the 148.8 um bank 0-1 channel; the frozen RTL's placement overflowed by 98 edges at bank 1's read edge, left to the detailed router | `second-route`; `third-route` |
 | Static IR drop within 3% per rail | 0.05% (0.95 mV), fed over all met5 pin shapes: an estimate until the top's feed points are given | sign-off on `second-route` |
 | About 38,000 placed cells (ceiling 76,000) | 42,546 synthesized, 58,048 placed with 1,496 antenna diodes, at NUM_LANES = 2 | sign-off on `second-route` |
 | Sustained rate 16.368 Msps per active slot | 16.369 (`bench_sustained_msps`) | sign-off bench, RTL b849889 |
@@ -57,8 +57,10 @@ exceptions. Open, each with its figure and cause in `signoff/pending`:
   modes, more antenna rounds); the carrier NCO was rewritten (b849889).
 - Crossings: two chains end on register-port flops, which the check reads as crossings into
   scan_out.
-- The layout of the frozen RTL (`third-route`), the record in `runs/signoff.csv`, and the ECO
-  revision are not done.
+- The layout of the frozen RTL (`third-route`) had reached global route and repair (-0.236 ns,
+  98 overflow edges at bank 1's read edge, where the SRAM pins reach below the gcell line); it is
+  not routed, so no sign-off run covers the frozen RTL yet. The record in `runs/signoff.csv` and
+  the ECO revision are not done.
 
 ## Using the repository
 
