@@ -21,7 +21,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 
 # Overflow is reported and left to the detailed router rather than stopping
-# the run; the run records give its count
+# the run, here and in the incremental routes below; the run records give
+# its count
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose \
     -allow_congestion
 
@@ -33,7 +34,7 @@ repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion
 
 # Antenna diodes, with margin for the SRAM inputs whose LEF area is estimated,
 # then slew and load again on the nets that took diodes
@@ -45,7 +46,7 @@ repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_diodes.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_diodes.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 utilization_report

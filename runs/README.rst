@@ -126,7 +126,7 @@ global route. Overflow is the global router's total; DRC counts come from the de
 
    * - ``third-route``: frozen RTL (byte-wise NCO)
      - b849889 (flow a64a2cb)
-     - global route and repair; not yet detail-routed
+     - global route and repair, then stopped (GRT-0232)
      - 42,439
      - 49,101 after the tree
      - 48.3% after the tree

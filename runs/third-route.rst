@@ -3,8 +3,9 @@ Third route: the frozen RTL
 
 RTL of commit b849889 (byte-wise lane NCOs), flow of commit a64a2cb for floorplan, placement and
 the clock tree. Global route ran with the track reserve of met2 0.25 and met3 0.05 and with
-overflow allowed; the later stages were started by hand and read the flow files as they stood
-at each start. The run had not reached detailed routing when this record was written.
+overflow allowed in the first route. It stopped after the repair, when the incremental route of
+the changed nets found the congestion too high (GRT-0232): that call did not carry the option
+that allows overflow, which it now does. The frozen RTL therefore has no routed layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ at each start. The run had not reached detailed routing when this record was wri
      - -0.236
      - -2.1
      - +0.051 (with 0.05 ns margin)
-     - overflow 98 (met3 96), left to the detailed router; 3 endpoints failing
+     - overflow 98 (met3 96); 3 endpoints failing; stopped at the incremental route (GRT-0232)
 
 ::
 

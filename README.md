@@ -57,9 +57,10 @@ exceptions. Open, each with its figure and cause in `signoff/pending`:
   modes, more antenna rounds); the carrier NCO was rewritten (b849889).
 - Crossings: two chains end on register-port flops, which the check reads as crossings into
   scan_out.
-- The layout of the frozen RTL (`third-route`) had reached global route and repair (-0.236 ns,
-  98 overflow edges at bank 1's read edge, where the SRAM pins reach below the gcell line); it is
-  not routed, so no sign-off run covers the frozen RTL yet. The record in `runs/signoff.csv` and
+- The layout of the frozen RTL (`third-route`) reached global route and repair (-0.236 ns, 98
+  overflow edges at bank 1's read edge, where the SRAM pins reach below the gcell line) and then
+  stopped in the incremental route (GRT-0232); it is not routed, so no sign-off run covers the
+  frozen RTL yet. The record in `runs/signoff.csv` and
   the ECO revision are not done.
 
 ## Using the repository
