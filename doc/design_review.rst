@@ -83,7 +83,8 @@ that last changed this file.
        insertion (``runs/clock-tree.rst``)
      - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
        macro clock pins
-     - open: see the routed run records
+     - open: 4.70 ns of insertion and 1.09 ns of skew at ss on the second route, extracted
+       (``runs/clock-tree.rst``)
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half

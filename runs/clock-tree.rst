@@ -45,5 +45,16 @@ most 120 um and 250 um across) and made the upper levels heavier: 4.16 and 4.25 
 
 With the chosen tree the latest subtree is the far north-east macro pins, not a gate. The clkinv_16
 stages take 0.4 to 0.8 ns each at ss, so the distance from the southwest pin sets most of the
-insertion. The figure that counts is measured on the routed layout with extracted parasitics
-(``make clock-insertion``); see the routed run records.
+insertion. The figure that counts is measured on the routed layout with extracted parasitics. On the second
+route (``make clock-insertion``) it was well above the placement estimate::
+
+   corner        mode   maximum  minimum   skew  sinks        slew/limit   result
+   ss_100C_1v60  func     4.704    3.613  1.091  12057/12057  1.347/0.750  FAIL
+   tt_025C_1v80  func     2.730    2.016  0.714  12057/12057  0.897/0.750  FAIL
+   ff_n40C_1v95  shift    1.812    1.335  0.477  12057/12057  0.630/0.750  PASS
+
+The distribution inverter's output reached 0.83 ns of slew at ss, and the sign-off found 925
+register clock pins over 150 ps at tt behind leaves whose sinks lie up to 700 um apart. The
+extracted wires of the long upper nets are slower than the met3 estimate, so the next tree puts a
+repeater on every net longer than about 1 mm and keeps leaves within about 120 um, and is judged
+on extracted parasitics before it is kept.
