@@ -16,8 +16,8 @@ Routed layout of run `second-route` (RTL of commit 7b4ab20, flow of commit 1aa60
 
 Each figure names the run that gave it; the run records in `runs/` give the commit each run built.
 The layout figures come from `second-route`, whose RTL predates the byte-wise lane NCO of commit
-b849889 (the frozen RTL); the layout of the frozen RTL was still being routed when these figures
-were written. The design is not signed off.
+b849889 (the frozen RTL); the layout of the frozen RTL stopped at global route (`third-route`).
+The design is not signed off.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -44,7 +44,8 @@ RTL freeze is declared at commit b849889: from there an RTL change needs a reaso
 a review finding or a failing test, and CI runs coverage with its sign-off checks. The outline,
 macro placement and clock tree are recorded in `doc/specification.rst`.
 
-The flow now runs from RTL to GDS and hand-off views, and the first whole sign-off run, on
+The flow now runs from RTL to GDS (the hand-off views target and `make signoff` as one target
+are written but have not been run end to end), and the first whole sign-off run, on
 `second-route`, passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv,
 placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, constrained and
 exceptions. Open, each with its figure and cause in `signoff/pending`:
