@@ -99,10 +99,15 @@ set outer_channel [expr {$outer_channel - [tcl::mathop::+ {*}$extra_channel] / 2
 puts [format "Bank channels: outer %.1f um, inner %.1f um (banks 0 and 1: %.1f um), sides %.1f um" \
     $outer_channel $shared_channel [expr {$shared_channel + [lindex $extra_channel 0]}] $side_channel]
 
-# A top edge 0.8 um above a multiple of 6.9 um lets the router reach the SRAM
-# pins; other offsets overflowed. Coordinates go on the 5 nm grid.
+# The SRAM pins reach 1.06 um into the macro from its top and bottom edges,
+# and the global router gives no vertical capacity to a gcell that a macro
+# overlaps. A top edge 1.27 um above a 6.9 um gcell line keeps both edges'
+# pins inside one gcell for both macro heights. At 0.8 um the pins of bank
+# 1's read edge reached into the gcell below and overflowed by 98 tracks;
+# at 1.27 um 43 single-track overflows remain along the macros' top edges,
+# which the detailed router clears. Coordinates go on the 5 nm grid.
 proc snap_top {y height} {
-    set top [expr {6.9 * round(($y + $height - 0.8) / 6.9) + 0.8}]
+    set top [expr {6.9 * round(($y + $height - 1.27) / 6.9) + 1.27}]
     expr {round(($top - $height) * 200) / 200.0}
 }
 proc on_grid {value} { expr {round($value * 200) / 200.0} }

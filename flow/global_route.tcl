@@ -23,7 +23,7 @@ pin_access
 # Overflow is reported and left to the detailed router rather than stopping
 # the run, here and in the incremental routes below; the run records give
 # its count
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose \
+global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion.rpt -verbose \
     -allow_congestion
 
 # Repair on the routed estimate, then route the changed nets again
@@ -36,17 +36,10 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion
 
-# Antenna diodes, with margin for the SRAM inputs whose LEF area is estimated,
-# then slew and load again on the nets that took diodes
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $flow_dir/antenna_global.rpt
-estimate_parasitics -global_routing
-repair_design -slew_margin 10
-global_route -start_incremental
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_diodes.rpt -allow_congestion
+# Antenna repair waits for the routed wires. Here its diodes' own incremental
+# route stopped on the few overflowed edges left along the macros' top edges
+# (GRT-0232, which -allow_congestion does not reach), and the detailed router
+# clears those edges.
 
 estimate_parasitics -global_routing
 utilization_report
