@@ -1,34 +1,48 @@
-# Clock tree of clk, built level by level from the pin at the southwest corner.
+# Clock tree of clk, built from the sinks up and fed from the pin at the
+# southwest corner by one trunk.
 #
-# Every register sees the same depth of cells between the pin and its clock
-# pin. Four inverter levels cover the distance: the root at the pin, a
-# distribution inverter at the centre of the sinks, branches and regions.
-# Below a region comes a clock gate, the clock mux or a group buffer, and below
-# that a leaf buffer. Inverters are used on the long wires because they have
-# about half the intrinsic delay of a buffer at the slow corner, and their
-# count is even on every path. A gate that serves more than a few leaves is
-# cloned, so that no gate drives a long net. Each level groups the one below by
-# recursive bisection into groups of about equal count and places its cell at
-# their centre.
+# Sinks are grouped by recursive bisection into leaf buffers at most 120 um
+# across, which keeps the clock pins' slew within 150 ps at the typical
+# corner. Leaves under a clock gate share it two at a time through clones of
+# the gate; free leaves hang straight on region inverters. Regions take either
+# gates or free leaves, and regions are grouped into branches. The trunk runs
+# from the pin up the west edge and east along the channel between bank rows 0
+# and 1, the one line across the die clear of macros, with an inverter at each
+# station. Every branch sits on the trunk line below its regions, beside any
+# macro its wire would cross, and drives the wire to them, so the bank array
+# far to the east sees a few lightly loaded stages, and the subtrees that
+# arrive early are delayed to match.
 
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 
-# Sinks per leaf buffer, and children per cell at each level above
-set leaf_size 28
-set leaf_span 0
-set gate_span 300
-set group_size 4
-set gate_size 3
-set region_size 10
-set branch_size 4
+# Children per cell and spans (um)
+set leaf_size 24
+set leaf_span 120
+set gate_size 2
+set gate_span 150
+set region_size 12
+set region_span 400
+set branch_size 3
+set branch_span 1000
 
-# Delay cell for balancing, its delay at the slow corner, and how close to
-# the latest subtree the others are brought (ns)
-set delay_buffer sky130_fd_sc_hd__clkbuf_2
-set delay_step 0.3
-set balance_window 0.15
+# Trunk line and stations (um). The first inverter drives the branches of
+# the lanes along 2 mm of the line, the second starts at the first bank
+# column and the third in the gap between the columns.
+set trunk_y 545
+set trunk_stations {0 2050 2450}
+
+# Balancing delay cells, longest first. Each figure is a little above the
+# cell's delay at the slow corner between two delay cells (ns), so that a
+# chain stops short of the latest subtree rather than passing it.
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.52
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.36
+    sky130_fd_sc_hd__clkbuf_2 0.19
+}
+set balance_window 0.3
 
 # Split points into groups of at most limit, and at most span um across
 # where a span is given, keeping the groups compact
@@ -74,23 +88,49 @@ proc clear_of_macros {x y} {
         [expr {max([$core yMin], min([$core yMax] - 3000, $y))}]
 }
 
-# A buffer of the given level at the centre of its children, driving them
-proc drive_group {level index children {master ""}} {
-    if {$master eq ""} { set master $::clock_buffer }
-    set name clk${level}_$index
+# A vertical wire at x from y0 to y1 moves beside any macro it would cross,
+# since the macros block met3 and met4 and the router would go round them
+proc clear_column {x y0 y1} {
+    set margin [expr {round(8 * $::dbu)}]
+    foreach inst $::macro_insts {
+        set box [$inst getBBox]
+        if {max($y0, $y1) <= [$box yMin] || min($y0, $y1) >= [$box yMax]} continue
+        set x0 [expr {[$box xMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        if {$x <= $x0 || $x >= $x1} continue
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    }
+    return $x
+}
+
+# Clock cell and its net
+proc clock_cell {name master x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set net [odb::dbNet_create $::block clknet_${level}_$index]
-    $net setSigType CLOCK
-    lassign [clear_of_macros {*}[centre $children]] x y
+    lassign [clear_of_macros $x $y] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block clknet_[string range $name 3 end]]
+    $net setSigType CLOCK
     [$inst getFirstOutput] connect $net
+    list $inst $net $x $y
+}
+
+# A buffer of the given level at the centre of its children, driving them.
+# Its point carries the leaf buffers below it, which balancing measures; a
+# buffer over sinks is a leaf itself.
+proc drive_group {level index children {master ""} {location ""}} {
+    if {$master eq ""} { set master $::clock_buffer }
+    if {$location eq ""} { set location [centre $children] }
+    lassign [clock_cell clk${level}_$index $master {*}$location] inst net x y
+    set leaves {}
     foreach child $children {
         set iterm [lindex $child 2]
         $iterm disconnect
         $iterm connect $net
+        lappend leaves {*}[lindex $child 3]
     }
-    list $x $y [$inst findITerm A]
+    if {![llength $leaves]} { set leaves [list $inst] }
+    list $x $y [$inst findITerm A] $leaves
 }
 
 proc sink_point {iterm} {
@@ -100,7 +140,7 @@ proc sink_point {iterm} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    list $x $y $iterm
+    list $x $y $iterm {}
 }
 
 # Build one level: group the children and give each group its buffer
@@ -189,43 +229,85 @@ proc build_clock_tree {} {
                 [lindex $leaf 2] connect $net
             }
             set input [$driver findITerm [expr {$is_gate ? "CLK" : [[$iterm getMTerm] getName]}]]
-            lappend ::clock_middles [list $input [lmap leaf $share { [lindex $leaf 2] getInst }]]
-            lappend middle [sink_point $input]
+            set share_leaves [lmap leaf $share { lindex $leaf 3 0 }]
+            lappend ::clock_middles [list $input $share_leaves]
+            lappend middle [lreplace [sink_point $input] 3 3 $share_leaves]
             incr clone_index
         }
         incr switch_index
     }
     puts [format "%-8s %4d gates and muxes, %d with clones" gated [llength $switched] [llength $middle]]
 
-    # Free registers and macro pins: leaf and group buffers, the groups
-    # beside the gates
+    # Free registers and macro pins
     set leaves [build_level leaf $free_sinks $::leaf_size "" $::leaf_span]
-    set index 0
-    foreach share [bisect $leaves $::group_size] {
-        set group [drive_group group $index $share]
-        lappend ::clock_middles [list [lindex $group 2] [lmap leaf $share { [lindex $leaf 2] getInst }]]
-        lappend middle $group
-        incr index
+    foreach leaf $leaves {
+        lappend ::clock_middles [lrange $leaf 2 3]
     }
-    puts [format "%-8s %4d cells for %5d children" group $index [llength $leaves]]
 
-    # Regions, branches, the distribution inverter and the root at the pin
-    set regions [build_level region $middle $::region_size $::clock_inverter]
-    set branches [build_level branch $regions $::branch_size $::clock_inverter]
-    set trunks [build_level trunk $branches 8 $::clock_inverter]
+    # Regions and branches. Gates and free leaves go to separate regions: a
+    # free leaf reaches its sinks a gate's delay sooner, and a region of them
+    # takes that delay once, at its input.
+    set groups [concat [bisect $middle $::region_size $::region_span] \
+        [bisect $leaves $::region_size $::region_span]]
+    set regions {}
+    foreach group $groups {
+        lappend regions [drive_group region [llength $regions] $group $::clock_inverter]
+    }
+    puts [format "%-8s %4d cells for %5d children" region [llength $regions] [llength [concat $middle $leaves]]]
+    set ::clock_regions [lmap region $regions { lrange $region 2 3 }]
+    set branches [bisect $regions $::branch_size $::branch_span]
 
-    set root [odb::dbInst_create $::block [$::db findMaster $::clock_inverter] clkroot]
-    set root_net [odb::dbNet_create $::block clknet_root]
-    $root_net setSigType CLOCK
+    # Root and trunk
     set pin_box [lindex [[lindex [[$::block findBTerm clk] getBPins] 0] getBoxes] 0]
     set core [$::block getCoreArea]
-    $root setLocation [$core xMin] [expr {max([$core yMin], [$pin_box yMin])}]
-    $root setPlacementStatus PLACED
+    set x [expr {[$core xMin] + [[$::db findMaster $::clock_inverter] getWidth] / 2}]
+    set y [expr {max([$core yMin], [$pin_box yMin])}]
+    lassign [clock_cell clkroot $::clock_inverter $x $y] root net
     [$root findITerm A] connect $port_net
-    [$root getFirstOutput] connect $root_net
-    foreach trunk $trunks {
-        [lindex $trunk 2] connect $root_net
+    set line [expr {round($::trunk_y * $::dbu)}]
+    set trunk_end [tcl::mathfunc::max {*}[lmap branch $branches { lindex [centre $branch] 0 }]]
+    set stations [lmap station $::trunk_stations {
+        expr {max($x, round($station * $::dbu))}
+    }]
+    set trunk {}
+    set inversions 1
+    foreach station $stations next [lrange $stations 1 end] {
+        if {$station >= $trunk_end} break
+        lassign [clock_cell clktrunk_[llength $trunk] $::clock_inverter $station $line] cell next_net
+        [$cell findITerm A] connect $net
+        set net $next_net
+        incr inversions
+        set end [expr {$next eq "" ? $trunk_end : min($next, $trunk_end)}]
+        lappend trunk [list $net $inversions $station $end]
     }
+    puts [format "%-8s %4d cells to x %.0f um" trunk [llength $trunk] [expr {$trunk_end / double($::dbu)}]]
+
+    # Branch cells on the trunk line. The tap in front of each is a buffer,
+    # which loads the trunk little, or an inverter where the count of
+    # inversions to the sinks needs one.
+    set ::clock_branches {}
+    foreach branch $branches {
+        set ys [lmap region $branch { lindex $region 1 }]
+        set x [clear_column [lindex [centre $branch] 0] \
+            [tcl::mathfunc::min $line {*}$ys] [tcl::mathfunc::max $line {*}$ys]]
+        set nearest ""
+        foreach segment $trunk {
+            lassign $segment net inversions x0 x1
+            set distance [expr {max(0, $x0 - $x, $x - $x1)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net $inversions [expr {max($x0, min($x1, $x))}]]
+            }
+        }
+        lassign $nearest distance net inversions x
+        set index [llength $::clock_branches]
+        set master [expr {$inversions % 2 ? $::clock_inverter : $::clock_buffer}]
+        lassign [clock_cell clktap_$index $master $x $line] tap tap_net
+        [$tap findITerm A] connect $net
+        set point [drive_group branch $index $branch $::clock_inverter [list $x $line]]
+        [lindex $point 2] connect $tap_net
+        lappend ::clock_branches [list [$tap findITerm A] [lindex $point 3]]
+    }
+    puts [format "%-8s %4d cells and taps for %d regions" branch [llength $branches] [llength $regions]]
 
     # reg_clk reaches only the clock mux, through a buffer at its pin
     set reg_port_net [$::block findNet reg_clk]
@@ -257,48 +339,65 @@ proc slow_clock_arrival {pin} {
     return $latest
 }
 
-# Subtrees below each gate and head buffer are measured at their leaf buffers'
-# outputs, and the early ones get delay buffers in front of their gate or head
+# Latest leaf output per subtree
+proc subtree_arrivals {subtrees} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lmap subtree $subtrees {
+        set arrival 0.0
+        foreach leaf [lindex $subtree 1] {
+            set pin [sta::find_pin [$leaf getName]/X]
+            set arrival [expr {max($arrival, [slow_clock_arrival $pin])}]
+        }
+        set arrival
+    }
+}
+
+# Delay cells in front of each subtree that reaches its leaves more than
+# balance_window before the latest one, the longest that fit in what it
+# lacks. The first cell takes over the slow edge that the subtree's input
+# saw, so a chain adds the sum of its cells' delays plus about 9 ns per pF of
+# the input it drives.
+proc delay_subtrees {subtrees arrivals} {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set inserted 0
+    foreach subtree $subtrees arrival $arrivals {
+        if {$arrival == 0.0 || $latest - $arrival < $::balance_window} continue
+        set input [lindex $subtree 0]
+        set input_master [[[$input getInst] getMaster] getName]
+        set input_load [expr {[string match *clkinv* $input_master] ? 0.038 : 0.006}]
+        set shortfall [expr {$latest - $arrival - 9 * $input_load}]
+        set chain {}
+        foreach {master delay} $::delay_cells {
+            while {$delay <= $shortfall} {
+                lappend chain $master
+                set shortfall [expr {$shortfall - $delay}]
+            }
+        }
+        set net [$input getNet]
+        lassign [sink_point $input] x y
+        foreach master $chain {
+            incr ::clock_delay_count
+            lassign [clock_cell clkdelay_$::clock_delay_count $master $x $y] cell delayed
+            [$cell findITerm A] connect $net
+            $input disconnect
+            $input connect $delayed
+            set net $delayed
+        }
+        incr inserted [llength $chain]
+    }
+    return [list $latest $inserted]
+}
+
+# Branches first, so that a subtree that is early as a whole takes its delay
+# once, then regions, then the gates, mux and free leaves below
 proc balance_clock_tree {rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set latest 0.0
-        set arrivals {}
-        foreach middle $::clock_middles {
-            lassign $middle input leaves
-            set arrival 0.0
-            foreach leaf $leaves {
-                set pin [sta::find_pin [$leaf getName]/X]
-                set arrival [expr {max($arrival, [slow_clock_arrival $pin])}]
-            }
-            lappend arrivals $arrival
-            set latest [expr {max($latest, $arrival)}]
+        foreach level {branches regions middles} \
+            subtrees [list $::clock_branches $::clock_regions $::clock_middles] {
+            lassign [delay_subtrees $subtrees [subtree_arrivals $subtrees]] latest inserted
+            puts [format "balance round %d, %s: latest leaf output %.3f ns, %d delay cells added" \
+                $round $level $latest $inserted]
         }
-        set inserted 0
-        foreach middle $::clock_middles arrival $arrivals {
-            if {$arrival == 0.0} continue
-            set shortfall [expr {$latest - $::balance_window - $arrival}]
-            set count [expr {int($shortfall / $::delay_step)}]
-            if {$count <= 0} continue
-            set input [lindex $middle 0]
-            set net [$input getNet]
-            lassign [sink_point $input] x y
-            for {set step 0} {$step < $count} {incr step} {
-                set name clkdelay_[incr ::clock_delay_count]
-                set cell [odb::dbInst_create $::block [$::db findMaster $::delay_buffer] $name]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                set delayed [odb::dbNet_create $::block clknet_delay_$::clock_delay_count]
-                $delayed setSigType CLOCK
-                [$cell findITerm A] connect $net
-                [$cell getFirstOutput] connect $delayed
-                $input disconnect
-                $input connect $delayed
-                set net $delayed
-            }
-            incr inserted $count
-        }
-        puts [format "balance round %d: latest leaf output %.3f ns, %d delay buffers added" $round $latest $inserted]
     }
 }
