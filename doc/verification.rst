@@ -17,10 +17,16 @@ Gaussian noise, 4-bit quantization) and writes the cases in ``tests/cases/`` for
 NUM_LANES (``make cases``). It refuses to write a case in which a timed operation could fall on
 either side of the event it depends on.
 
+The model's bank arbiters grant by fixed priority, as the base revision does, or round-robin, as
+the eco revision does. Only the DUMP_WAIT counts differ between the two. ``make cases`` therefore
+also writes the ``contention`` and ``timeout`` cases for the eco revision under
+``tests/cases/eco/``, from the same samples, strobes and operations as the base cases, and checks
+that only the data of their reads differ.
+
 ``make model-test`` runs the model's own checks: the first ten chips of PRN 1 to 32 against
 IS-GPS-200, the sine/cosine table, one pass against a plain per-sample loop, one whole epoch, the
-epoch-unit arithmetic on hand-worked cases, and the margin check. Five deliberate mutations of the
-model must each make it fail.
+epoch-unit arithmetic on hand-worked cases, the margin check, and the dump waits of both arbiters.
+Six deliberate mutations of the model must each make it fail.
 
 A case folder holds four files that ``$readmemh`` reads:
 
@@ -64,7 +70,8 @@ has been made, and has a watchdog.
      - Carrier-rate changes before a prefetch; back-to-back rewrites landing in every clock of the
        window
    * - ``strobe_edges``
-     - Strobes at k = 0 and 63, two in a segment, one too soon; STROBE_COUNTS, STATUS, EPOCH_STATUS
+     - Strobes at k = 0 and 63, two in a segment, one too soon; STROBE_COUNTS, STATUS, EPOCH_STATUS;
+       the context and loop words of a slot stopped after an odd number of passes
    * - ``timeout``
      - No strobe for more than 512 segments; timeout flag, status bit and count
    * - ``contention``
@@ -87,6 +94,16 @@ Every case run also reads lag sums through LAG_SELECT and compares them with the
 slot per epoch in ``workload``, the first epoch of every started slot in ``slot_start``, reads
 during the epoch unit's own reads in ``contention``, and reads across a core reset in
 ``core_reset``. ``timeout`` runs long enough to carry DUMP_WAIT past 2^16.
+
+The eco revision
+~~~~~~~~~~~~~~~~
+
+``make eco-bench`` builds the bench on the RTL files that ``make eco-rtl`` lists in
+``$(BUILD)/eco/design.json`` (``ECO_BENCH_DESIGN`` names another file) and runs every run above.
+The ``contention`` and ``timeout`` runs read their cases from ``tests/cases/eco/`` through the
+bench's ``+case_dir`` argument, since their DUMP_WAIT checks follow the arbiter. The target passes
+only if every run ends in ``BENCH PASS``. ``make eco-bench-demo`` runs the eco contention case on
+the base RTL, where it must fail at the first DUMP_WAIT read.
 
 Unit bench and proof
 --------------------
@@ -160,6 +177,13 @@ that raised RESULTS_READY one clock early, by dropping the results write from th
 finish condition, is now caught: the ``workload`` run checks the clock at which irq rises in
 every epoch. It must rise 749, 1,407 or 3,392 clocks after window clock 0 of the next epoch at
 two, three or four lanes, the figures of the RTL's schedule with every slot active.
+
+A mutant of lane 1 that inverted bit 3 of the finished code phase as it entered the spare context
+for the write-back (``spare_code_phase``) is caught too. No result shows that bit, and a whole
+pass adds 64 times the code rate, which leaves bits 0 to 5 alone, so the inversions of two passes
+cancel. The ``strobe_edges`` run therefore stops its slot of the last lane (slot 6 at two lanes)
+after its 123rd pass and reads its context words back. On that mutant the run fails at the read
+of word 9, which returns bit 3 inverted.
 
 .. list-table::
    :header-rows: 1

@@ -87,9 +87,10 @@ def synthesize(satellites, first, count, seed):
 
 
 class Case:
-    def __init__(self, name, lanes, seed):
+    def __init__(self, name, lanes, seed, arbitration="fixed"):
         self.name = name
         self.lanes = lanes
+        self.arbitration = arbitration
         self.slots = 4 * lanes
         self.seed = seed
         self.random = np.random.default_rng(seed)
@@ -199,7 +200,7 @@ class Case:
         samples = synthesize(self.satellites, 0, self.length, self.seed)
         strobes = sorted(self.strobes)
         result = model.run(self.lanes, samples, strobes, self.script + [(OP_END, 0, 0)],
-                           lag_in_processing=self.lag_in_processing)
+                           lag_in_processing=self.lag_in_processing, arbitration=self.arbitration)
         problems = [f"op {hazard.op_index}: {hazard.text}" for hazard in result.hazards]
 
         script = []
@@ -274,6 +275,38 @@ def expect_partial(slot_first_epoch):
 
 def mask(slots):
     return sum(1 << slot for slot in slots)
+
+
+def window_waits(lanes, active, arbitration, pointer=0):
+    """DUMP_WAIT increments of each lane over one window, and the round-robin pointer after it.
+
+    Every dumping lane offers 16 entries to each bank at once. Fixed priority serves the lanes in
+    order, so the lane of rank r waits 16 r clocks. Round-robin serves one entry of each in turn
+    from the pointer, so the lane in place i of that order among n lanes waits i + 15 (n - 1).
+    """
+    totals = [0] * lanes
+    for pass_index in range(4):
+        dumping = [lane for lane in range(lanes) if (active >> (4 * lane + pass_index)) & 1]
+        if arbitration == "fixed":
+            for rank, lane in enumerate(dumping):
+                totals[lane] += 4 * 16 * rank
+            continue
+        order = [lane for lane in dumping if lane >= pointer] + [lane for lane in dumping if lane < pointer]
+        for place, lane in enumerate(order):
+            totals[lane] += 4 * (place + 15 * (len(order) - 1))
+        if order:
+            pointer = (order[-1] + 1) % lanes
+    return totals, pointer
+
+
+def steady_waits(lanes, active, arbitration, pointer=0):
+    """Per-window increments once the round-robin pointer repeats from one window to the next."""
+    for _ in range(2 * lanes):
+        totals, after = window_waits(lanes, active, arbitration, pointer)
+        if after == pointer:
+            return totals
+        pointer = after
+    raise SystemExit(f"the round-robin pointer never settles for slots 0x{active:04x}")
 
 
 def status_bits(*bits):
@@ -489,7 +522,7 @@ def strobe_edges(lanes, seed):
     case.strobe(80, 45)
     case.strobe(90, 30)
     case.strobe(112, 50)
-    case.strobe(142, 0)
+    case.strobe(143, 0)
 
     case.wait(case.sample(1))
     for slot in slots:
@@ -537,21 +570,28 @@ def strobe_edges(lanes, seed):
     case.select_lags(0, slots[1])
     case.read_lags(range(40, 56))
 
+    # The second slot stops at the next epoch change, after segments 20 to 142
     case.wait(case.sample(115, 30))
     case.read(REG_EPOCH_STATUS, epoch_status(50, 3, 4))
+    case.write(REG_SLOT_ENABLE, mask(slots[:1]))
     case.wait(case.sample(112 + model.EPOCH_UNIT_SEGMENTS + 1, model.OP_MARGIN))
     case.select_lags(1, slots[1])
     case.read_lags(range(0, 56, 2))
+
+    # A bit flipped at every write-back of the code phase cancels over an even number of passes,
+    # and no result shows it, so the context of the odd 123rd pass is read back
+    case.wait(case.sample(144, 40), at_least=True)
+    case.read_context(slots[1:])
     case.finish(158)
 
     case.check("records", expect_records({1: set(slots), 2: set(slots), 3: set(slots), 4: set(slots)}))
     case.check("epochs", lambda result: True if [(e[1], e[3]) for e in result.epochs] ==
-               [(20, 0), (30, 63), (30, 6), (32, 50), (30, 0)] else f"epochs {result.epochs}")
+               [(20, 0), (30, 63), (30, 6), (32, 50), (31, 0)] else f"epochs {result.epochs}")
     return case
 
 
-def timeout(lanes, seed):
-    case = Case("timeout", lanes, seed)
+def timeout(lanes, seed, arbitration="fixed"):
+    case = Case("timeout", lanes, seed, arbitration)
     slots = list(range(case.slots))
     strong = 2
     prns = case.pick_prns(case.slots)
@@ -583,7 +623,8 @@ def timeout(lanes, seed):
     case.wait(case.sample(300, 30))
     case.read(REG_EPOCH_STATUS, (9 << 26) | (280 << 14) | 1, "EPOCH_STATUS deep in a long epoch")
     case.wait(case.sample(301, 14))
-    case.read(REG_DUMP_WAIT, 0, "DUMP_WAIT[0] of the lane that is always granted first")
+    lane_zero = steady_waits(lanes, mask(slots), arbitration)[0] * 280
+    case.read(REG_DUMP_WAIT, lane_zero, "DUMP_WAIT[0] after 280 segments")
     case.wait(case.sample(533, 30))
     case.read(REG_EPOCH_STATUS, (0 << 26) | (1 << 14) | 2, "EPOCH_STATUS after a timeout")
     case.wait(case.sample(558, 20))
@@ -621,8 +662,8 @@ def timeout(lanes, seed):
     return case
 
 
-def contention(lanes, seed):
-    case = Case("contention", lanes, seed)
+def contention(lanes, seed, arbitration="fixed"):
+    case = Case("contention", lanes, seed, arbitration)
     slots = list(range(case.slots))
     dropped = [1, 4 * (lanes - 1) + 2]
     satellites = [case.satellite(prn) for prn in case.pick_prns(case.slots)]
@@ -635,16 +676,8 @@ def contention(lanes, seed):
     case.wait(case.sample(12, 20))
     case.write(REG_SLOT_ENABLE, mask(slots))
 
-    def waits_per_window(active):
-        totals = [0] * lanes
-        for pass_index in range(4):
-            dumping = [lane for lane in range(lanes) if (active >> (4 * lane + pass_index)) & 1]
-            for rank, lane in enumerate(dumping):
-                totals[lane] += 64 * rank
-        return totals
-
-    full = waits_per_window(mask(slots))
-    reduced = waits_per_window(mask(slots) & ~mask(dropped))
+    full = steady_waits(lanes, mask(slots), arbitration)
+    reduced = steady_waits(lanes, mask(slots) & ~mask(dropped), arbitration)
 
     # Reads of a count that is rising must still hold their data while reg_ack is high
     case.wait(case.sample(23, 20))
@@ -787,6 +820,24 @@ CASES = {
     "core_reset": (core_reset, 18),
 }
 
+# Cases whose reads differ in the eco revision, whose bank arbiters grant round-robin. Each is
+# written again under eco/ from the same inputs.
+ECO_ARBITRATION = "round_robin"
+ECO_CASES = ["contention", "timeout"]
+
+
+def same_inputs(first, second):
+    """True when two case folders differ in nothing but the data that their reads compare."""
+    def script(folder):
+        with open(os.path.join(folder, "script.hex")) as handle:
+            return [line[:8] if int(line[:2], 16) == OP_READ else line for line in handle]
+
+    for name in ("samples.hex", "strobes.hex"):
+        with open(os.path.join(first, name)) as one, open(os.path.join(second, name)) as other:
+            if one.read() != other.read():
+                return False
+    return script(first) == script(second)
+
 
 # delay loop pull-in
 
@@ -894,6 +945,7 @@ def main():
         return 1 if failures else 0
 
     print(f"{'case':14s} {'samples':>8s} {'segments':>8s} {'epochs':>6s} {'records':>7s} {'clocks':>8s}")
+    eco_out = os.path.join(arguments.out, "eco")
     for name in arguments.only or CASES:
         build, seed = CASES[name]
         case = build(arguments.lanes, seed)
@@ -901,6 +953,11 @@ def main():
         segments = result.samples // SEGMENT
         print(f"{name:14s} {result.samples:8d} {segments:8d} {len(result.epochs) + 1:6d} "
               f"{len(result.records):7d} {result.clocks:8d}")
+        if name in ECO_CASES:
+            build(arguments.lanes, seed, ECO_ARBITRATION).build(eco_out)
+            if not same_inputs(os.path.join(arguments.out, name), os.path.join(eco_out, name)):
+                raise SystemExit(f"case {name}: the eco revision's case has other inputs than the base case")
+            print(f"{'eco/' + name:14s} {'same inputs, round-robin arbiters':>41s}")
     return 0
 
 

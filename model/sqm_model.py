@@ -68,6 +68,10 @@ OP_FIRST_LATENCY = 16
 OP_NEXT_LATENCY = 8
 BENCH_TRANSFER = 10
 
+# Bank arbitration: fixed priority in the base revision, round-robin in the eco revision
+ARBITRATIONS = ("fixed", "round_robin")
+ENTRIES_PER_BANK = SEGMENT // 4
+
 # Window clocks from a pass's start (its prefetch) to the end of its write-back and drain, with
 # room for the lane pipeline
 PASS_SPAN_CLOCKS = 208
@@ -244,6 +248,12 @@ def reference_pass(context, i_samples, q_samples, skip, carrier_rate, code_rate,
     return LaneContext(carrier_phase, code_phase, chip_count, g1, g2, history), sum_i, sum_q
 
 
+def round_robin_grant(waiting, pointer, num_lanes):
+    """The lowest-numbered waiting lane at or after the pointer, and the pointer after its grant."""
+    granted = next((lane for lane in waiting if lane >= pointer), waiting[0])
+    return granted, (granted + 1) % num_lanes
+
+
 def pass_code_rate(loop_rate, carrier_rate):
     return (loop_rate + ((signed(carrier_rate, 32) * 681) >> 20)) & M32
 
@@ -324,10 +334,13 @@ class SqmArray:
     window start + c / 5.
     """
 
-    def __init__(self, num_lanes=3):
+    def __init__(self, num_lanes=3, arbitration="fixed"):
         if num_lanes not in (2, 3, 4):
             raise ValueError("NUM_LANES is 2, 3 or 4")
+        if arbitration not in ARBITRATIONS:
+            raise ValueError(f"arbitration is one of {', '.join(ARBITRATIONS)}")
         self.num_lanes = num_lanes
+        self.arbitration = arbitration
         self.num_slots = 4 * num_lanes
         self.state = [None] * 256
         self.bank_i = np.zeros((4, 512), dtype=np.int64)
@@ -383,6 +396,7 @@ class SqmArray:
         self.timeouts = 0
         self.wait_log = [[] for _ in range(4)]
         self.wait_cleared = [-math.inf] * 4
+        self.grant_pointer = [0] * 4
         self.half_valid = [False, False]
         self.half_epoch = [0, 0]
         self.epoch_number = 0
@@ -500,9 +514,32 @@ class SqmArray:
             self.events.append(["bank", (parity, slot), time, end])
             self.dumps.append((parity, slot, time, end))
         drain_time = time + 128 / CLOCKS_PER_SAMPLE
-        for rank, lane in enumerate(drains):
-            if rank:
-                self.wait_log[lane].append((drain_time, 64 * rank))
+        for lane, amount in self.drain_waits(drains).items():
+            if amount:
+                self.wait_log[lane].append((drain_time, amount))
+
+    def drain_waits(self, lanes):
+        """Clocks in which each lane's queues offer an entry that is not granted, over all four banks.
+
+        Every dumping lane offers 16 entries to each bank from the same clock, and each bank
+        grants one a clock. Fixed priority drains the lanes in order, so the lane of rank r
+        waits 16 r clocks at each bank. Round-robin is followed clock by clock, since its
+        pointer carries over from one pass to the next.
+        """
+        if self.arbitration == "fixed":
+            return {lane: 4 * ENTRIES_PER_BANK * rank for rank, lane in enumerate(lanes)}
+        waits = dict.fromkeys(lanes, 0)
+        for bank in range(4):
+            left = dict.fromkeys(lanes, ENTRIES_PER_BANK)
+            while left:
+                waiting = sorted(left)
+                granted, self.grant_pointer[bank] = round_robin_grant(waiting, self.grant_pointer[bank], self.num_lanes)
+                for lane in waiting:
+                    waits[lane] += lane != granted
+                left[granted] -= 1
+                if not left[granted]:
+                    del left[granted]
+        return waits
 
     def run_slot_pass(self, slot, segment, parity, first_segment, start_index, restarting):
         words = 16 * slot
@@ -734,13 +771,14 @@ def operation_events(kind, address, data, lag_keys=None, lag_in_processing=False
     return []
 
 
-def run(num_lanes, samples, strobes, script, margin=OP_MARGIN, lag_in_processing=False):
+def run(num_lanes, samples, strobes, script, margin=OP_MARGIN, lag_in_processing=False, arbitration="fixed"):
     """Run a case; returns records, the value of every READ and READ_ANY, hazards and the state memory.
 
     With lag_in_processing, lag reads may meet the epoch unit on the bank's read port; they then
-    wait for it, at worst until the epoch unit's deadline.
+    wait for it, at worst until the epoch unit's deadline. arbitration selects the revision's
+    bank arbiters.
     """
-    model = SqmArray(num_lanes)
+    model = SqmArray(num_lanes, arbitration)
     model.load(samples, strobes)
     result = RunResult(samples=len(samples))
     hazards = result.hazards
@@ -1056,6 +1094,43 @@ def check_hazards():
     return failures
 
 
+def check_arbitration():
+    """Dump waits of both arbiters on hand-worked passes, and through DUMP_WAIT over whole windows."""
+    failures = []
+    passes = [
+        (3, "fixed", 0, [0, 1, 2], {0: 0, 1: 64, 2: 128}, 0),
+        (3, "round_robin", 0, [0, 1, 2], {0: 120, 1: 124, 2: 128}, 0),
+        (2, "round_robin", 1, [0, 1], {0: 64, 1: 60}, 1),
+        (4, "round_robin", 0, [1, 3], {1: 60, 3: 64}, 0),
+        (4, "round_robin", 2, [0, 1, 3], {0: 124, 1: 128, 3: 120}, 2),
+        (2, "round_robin", 0, [1], {1: 0}, 0),
+    ]
+    for index, (lanes, arbitration, pointer, dumping, wanted, pointer_after) in enumerate(passes):
+        block = SqmArray(lanes, arbitration)
+        block.grant_pointer = [pointer] * 4
+        waits = block.drain_waits(dumping)
+        if waits != wanted:
+            failures.append(f"pass {index}: waits {waits} instead of {wanted}")
+        if arbitration == "round_robin" and block.grant_pointer != [pointer_after] * 4:
+            failures.append(f"pass {index}: pointers {block.grant_pointer} instead of {pointer_after}")
+
+    # Every slot of two lanes from window 16; a read at sample 14 of segment 30 sees windows 16 to 28
+    generator = np.random.default_rng(5)
+    samples = generator.integers(0, 256, SEGMENT * 32)
+    for arbitration, wanted in [("fixed", [0, 256 * 13]), ("round_robin", [240 * 13, 256 * 13])]:
+        block = SqmArray(2, arbitration)
+        block.load(samples, [SEGMENT * 16 + 3])
+        for slot in range(8):
+            for word, value in enumerate([slot + 1, 1000 * slot, 0, generator_word(3 * slot), 1 << 28]):
+                block.write(STATE_BASE + 16 * slot + word, value)
+        block.write(REG_SLOT_ENABLE, 0xFF)
+        block.advance(SEGMENT * 30 + 14)
+        counts = [block.read(REG_DUMP_WAIT + lane) for lane in range(2)]
+        if counts != wanted:
+            failures.append(f"{arbitration}: DUMP_WAIT reads {counts} instead of {wanted}")
+    return failures
+
+
 SELF_CHECKS = [
     ("Gold codes against IS-GPS-200", check_gold_codes),
     ("sine and cosine table", check_table),
@@ -1063,6 +1138,7 @@ SELF_CHECKS = [
     ("epoch unit arithmetic", check_epoch_arithmetic),
     ("epoch sums against a per-sample run", check_epoch_sums),
     ("timing margins of host operations", check_hazards),
+    ("dump waits of both arbiters", check_arbitration),
 ]
 
 
@@ -1084,11 +1160,16 @@ def apply_mutation(name):
                 return 0
             return min(((early - late) << 15) // (early + late), 32767)
         globals()["discriminator"] = floored
+    elif name == "pointer-hold":
+        def holding(waiting, pointer, num_lanes):
+            granted = next((lane for lane in waiting if lane >= pointer), waiting[0])
+            return granted, granted
+        globals()["round_robin_grant"] = holding
     else:
         raise ValueError(f"unknown mutation {name}")
 
 
-MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round", "lag-order"]
+MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round", "lag-order", "pointer-hold"]
 
 
 def self_test(verbose=True):

@@ -1,0 +1,3 @@
+00000509
+00009199
+ffffffff
