@@ -26,6 +26,8 @@ help:
 	@echo "early        signoff run --early on the placed database"
 	@echo "ci           everything CI runs"
 	@echo "signoff      the layout to GDS, the views, the sign-off command and the own checks"
+	@echo "eco-rtl eco-lint eco-proof eco-bench"
+	@echo "             the eco revision's patched RTL, its lint, arbiter proof and testbench"
 
 include $(wildcard mk/*.mk)
 

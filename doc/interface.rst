@@ -242,7 +242,11 @@ later. The k field of EPOCH_STATUS is 0 for an epoch started by a timeout or by 
 DUMP_WAIT[l] adds, every clock, the number of lane l's four shadow queues that offer an entry that
 is not granted. With every slot active and all lanes copying on the same clock, bank b's arbiter
 serves the waiting lanes in order, so the lane of rank r among the lanes that dumped in that pass
-waits ``16 r`` clocks at each of its four queues: ``64 r`` per pass.
+waits ``16 r`` clocks at each of its four queues: ``64 r`` per pass. In the eco revision the
+arbiter takes one entry from each waiting lane in turn, starting at its pointer, so the lane in
+place i of that order among n dumping lanes waits ``i + 15 (n - 1)`` clocks at each queue, and the
+order follows the pointer from pass to pass. At two lanes with every slot active, lane 0 waits 15
+clocks at each queue in each pass and lane 1 waits 16.
 
 The lag sums let the host see the whole correlation shape of a slot, all 64 lags, beside the fits.
 The buffer of epoch n holds its final sums from the time its results half becomes valid until the
@@ -285,7 +289,7 @@ Collisions and their outcomes
    * - Two host accesses
      - Cannot overlap: one transfer at a time
    * - Several lanes waiting on one bank
-     - The lowest-numbered lane is granted, one per clock; sums do not depend on the order
+     - One lane is granted per clock: the lowest-numbered in the base revision, round-robin from the bank's pointer in the eco revision; sums do not depend on the order
    * - Lanes, epoch unit and host on one state memory port
      - Fixed priority: lanes by number, then epoch unit, then host
    * - Dumps, epoch unit and host lag reads on one bank's read port

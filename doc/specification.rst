@@ -379,8 +379,8 @@ arrives after window clock 64 p + 63 from the next segment on, and one in betwee
 Dump path and banks
 -------------------
 
-Each bank's arbiter grants one waiting queue per clock. This revision grants the lowest-numbered
-waiting lane. The granted queue shifts by one entry. A dump reaches its word four clocks after its
+Each bank's arbiter grants one waiting queue per clock. The base revision grants the
+lowest-numbered waiting lane. The granted queue shifts by one entry. A dump reaches its word four clocks after its
 grant:
 
 .. list-table::
@@ -403,6 +403,16 @@ The schedule needs every dump to reach its word within six clocks of its queue o
 other lane waits for the bank, which the four clocks meet. An assertion in ``accumulation_bank``
 checks it. With NUM_LANES lanes each bank takes at most ``16 * NUM_LANES`` dumps in 64 clocks, so
 the slowest queue drains within 64 clocks at four lanes and within 48 at three.
+
+The eco revision grants round-robin instead. Each bank keeps a 2-bit pointer to the lane where
+priority starts, and the lowest-numbered waiting lane at or after the pointer wins, or else the
+lowest-numbered waiting lane. After a grant to lane g the pointer becomes (g + 1) mod NUM_LANES,
+and in a clock with no waiting queue it holds. The pointers are control registers on clk, cleared
+to lane 0 by the core reset, so the first grant after a reset is the base revision's. A lane that
+keeps offering an entry is granted within NUM_LANES grants, and a lone waiting lane wins at once,
+so the six-clock bound above holds in both revisions. The sums are the same in both, and only the
+dump-wait counters show which lane waited. At two lanes the upper pointer bit is constant and
+synthesis removes it, which leaves four pointer flops in all.
 
 When a word is dumped again one or two clocks after an earlier dump of it, the macro read data is
 stale (one clock) or undefined (two clocks: read and write of one word on the same edge). The read
