@@ -53,6 +53,12 @@ lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
 	  -v $(SRAM_VERILOG)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	  -v $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
+# Everything CI runs, in order
+CI_TARGETS := lint model-test bank-test bank-proof eco-rtl eco-lint eco-proof eco-bench signoff-ci flow-ci early
+
+ci:
+	for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci
 

@@ -71,13 +71,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus, sby with z3, Pyt
 and the sky130A kit with its SRAM macros under `$PDK_ROOT`. `build/` holds every generated file and
 is never committed.
 
-The test command is `.ci/run`, which CI runs on a clean checkout. It calls:
+The test command is `.ci/run`, which CI runs on a clean checkout. It calls `make ci`, which runs:
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make model-test` | self-checks of the reference model |
 | `make bank-test`, `make bank-proof` | bank unit bench, and the proof of its sums (smtbmc, z3) |
+| `make eco-rtl eco-lint eco-proof eco-bench` | the eco revision's patched RTL copy, its lint, the proof of its round-robin arbiter (abc pdr) and every bench run on it |
 | `make signoff-ci` | `signoff run signoff/sqm_array.toml --only lock,design,bench,mutants,coverage` |
 | `make flow-ci` | synthesis, floorplan and global placement, with the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
