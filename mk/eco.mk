@@ -10,6 +10,9 @@ ECO_RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('$
 
 .PHONY: eco-rtl eco-lint eco-proof
 
+# The copy of design.json lists the patched files, and its contention and timeout runs read the
+# eco revision's cases, whose DUMP_WAIT checks follow the round-robin arbiters.
+#
 # A hunk that needs fuzz or lands at an offset means the base RTL is not the one the
 # patch was written against, so either fails the target. The dry run keeps a failed
 # patch from leaving a half-patched copy.
@@ -23,6 +26,7 @@ eco-rtl:
 	python3 -c "import json, os, sys; \
 	  design = json.load(open('design.json')); \
 	  design['files'] = [os.path.join(sys.argv[1], path) if path.startswith('rtl/') else path for path in design['files']]; \
+	  design['bench']['plusargs'] = [run + ' +case_dir=tests/cases/eco/' + run[6:] if os.path.isdir('tests/cases/eco/' + run[6:]) else run for run in design['bench']['plusargs']]; \
 	  missing = [path for path in design['files'] if not os.path.isfile(path)]; \
 	  sys.exit('eco-rtl: missing ' + ' '.join(missing)) if missing else None; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_BUILD) $(ECO_BUILD)/design.json

@@ -1,0 +1,36 @@
+# The eco revision: round-robin bank arbiters, made by flow/eco.tcl on the base revision's
+# routed database. make eco-rtl writes its design file and patched RTL, make eco-synth its
+# netlist and make eco-gds its layout.
+include = ["signoff/sqm_array.limits.toml", "signoff/sqm_array.common.toml"]
+name = "sqm_array-eco"
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+flow = "build/eco/flow"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# Macros, pins, the outline and the clock tree stay as the base revision has them. The pointer
+# registers are the only new sinks of the tree.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*u_arbiter*"]
+reason = "the four round-robin pointer registers join existing clock leaves"
+
+# ECO budget of the specification: at most 150 cells added or resized, at most 400 moved
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_resized"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
