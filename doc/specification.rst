@@ -733,8 +733,9 @@ write-port edges across a shared channel, where the read-modify-write logic and 
 placed. The channel between banks 1 and 2 takes their read data. The inner channels are 135 um,
 except that between banks 0 and 1, which also carries the epoch unit's and register port's wires
 to the banks and is 148.8 um after the first global route overflowed there. The outer read
-channels take the height that is left (41.4 um). Every bank's top edge lies 0.8 um above a multiple
-of 6.9 um, which lets the router reach the SRAM pins. The state and results macros form a column
+channels take the height that is left (41.4 um). Every macro's top edge lies 1.27 um above a multiple
+of 6.9 um (the global router's gcell), so that the SRAM pins, 1.06 um deep at both edges, lie
+inside one gcell each. The state and results macros form a column
 150 um west of the bank array, which leaves room for the crossbar. Each macro has a 6 um halo, so
 every channel keeps at least 14 um of rows and its cells get taps.
 
@@ -750,8 +751,11 @@ met1 to met4.
 Clock tree
 ----------
 
-The tree of clk is built by ``flow/clock_tree.tcl`` after placement. Every register and macro clock
-pin sees the same depth of cells from the pin:
+The tree of clk is built by ``flow/clock_tree.tcl`` after placement, from the sinks up, and fed
+from the pin at the southwest corner by one trunk. The trunk runs up the west edge to y = 545 um
+and then east along the channel between bank rows 0 and 1, which is the one line across the die
+that no macro blocks. The bank array, farthest from the pin, therefore sees a few lightly loaded
+stages, and the lanes near the pin are delayed to match.
 
 .. list-table::
    :header-rows: 1
@@ -761,27 +765,31 @@ pin sees the same depth of cells from the pin:
      - Placement and load
    * - Root
      - clkinv_16
-     - At the clk pin, so the port drives only a short net
-   * - Distribution
+     - At the clk pin
+   * - Trunk
      - clkinv_16
-     - At the centre of the branches
-   * - Branch, region
+     - Stations at x = 0, 2,050 and 2,450 um on the trunk line, the last between the bank columns
+   * - Tap and branch
+     - clkbuf_16 or clkinv_16, then clkinv_16
+     - On the trunk line below the branch's regions (beside a macro that the wire would cross), at
+       most three regions within 1,000 um
+   * - Region
      - clkinv_16
-     - At the centre of their children, at most 4 and 10 children
-   * - Gate, mux or group
-     - sdlclkp_4, the clock mux, or clkbuf_16
-     - A clock gate with more than three leaves is cloned, each clone at the centre of its share
+     - At most 12 gates or 12 free leaves within 400 um, never both
+   * - Gate or mux
+     - sdlclkp_4, the clock mux
+     - A gate is cloned so that each clone drives two leaves within 150 um
    * - Leaf
      - clkbuf_16
-     - At most 28 registers or macro pins
+     - At most 24 registers or macro pins within 120 um
 
-Inverters are used on the long wires because their intrinsic delay is about half that of a buffer
-at ss, and there are four of them on every path. The bank registers and macros hang on group
-buffers only, so no clock gate sits on the eastern branches. Each level groups the level below by
-recursive bisection into groups of about equal count. After the build, the latest arrival under each
-gate, mux and group is measured at ss, and the earlier subtrees get clkbuf_2 delay cells in front of
-them until they lie within about 0.15 ns of the latest. Insertion delay and skew are measured on the
-routed layout at every corner by ``make clock-insertion``.
+The tap is a buffer where the count of inversions allows, since it loads the trunk less than an
+inverter with the same drive. The 120 um leaf span holds the clock-pin slew at the typical corner
+to 150 ps. No clock gate sits on the bank branches. After the build, the latest leaf output under
+each branch, then each region, then each gate, mux and free leaf is measured at ss, and an earlier
+subtree gets a chain of clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s18 and clkbuf_2 cells in front of
+it, the longest that fits in what it lacks, until it lies within 0.3 ns of the latest. Insertion
+delay and skew are measured on the routed layout at every corner by ``make clock-insertion``.
 
 Sizes and margins
 -----------------
