@@ -104,6 +104,15 @@ scheme = "qualified"
 from = ["u_register_port.host_write", "u_register_port.host_addr", "u_register_port.host_wdata"]
 reason = "address, write data and write flag are held until the acknowledge returns"
 
+# The results macro's read address register loads the host address in every clock, with no
+# enable. The address is held from before the request is synchronized until the acknowledge
+# returns, so the register has settled two clocks before the synchronized request selects it.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.host_addr"]
+to = ["u_result_memory.read_address"]
+reason = "host address held across the transfer; the register's value is read only after the synchronized request"
+
 # held on the clk side until the request falls, copied after the synchronized acknowledge
 [[crossing]]
 scheme = "qualified"

@@ -10,33 +10,33 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `second-route` (RTL of commit 7b4ab20, flow of commit 1aa600a).
+Routed layout of run `fourth-route-b` (RTL of commit b849889, flow of commit 7ead986).
 
 ## Targets and results
 
-Each figure names the run that gave it; the run records in `runs/` give the commit each run built.
-The layout figures come from `second-route`, whose RTL predates the byte-wise lane NCO of commit
-b849889 (the frozen RTL); the layout of the frozen RTL stopped at global route (`third-route`).
-The design is not signed off.
+Each figure names the run that gave it; `runs/` gives each run's commits. `fourth-route-b` is the
+frozen RTL's first routed layout, with the clock tree of 7ead986; its shift-mode routed repair was
+not run (the func-mode repair was). Its whole sign-off run is recorded in `runs/signoff.csv`. The
+design is not signed off.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | not met: WNS -3.05 ns in func at ss (scan inputs under their old 10 ns func budget, since changed), carrier NCO -0.90 ns (rewritten since); frozen RTL: -0.099 ns placed, -0.146 ns after the tree, -0.236 ns after global-route repair (3 endpoints) | sign-off on `second-route`; `third-route` |
-| Hold 50 ps uncertainty, every corner | not met: -0.245 ns in shift (reg_req to reg_ack), -0.004 ns in func at ff | sign-off on `second-route` |
-| Register port 20 MHz, 1.5 ns uncertainty | reg_clk paths pass | sign-off on `second-route` |
-| Port budgets (5.5, 6.5, 20, 6.0 ns) | met in both modes; one port register (core reset synchronizer) 0.51 ns from the mean arrival, against 0.5 | sign-off on `second-route` |
-| Insertion delay at most 3.8 ns, skew 0.7 ns | not met: 4.70 ns and 1.09 ns at ss (extracted, OCV in); tt 2.73 ns and 0.714 ns; ff 1.81 ns and 0.48 ns | `make clock-insertion` on `second-route` |
-| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,504 and 1,505 flops, all shifting in the gate-level simulation; 38 clock gates, cloned in layout | `make scan-shift` on `second-route` |
-| Rectangle 1.5:1, 45% at the start | core 3,253.12 x 2,167.84 um, 45.0% at floorplan, 48.9% routed | sign-off on `second-route` |
+| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | not met: WNS -0.267 ns in func at ss, 11 of 27,349 endpoints (lane history to lane accumulator) | sign-off on `fourth-route-b` |
+| Hold 50 ps uncertainty, every corner | func passes at every corner; shift -0.490 ns at ss (scan_in[5] to a register-port flop, shift repair not run) | sign-off on `fourth-route-b` |
+| Register port 20 MHz, 1.5 ns uncertainty | reg_clk paths pass | sign-off on `fourth-route-b` |
+| Port budgets (5.5, 6.5, 20, 6.0 ns) | met in func; in shift 72 port registers lie 1.577 ns from the mean clock arrival (at most 1.5) | sign-off on `fourth-route-b` |
+| Insertion delay at most 3.8 ns, skew 0.7 ns | not met: 4.572 ns and 1.893 ns at ss (extracted, OCV in), against 3.16 ns estimated at the tree; three region nets near bank 1 are routed 2.4 to 3.3 mm; tt 2.625 and 1.138 ns; ff 1.703 and 0.718 ns | `make clock-insertion` on `fourth-route-b` |
+| Clock-pin slew 150 ps at tt | passes | sign-off on `fourth-route-b` |
+| Modes func and shift, 8 scan chains, clock gating | see `runs/fourth-route.rst` for the scan shift simulation; 38 clock gates, cloned in layout | `make scan-shift` on `fourth-route-b` |
+| Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um, 45.0% at floorplan, 49.2% routed | `fourth-route-b` |
 | Pins west and south only, clk southmost west | floorplan check passes | `make flow-ci` |
-| Signals met1 to met4, grid met4 and met5 | routed on met1 to met4, 0 router violations, DRC and LVS clean | sign-off on `second-route` |
-| Global route without overflow (R8) | 0 overflow on the 148.8 um bank 0-1 channel; the frozen RTL's placement overflowed by 98 edges at bank 1's read edge, left to the detailed router | `second-route`; `third-route` |
-| Static IR drop within 3% per rail | 0.05% (0.95 mV), fed over all met5 pin shapes: an estimate until the top's feed points are given | sign-off on `second-route` |
-| About 38,000 placed cells (ceiling 76,000) | 42,546 synthesized, 58,048 placed with 1,496 antenna diodes, at NUM_LANES = 2 | sign-off on `second-route` |
+| Signals met1 to met4, grid met4 and met5 | routing and LVS pass; DRC in `runs/fourth-route.rst` | sign-off on `fourth-route-b` |
+| Global route without overflow (R8) | not met: 49 single-track overflows along the macros' top edges (1.27 um offset; 98 at 0.8 um), cleared by the detailed router | `fourth-route-b` |
+| Static IR drop within 3% per rail | passes, fed over all met5 pin shapes: an estimate until the top's feed points are given | sign-off on `fourth-route-b` |
+| About 38,000 placed cells (ceiling 76,000) | 42,439 synthesized, 57,125 routed with about 6,100 antenna diodes, at NUM_LANES = 2 | `fourth-route-b` |
 | Sustained rate 16.368 Msps per active slot | 16.369 (`bench_sustained_msps`) | sign-off bench, RTL b849889 |
-| Bench, mutants, coverage | bench passes on RTL and on both netlists (gatesim); mutants 93.3% and 85.0%; lines 98.9%, branches 97.7% | sign-off on `second-route` with RTL b849889 |
-| No control output unknown after reset | passes (irq, reg_ack, every macro select and write enable) | `make four-state` on `second-route` |
-| Power (workload run) | 142.2 mW, of it 80.7 mW in the macros (their Liberty and the specification's 4 and 3 mW each: an estimate) | sign-off on `second-route` |
+| Bench, mutants, coverage | bench, gatesim, mutants and coverage pass | sign-off on `fourth-route-b` |
+| No control output unknown after reset | see `runs/fourth-route.rst` | `make four-state` on `fourth-route-b` |
 
 ## State
 
@@ -44,25 +44,17 @@ RTL freeze is declared at commit b849889: from there an RTL change needs a reaso
 a review finding or a failing test, and CI runs coverage with its sign-off checks. The outline,
 macro placement and clock tree are recorded in `doc/specification.rst`.
 
-The flow now runs from RTL to GDS (the hand-off views target and `make signoff` as one target
-are written but have not been run end to end), and the first whole sign-off run, on
-`second-route`, passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv,
-placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, constrained and
-exceptions. Open, each with its figure and cause in `signoff/pending`:
+The frozen RTL has a routed database, a GDS and a whole sign-off run in both modes
+(`fourth-route-b`, `runs/fourth-route.rst`). Every miss stands in `signoff/pending` with its
+figure and cause: setup (-0.267 ns), shift-mode hold, clock insertion and skew (three detoured
+clock nets), port skew in shift, slew on late diode nets, two SRAM output loads, 13 antenna nets
+on late repair buffers, and one crossing whose entry was added after the run. That run was built
+by hand from the routed database on (final, parasitics and GDS as `make gds` runs them), since
+the shift repair was skipped; `make signoff` as one target has not been run end to end.
 
-- Clock tree: insertion 4.70 ns and skew 1.09 ns at ss, leaf clock-pin slew up to 683 ps at tt
-  and the distribution inverter's output at 0.83 ns. The flow's own tree
-  (`runs/clock-tree.rst`) needs repeaters on its long nets and leaves no wider than about 120 um.
-- Timing, electrical and antenna misses of `second-route`, each with a flow fix made since but
-  not yet run to the end (scan input budget, slew repair after the diodes, routed repair in both
-  modes, more antenna rounds); the carrier NCO was rewritten (b849889).
-- Crossings: two chains end on register-port flops, which the check reads as crossings into
-  scan_out.
-- The layout of the frozen RTL (`third-route`) reached global route and repair (-0.236 ns, 98
-  overflow edges at bank 1's read edge, where the SRAM pins reach below the gcell line) and then
-  stopped in the incremental route (GRT-0232); it is not routed, so no sign-off run covers the
-  frozen RTL yet. The record in `runs/signoff.csv` and
-  the ECO revision are not done.
+The eco revision (round-robin bank arbiters) has its RTL patch, proof, bench cases and bench
+(`make eco-rtl eco-proof eco-bench`, in CI) and its sign-off configuration
+(`signoff/sqm_array_eco.toml`); its layout ECO on the base database has not been run.
 
 ## Using the repository
 
