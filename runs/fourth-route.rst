@@ -74,3 +74,53 @@ Detailed route and antennas. Each antenna round inserts diodes and routes the wh
 Run a was stopped in its third round, since run b had the better tree and both could not finish
 in time together. About five diodes went into each failing net in the first round, so most of
 the rounds' time goes into diodes that a shorter margin or jumpers on met4 would spare.
+
+Run b to GDS. The detailed route took five antenna rounds (the last left 2 nets), then the
+func-mode routed repair (setup -0.397 ns on the extracted routed layout to -0.023 ns at one
+endpoint by resizing and pin swaps, 176 slew misses repaired, 445 nets routed again). The
+shift-mode repair was stopped unrun for time, and the final database, its parasitics and the GDS
+were made from the func-repaired database with the commands that ``make gds`` runs. The routed
+layout has 57,125 cells (49.2% utilization).
+
+Whole sign-off run (``signoff run signoff/sqm_array.toml -D flow=build/run5/flow --record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, equiv, placement, coverage, macros, gatesim, power,
+       parasitics, corners, ir, exceptions, constrained, routing, mutants, lvs
+     - pass
+   * - slack
+     - setup -0.267 ns in func at ss (11 endpoints, lane history into a lane accumulator); hold
+       -0.490 ns in shift at ss (scan_in[5] into a register-port flop's SCD)
+   * - clocks
+     - clock-pin slew at tt passes; port skew in shift 1.577 ns at ss (72 registers, at most 1.5)
+   * - electrical
+     - 663 pins over 0.75 ns of slew at ss (worst 1.26 ns, diode nets); 2 SRAM dout1 loads
+       (31.4 fF against 27.6)
+   * - antenna
+     - 13 nets, worst ratio 714.7 against 400 on met3, all at buffers of the routed repair
+   * - crossings
+     - the results macro's read-address register loads the host address with no enable
+   * - sdc, rtl
+     - pass; their pending rows were removed
+
+Own checks on the same layout: ``make scan-shift`` passes (8 chains of 1,507 and 1,508 flops,
+every bit right), ``make four-state`` passes (512 clocks after reset with no unknown control
+output), the floorplan check on the final database passes, and ``make clock-insertion`` fails::
+
+   corner        mode   maximum  minimum   skew
+   ss_100C_1v60  func     4.572    2.679  1.893
+   tt_025C_1v80  func     2.625    1.486  1.138
+   ff_n40C_1v95  func     1.703    0.985  0.718
+
+Against the placement estimate at the tree (3.16 ns), the extracted arrivals at the region
+inverters agree within 0.1 ns everywhere except under branch 23, whose net and whose regions 32,
+33 and 76 are routed 3.3, 2.4 and 0.3 mm long (region 33: +1.13 ns, its latest flop +1.50 ns).
+Branch 23 stands 8 um west of bank 1's column on the trunk line and drives regions in the channel
+between banks 1 and 2, so its wire runs up the macro's west edge, beside the SRAM's supply ring,
+and the router went round. Keeping branch columns clear of the macro edges by the width of the
+crossbar channel, and judging the tree on a global route of the clock nets before the detailed
+route, are the next changes.
