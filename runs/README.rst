@@ -136,9 +136,32 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - 98
      - not routed
 
+   * - ``fourth-route-a``: frozen RTL, previous tree, antenna repair after detailed route
+     - b849889 (flow 847cb00, tree of 270157d)
+     - detailed route, stopped in the third antenna round
+     - 42,439
+     - 50,080 at global route
+     - 48.6% at global route
+     - -0.163
+     - -0.5
+     - -0.410
+     - 43
+     - stopped
+   * - ``fourth-route-b``: frozen RTL, trunk tree of 7ead986
+     - b849889 (flow 7ead986)
+     - GDS and whole sign-off run (func repair only; sign-off figures)
+     - 42,439
+     - 57,125 (about 6,100 diodes)
+     - 49.2%
+     - -0.267
+     - -0.66
+     - -0.490 (shift)
+     - 49
+     - 0 router violations
+
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
-``first-route.rst``, ``second-route.rst``, ``third-route.rst``. Pictures: ``placement.png``, of the second placement, and
-``layout.png``, of the routed second route.
+``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``. Pictures:
+``placement.png``, of the second placement, and ``layout.png``, of the routed ``fourth-route-b``.
