@@ -104,8 +104,10 @@ Whole sign-off run (``signoff run signoff/sqm_array.toml -D flow=build/run5/flow
      - 13 nets, worst ratio 714.7 against 400 on met3, all at buffers of the routed repair
    * - crossings
      - the results macro's read-address register loads the host address with no enable
+   * - drc, goals, record
+     - pass (drc in 36 minutes)
    * - sdc, rtl
-     - pass; their pending rows were removed
+     - pass; the run failed on their pending rows and that of record, which are removed since
 
 Own checks on the same layout: ``make scan-shift`` passes (8 chains of 1,507 and 1,508 flops,
 every bit right), ``make four-state`` passes (512 clocks after reset with no unknown control

@@ -27,16 +27,17 @@ design is not signed off.
 | Port budgets (5.5, 6.5, 20, 6.0 ns) | met in func; in shift 72 port registers lie 1.577 ns from the mean clock arrival (at most 1.5) | sign-off on `fourth-route-b` |
 | Insertion delay at most 3.8 ns, skew 0.7 ns | not met: 4.572 ns and 1.893 ns at ss (extracted, OCV in), against 3.16 ns estimated at the tree; three region nets near bank 1 are routed 2.4 to 3.3 mm; tt 2.625 and 1.138 ns; ff 1.703 and 0.718 ns | `make clock-insertion` on `fourth-route-b` |
 | Clock-pin slew 150 ps at tt | passes | sign-off on `fourth-route-b` |
-| Modes func and shift, 8 scan chains, clock gating | see `runs/fourth-route.rst` for the scan shift simulation; 38 clock gates, cloned in layout | `make scan-shift` on `fourth-route-b` |
+| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops, every bit shifted right in the gate-level simulation; 38 clock gates, cloned in layout | `make scan-shift` on `fourth-route-b` |
 | Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um, 45.0% at floorplan, 49.2% routed | `fourth-route-b` |
 | Pins west and south only, clk southmost west | floorplan check passes | `make flow-ci` |
-| Signals met1 to met4, grid met4 and met5 | routing and LVS pass; DRC in `runs/fourth-route.rst` | sign-off on `fourth-route-b` |
+| Signals met1 to met4, grid met4 and met5 | routing, DRC and LVS pass | sign-off on `fourth-route-b` |
 | Global route without overflow (R8) | not met: 49 single-track overflows along the macros' top edges (1.27 um offset; 98 at 0.8 um), cleared by the detailed router | `fourth-route-b` |
 | Static IR drop within 3% per rail | passes, fed over all met5 pin shapes: an estimate until the top's feed points are given | sign-off on `fourth-route-b` |
 | About 38,000 placed cells (ceiling 76,000) | 42,439 synthesized, 57,125 routed with about 6,100 antenna diodes, at NUM_LANES = 2 | `fourth-route-b` |
 | Sustained rate 16.368 Msps per active slot | 16.369 (`bench_sustained_msps`) | sign-off bench, RTL b849889 |
 | Bench, mutants, coverage | bench, gatesim, mutants and coverage pass | sign-off on `fourth-route-b` |
-| No control output unknown after reset | see `runs/fourth-route.rst` | `make four-state` on `fourth-route-b` |
+| Power (workload run) | 151.2 mW (the macros by their Liberty and the specification's 4 and 3 mW each: an estimate) | sign-off on `fourth-route-b` |
+| No control output unknown after reset | passes (512 clocks after reset) | `make four-state` on `fourth-route-b` |
 
 ## State
 
