@@ -103,7 +103,8 @@ Whole sign-off run (``signoff run signoff/sqm_array.toml -D flow=build/run5/flow
    * - antenna
      - 13 nets, worst ratio 714.7 against 400 on met3, all at buffers of the routed repair
    * - crossings
-     - the results macro's read-address register loads the host address with no enable
+     - the results macro's read-address register loads the host address with no enable; with an
+       entry of scheme other ahead of the qualified one, the check alone passes on this layout
    * - drc, goals, record
      - pass (drc in 36 minutes)
    * - sdc, rtl

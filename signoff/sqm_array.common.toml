@@ -98,20 +98,21 @@ scheme = "synchroniser"
 from = ["u_register_port.request", "u_register_port.core_ack"]
 reason = "four-phase handshake levels between reg_clk and clk"
 
-# held on the reg_clk side for the whole transfer, used after the synchronized request
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.host_write", "u_register_port.host_addr", "u_register_port.host_wdata"]
-reason = "address, write data and write flag are held until the acknowledge returns"
-
 # The results macro's read address register loads the host address in every clock, with no
 # enable. The address is held from before the request is synchronized until the acknowledge
 # returns, so the register has settled two clocks before the synchronized request selects it.
+# This entry comes before the qualified one, so that it takes that path.
 [[crossing]]
 scheme = "other"
 from = ["u_register_port.host_addr"]
 to = ["u_result_memory.read_address"]
 reason = "host address held across the transfer; the register's value is read only after the synchronized request"
+
+# held on the reg_clk side for the whole transfer, used after the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_write", "u_register_port.host_addr", "u_register_port.host_wdata"]
+reason = "address, write data and write flag are held until the acknowledge returns"
 
 # held on the clk side until the request falls, copied after the synchronized acknowledge
 [[crossing]]
