@@ -49,9 +49,12 @@ The frozen RTL has a routed database, a GDS and a whole sign-off run in both mod
 (`fourth-route-b`, `runs/fourth-route.rst`). Every miss stands in `signoff/pending` with its
 figure and cause: setup (-0.267 ns), shift-mode hold, clock insertion and skew (three detoured
 clock nets), port skew in shift, slew on late diode nets, two SRAM output loads, 13 antenna nets
-on late repair buffers, and one crossing whose entry was added after the run. That run was built
-by hand from the routed database on (final, parasitics and GDS as `make gds` runs them), since
-the shift repair was skipped; `make signoff` as one target has not been run end to end.
+on late repair buffers. Its one crossing miss (the results macro's read address) has an entry
+since, and the crossings check alone passes on the same layout. The run's final database,
+parasitics and GDS were made by hand from the func-repaired database, with the commands that
+`make gds` runs, since the shift repair was skipped; `make signoff` as one target has not been
+run end to end. Run records and every figure here come from commit 97a3adb and the commits that
+the run records name.
 
 The eco revision (round-robin bank arbiters) has its RTL patch, proof, bench cases and bench
 (`make eco-rtl eco-proof eco-bench`, in CI) and its sign-off configuration
