@@ -53,8 +53,8 @@ on late repair buffers. Its one crossing miss (the results macro's read address)
 since, and the crossings check alone passes on the same layout. The run's final database,
 parasitics and GDS were made by hand from the func-repaired database, with the commands that
 `make gds` runs, since the shift repair was skipped; `make signoff` as one target has not been
-run end to end. Run records and every figure here come from commit 97a3adb and the commits that
-the run records name.
+run end to end. The figures above come from that layout (RTL b849889, flow 7ead986) and its
+sign-off run with the configuration of db34f1b; the crossing entry is of 97a3adb.
 
 The eco revision (round-robin bank arbiters) has its RTL patch, proof, bench cases and bench
 (`make eco-rtl eco-proof eco-bench`, in CI) and its sign-off configuration
