@@ -771,11 +771,11 @@ stages, and the lanes near the pin are delayed to match.
      - Stations at x = 0, 2,050 and 2,450 um on the trunk line, the last between the bank columns
    * - Tap and branch
      - clkbuf_16 or clkinv_16, then clkinv_16
-     - On the trunk line below the branch's regions (beside a macro that the wire would cross), at
-       most three regions within 1,000 um
+     - On the trunk line below the branch's regions, at least 40 um from any macro that the wire
+       would pass, at most three regions within 1,000 um
    * - Region
      - clkinv_16
-     - At most 12 gates or 12 free leaves within 400 um, never both
+     - At most 12 gates or 12 free leaves within 400 um and within one zone, never both
    * - Gate or mux
      - sdlclkp_4, the clock mux
      - A gate is cloned so that each clone drives two leaves within 150 um
@@ -784,7 +784,12 @@ stages, and the lanes near the pin are delayed to match.
      - At most 24 registers or macro pins within 120 um
 
 The tap is a buffer where the count of inversions allows, since it loads the trunk less than an
-inverter with the same drive. The 120 um leaf span holds the clock-pin slew at the typical corner
+inverter with the same drive. A zone is the part of a band between macro edges across the die
+that lies between the macros above and below it, so the west channel beside the bank columns is
+one zone and each channel between bank rows is another. Regions and gate clones take children
+from one zone only. The channels beside the bank columns are nearly full on met2 and met4 at global
+route, and in fourth-route-b a region with children on both sides of bank 1's west edge, and a
+branch 8 um from that edge, were routed 2.4 and 3.3 mm round the macro. The 120 um leaf span holds the clock-pin slew at the typical corner
 to 150 ps. No clock gate sits on the bank branches. After the build, the latest leaf output under
 each branch, then each region, then each gate, mux and free leaf is measured at ss, and an earlier
 subtree gets a chain of clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s18 and clkbuf_2 cells in front of

@@ -89,9 +89,12 @@ proc clear_of_macros {x y} {
 }
 
 # A vertical wire at x from y0 to y1 moves beside any macro it would cross,
-# since the macros block met3 and met4 and the router would go round them
+# since the macros block met3 and met4 and the router would go round them.
+# It keeps 40 um from the macro's edge, because the met4 tracks beside the
+# bank columns are filled by the crossbar, and a branch 8 um from bank 1 was
+# routed 3.3 mm round it.
 proc clear_column {x y0 y1} {
-    set margin [expr {round(8 * $::dbu)}]
+    set margin [expr {round(40 * $::dbu)}]
     foreach inst $::macro_insts {
         set box [$inst getBBox]
         if {max($y0, $y1) <= [$box yMin] || min($y0, $y1) >= [$box yMax]} continue
@@ -101,6 +104,38 @@ proc clear_column {x y0 y1} {
         set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
     }
     return $x
+}
+
+# Zone of a point: the band between macro edges across the die, and within
+# it the band between the edges of the macros above and below. A region or a
+# gate clone takes children from one zone only, so that its wire never runs
+# along a macro to reach the far side of it.
+proc zone_of {point} {
+    lassign $point x y
+    set column 0
+    foreach edge $::macro_x_edges {
+        if {$x >= $edge} { incr column }
+    }
+    set row 0
+    foreach inst $::macro_insts {
+        set box [$inst getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {$y >= [$box yMin]} { incr row }
+        if {$y >= [$box yMax]} { incr row }
+    }
+    list $column $row
+}
+
+proc bisect_by_zone {points limit span} {
+    set zones [dict create]
+    foreach point $points {
+        dict lappend zones [zone_of $point] $point
+    }
+    set groups {}
+    dict for {zone members} $zones {
+        lappend groups {*}[bisect $members $limit $span]
+    }
+    return $groups
 }
 
 # Clock cell and its net
@@ -165,6 +200,9 @@ proc build_clock_tree {} {
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend ::macro_insts $inst }
     }
+    set ::macro_x_edges [lsort -integer -unique [concat \
+        [lmap inst $::macro_insts { [$inst getBBox] xMin }] \
+        [lmap inst $::macro_insts { [$inst getBBox] xMax }]]]
     set port_net [$::block findNet clk]
 
     # Sinks of the pin's net: registers and macro pins, clock gates, clock mux
@@ -202,7 +240,7 @@ proc build_clock_tree {} {
             sink_point $sink
         }]
         set leaves [build_level gated${switch_index}_leaf $sinks $::leaf_size "" $::leaf_span]
-        set shares [expr {$is_gate ? [bisect $leaves $::gate_size $::gate_span] : [list $leaves]}]
+        set shares [expr {$is_gate ? [bisect_by_zone $leaves $::gate_size $::gate_span] : [list $leaves]}]
         set clone_index 0
         foreach share $shares {
             if {$clone_index == 0} {
@@ -247,8 +285,8 @@ proc build_clock_tree {} {
     # Regions and branches. Gates and free leaves go to separate regions: a
     # free leaf reaches its sinks a gate's delay sooner, and a region of them
     # takes that delay once, at its input.
-    set groups [concat [bisect $middle $::region_size $::region_span] \
-        [bisect $leaves $::region_size $::region_span]]
+    set groups [concat [bisect_by_zone $middle $::region_size $::region_span] \
+        [bisect_by_zone $leaves $::region_size $::region_span]]
     set regions {}
     foreach group $groups {
         lappend regions [drive_group region [llength $regions] $group $::clock_inverter]

@@ -11,10 +11,11 @@ set route_args [list \
     -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes where the routed wires break the antenna rule, and the nets routed again
-# The SRAM data inputs on met4 were the last to clear: after three rounds
-# at a 10% margin, four din0 nets still broke the rule.
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+# Diodes where the routed wires break the antenna rule, and the nets routed
+# again. Each round routes the whole block again (20 to 30 minutes), and the
+# rounds after the third took fewer than 15 nets, so the nets left over wait
+# for the rounds after the routed timing repair.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }

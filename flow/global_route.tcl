@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 read_stage_db cts
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_sdc
 set_layers
@@ -26,9 +27,11 @@ pin_access
 global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congestion.rpt -verbose \
     -allow_congestion
 
-# Repair on the routed estimate, then route the changed nets again
+# Repair on the routed estimate, then route the changed nets again. Long
+# nets are buffered every 1 mm, because at ss the routed RC of a longer met2
+# or met3 run broke 0.75 ns of slew where the placement estimate did not.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -36,13 +39,69 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion
 
-# Antenna repair waits for the routed wires. Here its diodes' own incremental
-# route stopped on the few overflowed edges left along the macros' top edges
-# (GRT-0232, which -allow_congestion does not reach), and the detailed router
-# clears those edges.
+# Setup again on the settled routes. The changed nets can route round the
+# overflowed gcells at the macros' top edges: in fifth-route the read data
+# of bank 1 came out 1.2 ns late, behind a chain of buffers that the slew
+# repair had hung on its detour.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair2.rpt -allow_congestion
+
+# Antenna repair waits for the detailed route. Done here, on the routed
+# estimate, it took 5,200 diodes in five rounds, and the diodes on the SRAM
+# read data, whose drive is weak, took bank 1's read path from -0.17 to
+# -1.36 ns.
 
 estimate_parasitics -global_routing
 utilization_report
 timing_report
 write_guides $flow_dir/route.guide
+
+# Clock nets whose global route runs well past the box of their pins, the
+# detours that raise insertion delay beyond the tree's own estimate
+set dbu [$block getDbUnitsPerMicron]
+# The tree's own nets only: the timer does not find the escaped names of
+# the gate outputs that synthesis made, which drive leaves within 150 um
+set clock_names {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {[string first "\\" [$net getName]] >= 0} continue
+    lappend clock_names [$net getName]
+}
+report_wire_length -net $clock_names -global_route -file $flow_dir/clock_wire_length.rpt
+set lengths [dict create]
+set report [open $flow_dir/clock_wire_length.rpt]
+while {[gets $report line] >= 0} {
+    if {[regexp {^grt:\s+(\S+)\s+([0-9.]+)} $line -> name length]} {
+        dict set lengths $name $length
+    }
+}
+close $report
+set detours {}
+foreach name $clock_names {
+    if {![dict exists $lengths $name]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set routed [dict get $lengths $name]
+    if {$routed > 2 * $box + 300} { lappend detours [list $name $routed $box] }
+}
+if {![dict size $lengths]} { error "no global route length read for the clock nets" }
+puts "clock nets routed over twice their pin box plus 300 um: [llength $detours] of [dict size $lengths]\
+    with a global route, of [llength $clock_names]"
+foreach detour [lsort -real -decreasing -index 1 $detours] {
+    puts [format "  %-32s routed %7.0f um, pin box %6.0f um" {*}$detour]
+}
 write_db $flow_dir/global_route.odb

@@ -2,7 +2,8 @@
 # on the extracted parasitics of the slow and fast corners, with only the
 # changed nets routed again. A first pass repairs in func; a second
 # (REPAIR_MODE=shift) repairs hold in shift, where the register-port flops
-# run on clk through the clock mux and their port paths have other hold.
+# run on clk through the clock mux and their port paths have other hold,
+# and then routes the nets that both passes changed.
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -40,8 +41,12 @@ foreach inst [$block getInsts] {
 # for the resizer to estimate it from (RSZ-0074)
 if {$repair_mode eq "func"} {
     # Slew and load first, since the antenna diodes came after the last repair
-    repair_design -slew_margin 5
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_design -slew_margin 5 -cap_margin 20
+    # The margin stands for the nets that the repair reroutes, which are
+    # timed on the placement estimate here. Without it, fourth-route-b left
+    # -0.023 ns in the flow and -0.267 ns at sign-off.
+    repair_timing -setup -repair_tns 100 -setup_margin 0.1 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -65,10 +70,24 @@ dict for {name net} $touched {
 puts "repair touched [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_route.rpt
 
-detailed_route \
-    -output_drc $flow_dir/repair_${repair_mode}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+# The func pass leaves its changed nets to the shift pass's detailed route,
+# since a whole detailed route takes 25 minutes however few nets changed
+if {$repair_mode eq "func"} {
+    write_db $flow_dir/repaired_func.odb
+    exit
+}
+
+set route_args [list \
+    -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+detailed_route {*}$route_args
+
+# The rerouted nets and new buffers can break the antenna rule again
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $flow_dir/antenna_repair_${repair_mode}.rpt
-write_db $flow_dir/[expr {$repair_mode eq "func" ? "repaired_func" : "repaired"}].odb
+check_antennas -report_file $flow_dir/antenna_repair.rpt
+write_db $flow_dir/repaired.odb
