@@ -65,16 +65,25 @@ signoff-ci:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
 
-# The one target that rebuilds every result from committed files. Every check
-# runs, and the target fails at the end if any of them failed.
-signoff: views
+# The one target that rebuilds every result from committed files, the eco
+# revision included. Every check runs, and the target fails at the end if any
+# of them failed.
+ECO_GATE_DIR := $(BUILD)/gate_eco
+
+signoff: views eco-synth eco-gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j 8 --out $(BUILD)/signoff/full \
+	    > $(BUILD)/signoff/full.log 2>&1 || failed="$$failed sign-off"; \
 	tail -n 40 $(BUILD)/signoff/full.log; \
 	for check in scan-shift four-state clock-insertion check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/eco \
+	    > $(BUILD)/signoff/eco.log 2>&1 || failed="$$failed eco-sign-off"; \
+	tail -n 40 $(BUILD)/signoff/eco.log; \
+	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(BUILD)/eco/flow/final.v \
+	    GATE_DIR=$(ECO_GATE_DIR) || failed="$$failed eco-scan-shift"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -3,11 +3,13 @@
 # netlist and make eco-gds its layout.
 include = ["signoff/sqm_array.limits.toml", "signoff/sqm_array.common.toml"]
 name = "sqm_array-eco"
-design = "build/eco/design.json"
+design = "$build/eco/design.json"
 patience = 4
 
+# build names the build folder, as BUILD does for make
 [vars]
-flow = "build/eco/flow"
+build = "build"
+flow = "$build/eco/flow"
 
 [files]
 synth = "$flow/synth.v"
@@ -17,7 +19,7 @@ gds = "$flow/final.gds"
 # Macros, pins, the outline and the clock tree stay as the base revision has them. The pointer
 # registers are the only new sinks of the tree.
 [frozen]
-start = "build/flow/final.odb"
+start = "$build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["*u_arbiter*"]
 reason = "the four round-robin pointer registers join existing clock leaves"
