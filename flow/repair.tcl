@@ -8,10 +8,13 @@
 source flow/common.tcl
 source flow/reports.tcl
 set repair_mode $::env(REPAIR_MODE)
+# The func pass reads func as sign-off does, with scan_en held at 0. Left
+# free, scan_en's path into the clock gates' SCE at the core period was the
+# worst endpoint (-0.463 ns in fifth-route), and the repair stopped there.
 if {$repair_mode eq "func"} {
     read_stage_db routed
     set ::clock_tree_built 1
-    read_flow_sdc
+    read_sdc constraints/func.sdc
 } else {
     read_stage_db repaired_func
     set ::clock_tree_built 1

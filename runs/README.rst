@@ -159,9 +159,33 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - 49
      - 0 router violations
 
+   * - ``fifth-route``: clock zones, repair on settled routes
+     - b849889 (flow c1f1027)
+     - GDS and whole sign-off run (sign-off figures)
+     - 42,439
+     - 55,912 (4,969 diodes)
+     - 49.1%
+     - -0.262
+     - -0.49
+     - passes
+     - 53
+     - 0 router violations
+   * - ``fifth-route-b``: routed repair under the func constraints
+     - b849889 (flow of the commit recording it)
+     - GDS, sign-off timing checks only
+     - 42,439
+     - about 55,900
+     - 49.1%
+     - -0.239
+     - -0.53
+     - passes
+     - 53
+     - 0 router violations
+
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
-``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``. Pictures:
-``placement.png``, of the second placement, and ``layout.png``, of the routed ``fourth-route-b``.
+``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
+``fifth-route.rst``, ``eco-trial.rst``. Pictures: ``placement.png``, of the second placement, and
+``layout.png``, of the routed ``fifth-route``.
