@@ -41,10 +41,12 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
 
-# A key holds the hash of a stage's inputs and is rewritten only when it changes
+# A key holds the hash of a stage's inputs and is rewritten only when it
+# changes. Files go by name without their folder, so that a build folder
+# reached by another path keeps its keys.
 define stage_key
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@{ echo "$(1)"; for file in $(2); do echo "$$(sha256sum < $$file | cut -c1-64) $$(basename $$file)"; done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
