@@ -1,5 +1,8 @@
-ECO trial on fourth-route-b
-===========================
+ECO layout runs
+===============
+
+Trial on fourth-route-b
+-----------------------
 
 The eco revision's layout script (``flow/eco.tcl``, ``make eco-synth eco-layout eco-gds``) was run
 on the base revision's routed database of ``fourth-route-b``, to prove the script before the
@@ -53,3 +56,22 @@ the four pointer flops among them.
 Left open: ``dump_valid[2]`` needs a buffer near its flop, repaired on extracted parasitics; in
 bank 3 the nearest r0 driver is a hold delay cell, which costs 1.34 ns of setup margin there and
 should be left out of the choice. The whole sign-off run of the ECO was not finished.
+
+ECO on fifth-route-b
+--------------------
+
+The same script, with ``make eco-synth eco-layout eco-gds`` on the fifth-route-b base::
+
+   bank 2: r0 from u_crossbar/net16818, grant0 drives 19 pins; pointer flop after u_epoch_unit/read_lag\[0\]$_DFFE_PN0P_ on clknet_leaf_105, reset net14442
+   paths through the new cells: setup 2.219 ns at slow, hold 0.125 ns at fast
+   eco touched 58 nets
+   antenna round 0: 3 nets break the rule, 3 not in the base layout
+   antenna round 1: 0 nets break the rule, 0 not in the base layout
+   eco: 25 cells added, 1 resized, 1 moved
+
+Sign-off (``--only`` design, bench, structure, equiv, frozen, goals, placement, routing, antenna,
+parasitics, corners, slack, clocks, electrical, crossings, constrained, exceptions, sdc): every
+check passes, goals included, except slack (-0.244 ns, the base's lane accumulator paths) and
+electrical (123 slew pins at ss: the base's 103, and ``dump_valid[2]`` at 1.38 ns as in the
+trial; 7 at tt). ``make scan-shift`` on the ECO netlist passes (12,067 flops in 8 chains). DRC,
+LVS, gatesim, rtl, power, IR, mutants and coverage were not run on this revision.

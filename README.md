@@ -10,7 +10,7 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `fifth-route` (RTL of commit b849889, flow of the commit that recorded it).
+Routed layout of run `fifth-route` (RTL of commit b849889, flow of commit c1f1027).
 
 ## Targets and results
 
@@ -64,9 +64,10 @@ ripple-carry paths. Figures of `fifth-route` come from the flow of commit c1f102
 The eco revision (round-robin bank arbiters) has its RTL patch, proof, bench cases and bench
 (`make eco-rtl eco-proof eco-bench`, in CI), its sign-off configuration
 (`signoff/sqm_array_eco.toml`) and its layout script (`make eco-synth eco-layout eco-gds`).
-The layout script has been run only on `fourth-route-b` (`runs/eco-trial.rst`: 25 cells added,
-1 resized, 1 moved, frozen and equivalence checks pass, scan shift passes); on `fifth-route` the
-ECO and its sign-off run have not been run.
+The layout script was tried on `fourth-route-b` and run on `fifth-route-b` (`runs/eco-trial.rst`):
+25 cells added, 1 resized, 1 moved; equivalence to the patched RTL, the frozen items and the ECO
+goals pass, scan shift passes, and slack and slew miss as in the base, plus one rerouted request
+net (`dump_valid[2]`, 1.38 ns of slew). Its DRC, LVS and RTL checks have not been run.
 
 ## Using the repository
 
