@@ -465,7 +465,9 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco touched [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $eco_dir/congestion_eco_route.rpt
+# No congestion report here: the incremental route wrote it under a garbled
+# name in the working folder
+global_route -end_incremental
 
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
