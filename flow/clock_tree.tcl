@@ -27,6 +27,11 @@ set region_span 400
 set branch_size 3
 set branch_span 1000
 
+# A branch wire longer than this (um) gets a repeater halfway. The 3.6 mm
+# wire from the trunk to bank rows 2 and 3 gave its regions 0.93 ns of slew
+# at ss.
+set repeat_length 1500
+
 # Trunk line and stations (um). The first inverter drives the branches of
 # the lanes along 2 mm of the line, the second starts at the first bank
 # column and the third in the gap between the columns.
@@ -42,7 +47,7 @@ set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s18_2 0.36
     sky130_fd_sc_hd__clkbuf_2 0.19
 }
-set balance_window 0.3
+set balance_window 0.2
 
 # Split points into groups of at most limit, and at most span um across
 # where a span is given, keeping the groups compact
@@ -303,7 +308,15 @@ proc build_clock_tree {} {
     lassign [clock_cell clkroot $::clock_inverter $x $y] root net
     [$root findITerm A] connect $port_net
     set line [expr {round($::trunk_y * $::dbu)}]
-    set trunk_end [tcl::mathfunc::max {*}[lmap branch $branches { lindex [centre $branch] 0 }]]
+
+    # Branch columns, clear of the macros. The trunk ends at the last of
+    # them, so that no station is left without a branch to drive.
+    set columns [lmap branch $branches {
+        set ys [lmap region $branch { lindex $region 1 }]
+        clear_column [lindex [centre $branch] 0] \
+            [tcl::mathfunc::min $line {*}$ys] [tcl::mathfunc::max $line {*}$ys]
+    }]
+    set trunk_end [tcl::mathfunc::max {*}$columns]
     set stations [lmap station $::trunk_stations {
         expr {max($x, round($station * $::dbu))}
     }]
@@ -324,10 +337,8 @@ proc build_clock_tree {} {
     # which loads the trunk little, or an inverter where the count of
     # inversions to the sinks needs one.
     set ::clock_branches {}
-    foreach branch $branches {
-        set ys [lmap region $branch { lindex $region 1 }]
-        set x [clear_column [lindex [centre $branch] 0] \
-            [tcl::mathfunc::min $line {*}$ys] [tcl::mathfunc::max $line {*}$ys]]
+    set repeaters 0
+    foreach branch $branches x $columns {
         set nearest ""
         foreach segment $trunk {
             lassign $segment net inversions x0 x1
@@ -341,11 +352,39 @@ proc build_clock_tree {} {
         set master [expr {$inversions % 2 ? $::clock_inverter : $::clock_buffer}]
         lassign [clock_cell clktap_$index $master $x $line] tap tap_net
         [$tap findITerm A] connect $net
-        set point [drive_group branch $index $branch $::clock_inverter [list $x $line]]
+
+        # Far regions hang on a repeater halfway along the branch wire, which
+        # runs up the column first and then across
+        set near {}
+        set far {}
+        set limit [expr {$::repeat_length * $::dbu}]
+        foreach region $branch {
+            lassign $region region_x region_y
+            if {abs($region_x - $x) + abs($region_y - $line) > $limit} {
+                lappend far $region
+            } else {
+                lappend near $region
+            }
+        }
+        if {[llength $far]} {
+            lassign [centre $far] far_x far_y
+            set rise [expr {abs($far_y - $line)}]
+            set half [expr {($rise + abs($far_x - $x)) / 2}]
+            if {$half <= $rise} {
+                set location [list $x [expr {$far_y > $line ? $line + $half : $line - $half}]]
+            } else {
+                set run [expr {$half - $rise}]
+                set location [list [expr {$far_x > $x ? $x + $run : $x - $run}] $far_y]
+            }
+            lappend near [drive_group repeat $repeaters $far $::clock_buffer $location]
+            incr repeaters
+        }
+        set point [drive_group branch $index $near $::clock_inverter [list $x $line]]
         [lindex $point 2] connect $tap_net
         lappend ::clock_branches [list [$tap findITerm A] [lindex $point 3]]
     }
-    puts [format "%-8s %4d cells and taps for %d regions" branch [llength $branches] [llength $regions]]
+    puts [format "%-8s %4d cells and taps for %d regions, %d repeaters" branch [llength $branches] \
+        [llength $regions] $repeaters]
 
     # reg_clk reaches only the clock mux, through a buffer at its pin
     set reg_port_net [$::block findNet reg_clk]

@@ -33,9 +33,63 @@ foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
     }
 }
 
+# Each bank's read-data register, and the cells between it and the macro,
+# at the macro's read edge beside its dout1 pin. The SRAM output is weak
+# (27.56 fF at most), and the placer had put bank 1's register on the far
+# side of the macro, 430 um from its pins. The cells stay locked through
+# global placement, so that the rest is placed around them.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set read_cells {}
+foreach bank $banks {
+    set box [$bank getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$bank getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$pin_y > $middle} {
+            set y [expr {[$box yMax] + round(10 * $dbu)}]
+            set step $row_height
+        } else {
+            set y [expr {[$box yMin] - round(10 * $dbu) - $row_height}]
+            set step [expr {-$row_height}]
+        }
+        set path {}
+        while {[llength $path] < 4} {
+            set loads [lmap load [$net getITerms] {
+                if {[$load isOutputSignal] || [$load getInst] eq $bank} continue
+                set load
+            }]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            lappend path $inst
+            if {[string match *__*df* [[$inst getMaster] getName]]} break
+            set net [[$inst getFirstOutput] getNet]
+            if {$net eq "NULL"} break
+        }
+        if {![llength $path] || ![string match *__*df* [[[lindex $path end] getMaster] getName]]} {
+            error "[$bank getName] [[$iterm getMTerm] getName] reaches no register"
+        }
+        # One row a cell, outward from the pin, since the pins are only
+        # 11.6 um apart
+        foreach inst $path {
+            $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+            $inst setPlacementStatus LOCKED
+            lappend read_cells $inst
+            incr y $step
+        }
+    }
+}
+puts "read edge: [llength $read_cells] cells at the banks' dout1 pins"
+
 # Global placement, timing driven
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
+foreach inst $read_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # Chains and scan enable on the placed flops, then a buffer at every port
 stitch_chains 8 60.0

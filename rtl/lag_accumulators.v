@@ -41,13 +41,36 @@ module lag_accumulators (
     // Every sample adds 128 plus or minus the wiped value, and the 64 biases
     // of a pass add up to 8192. Starting each pass from 8192 makes the total
     // wrap to the exact 14-bit sum.
-    integer e;
+    //
+    // Only the low byte has an adder. Its carry selects the upper six bits or
+    // their increment, which is formed beside the adder, so the carry does not
+    // ripple on through the upper bits. The full ripple missed the period at
+    // ss by 0.26 ns after routing. The increments are kept, since synthesis
+    // otherwise folds the select back into an add of the carry.
+    wire [223:0] next_i;
+    wire [223:0] next_q;
+
+    genvar lag;
+
+    generate
+        for (lag = 0; lag < 16; lag = lag + 1) begin : gen_lag
+            wire [13:0] base_i = first ? 14'h2000 : sum_i[14 * lag +: 14];
+            wire [13:0] base_q = first ? 14'h2000 : sum_q[14 * lag +: 14];
+            wire [7:0]  operand_i = history[lag] ? minus_i : plus_i;
+            wire [7:0]  operand_q = history[lag] ? minus_q : plus_q;
+            wire [8:0]  low_i = {1'b0, base_i[7:0]} + {1'b0, operand_i};
+            wire [8:0]  low_q = {1'b0, base_q[7:0]} + {1'b0, operand_q};
+            (* keep *) wire [5:0] high_up_i = base_i[13:8] + 6'd1;
+            (* keep *) wire [5:0] high_up_q = base_q[13:8] + 6'd1;
+
+            assign next_i[14 * lag +: 14] = {low_i[8] ? high_up_i : base_i[13:8], low_i[7:0]};
+            assign next_q[14 * lag +: 14] = {low_q[8] ? high_up_q : base_q[13:8], low_q[7:0]};
+        end
+    endgenerate
 
     always @(posedge gated_clk) begin
-        for (e = 0; e < 16; e = e + 1) begin
-            sum_i[14 * e +: 14] <= (first ? 14'h2000 : sum_i[14 * e +: 14]) + {6'd0, history[e] ? minus_i : plus_i};
-            sum_q[14 * e +: 14] <= (first ? 14'h2000 : sum_q[14 * e +: 14]) + {6'd0, history[e] ? minus_q : plus_q};
-        end
+        sum_i <= next_i;
+        sum_q <= next_q;
     end
 
 endmodule

@@ -79,3 +79,9 @@ output_ns = [0.0, 6.0]
 [[goal]]
 figure = "bench_sustained_msps"
 min = 16.368
+
+# outline recorded at RTL freeze: a core of 3,252.20 x 2,167.84 um (45% starting utilization of
+# standard cells and macros, 1.5:1) in a die of 3,272.44 x 2,189.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 7166000
