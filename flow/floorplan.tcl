@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
     }
 }
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_target * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+
+# The outline was fixed at RTL freeze (b849889) from that netlist at 45%, and
+# later netlists keep it. The accumulator carry select added 18,400 um2 of
+# cells, which the check on the 45% start allows (45.3%).
+set core_width 3252.20
+set core_height 2167.84
 
 # The margin keeps the core on the site and row grid
 set margin_x [expr {22 * $site_width}]
@@ -39,9 +43,10 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "Standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "Core %.2f x %.2f um (%.3f mm2) for %.3f mm2 at %.0f%%" \
+puts [format "Core %.2f x %.2f um (%.3f mm2), %.3f mm2 at %.0f%%, start utilization %.1f%%" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
-    [expr {$core_target / 1e6}] [expr {100 * $start_utilization}]]
+    [expr {$core_target / 1e6}] [expr {100 * $start_utilization}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site unithd \
