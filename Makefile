@@ -18,7 +18,9 @@ help:
 	@echo "model-test   self-checks of the reference model"
 	@echo "synth floorplan place cts global-route detail-route final gds"
 	@echo "             physical flow stages, each saving its database"
-	@echo "views        hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)"
+	@echo "views views-eco"
+	@echo "             hand-off views of the base and eco revisions (GDS, LEF, Liberty,"
+	@echo "             netlists, SPEF, SDC, timing reports)"
 	@echo "scan-shift four-state clock-insertion"
 	@echo "             the project's own checks of the final netlist and layout"
 	@echo "flow-ci      synthesis to global placement with its checks"
@@ -70,7 +72,7 @@ early:
 # of them failed.
 ECO_GATE_DIR := $(BUILD)/gate_eco
 
-signoff: views eco-synth eco-gds
+signoff: gds views eco-synth eco-gds views-eco
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j 8 --out $(BUILD)/signoff/full \

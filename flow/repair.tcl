@@ -1,24 +1,26 @@
-# Timing repair on the routed layout: the last setup and hold misses, judged
-# on the extracted parasitics of the slow and fast corners, with only the
-# changed nets routed again. A first pass repairs in func; a second
+# Timing repair on the routed layout: the last setup, hold and slew misses,
+# judged on the extracted parasitics of the slow and fast corners, with only
+# the changed nets routed again. A first pass repairs in func; a second
 # (REPAIR_MODE=shift) repairs hold in shift, where the register-port flops
-# run on clk through the clock mux and their port paths have other hold,
-# and then routes the nets that both passes changed.
+# run on clk through the clock mux and their port paths have other hold, and
+# routes the nets that both passes changed. A third (REPAIR_MODE=settle)
+# repairs func again on parasitics extracted after that route.
 
 source flow/common.tcl
 source flow/reports.tcl
 set repair_mode $::env(REPAIR_MODE)
-# The func pass reads func as sign-off does, with scan_en held at 0. Left
+set stage [dict get {func routed shift repaired_func settle repaired_shift} $repair_mode]
+set parasitics [dict get {func routed shift routed settle repaired_shift} $repair_mode]
+read_stage_db $stage
+set ::clock_tree_built 1
+
+# The func passes read func as sign-off does, with scan_en held at 0. Left
 # free, scan_en's path into the clock gates' SCE at the core period was the
 # worst endpoint (-0.463 ns in fifth-route), and the repair stopped there.
-if {$repair_mode eq "func"} {
-    read_stage_db routed
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-} else {
-    read_stage_db repaired_func
-    set ::clock_tree_built 1
+if {$repair_mode eq "shift"} {
     read_sdc constraints/shift.sdc
+} else {
+    read_sdc constraints/func.sdc
 }
 set_layers
 set_propagated_clock [all_clocks]
@@ -28,9 +30,12 @@ global_route -start_incremental
 # Nets that the repair makes or changes have no extracted parasitics and are
 # estimated from placement; the global router's own estimate cannot build
 # their trees (RSZ-0074). Every other net keeps its extracted parasitics.
+# In fifth-route the passes ended at +0.115 ns on this estimate, and the
+# extracted layout read -0.246 ns in the flow and -0.239 ns at sign-off, so
+# the settle pass times the repaired layout from its own extraction.
 estimate_parasitics -placement
-read_spef -corner slow $flow_dir/routed_slow.spef
-read_spef -corner fast $flow_dir/routed_fast.spef
+read_spef -corner slow $flow_dir/${parasitics}_slow.spef
+read_spef -corner fast $flow_dir/${parasitics}_fast.spef
 timing_report
 
 # Where each cell stands now, to find the nets that the repair touches
@@ -42,7 +47,7 @@ foreach inst [$block getInsts] {
 
 # Sizing and pin swaps only for setup: a new buffer's net has no global route
 # for the resizer to estimate it from (RSZ-0074)
-if {$repair_mode eq "func"} {
+if {$repair_mode ne "shift"} {
     # Slew and load first, since the antenna diodes came after the last repair
     repair_design -slew_margin 5 -cap_margin 20
     # The margin stands for the nets that the repair reroutes, which are
@@ -71,7 +76,7 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "repair touched [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_route.rpt
+global_route -end_incremental
 
 # The func pass leaves its changed nets to the shift pass's detailed route,
 # since a whole detailed route takes 25 minutes however few nets changed
@@ -81,7 +86,7 @@ if {$repair_mode eq "func"} {
 }
 
 set route_args [list \
-    -output_drc $flow_dir/repair_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+    -output_drc $flow_dir/repair_${repair_mode}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
 # The rerouted nets and new buffers can break the antenna rule again
@@ -92,5 +97,10 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $flow_dir/antenna_repair.rpt
-write_db $flow_dir/repaired.odb
+if {$repair_mode eq "shift"} {
+    check_antennas -report_file $flow_dir/antenna_repair_shift.rpt
+    write_db $flow_dir/repaired_shift.odb
+} else {
+    check_antennas -report_file $flow_dir/antenna_repair.rpt
+    write_db $flow_dir/repaired.odb
+}

@@ -23,7 +23,7 @@ CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
 REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl
-FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl
+FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 export FLOW_DIR
 export PROJECT_DIR := $(CURDIR)
@@ -120,6 +120,10 @@ $(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repaired.key $(FLOW_DIR)/routed.odb
 	done
 	REPAIR_MODE=func $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_func.log flow/repair.tcl
 	REPAIR_MODE=shift $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_shift.log flow/repair.tcl
+	for corner in slow fast; do \
+	    STAGE=repaired_shift CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_repaired_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	REPAIR_MODE=settle $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_settle.log flow/repair.tcl
 
 # Views of the routed layout, and the parasitics of each corner in a session
 # of its own
@@ -131,6 +135,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repaired.odb
 	for corner in slow typical fast; do \
 	    STAGE=final CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; \
 	done
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/final_timing.log flow/final_timing.tcl
 
 # GDS: the routed DEF streamed with the cells' and SRAMs' layouts. The layer
 # file names its LEFs relative to the DEF's folder.
@@ -169,18 +174,3 @@ check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	    > $(FLOW_DIR)/check_floorplan_demo.log 2>&1; then \
 	    echo "check_floorplan passed a pin on the north edge"; exit 1; fi
 	grep -h "FAIL" $(FLOW_DIR)/check_floorplan_demo.log
-
-# Hand-off views of the revision
-VIEWS_DIR := $(abspath $(BUILD)/views/$(REVISION))
-
-.PHONY: views
-views: $(FLOW_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	for corner in slow typical fast; do \
-	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -threads 4 -exit \
-	        -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
-	    cp $(FLOW_DIR)/final_$$corner.spef $(VIEWS_DIR)/sqm_array_$$corner.spef; \
-	done
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/
-	cp constraints/shared.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
