@@ -27,7 +27,9 @@ that last changed this file.
        history, the epoch unit rebuilds the loop state, and the first results are partial
      - bench run ``slot_start``; gate-level runs from random states (no result before a slot is
        enabled)
-     - bench run passes; gate-level runs wait for the final netlist
+     - passes: bench run; on ``fifth-route`` (RTL b849889), gatesim of its whole sign-off run (the
+       bench on the synthesized and final netlists from random starts) and ``make four-state`` (no
+       control output unknown after reset) (README, ``runs/fifth-route.rst``)
    * - 2
      - A lane's prefetch of a state word on the edge where a host write to it is latched gets an
        undefined read (about one host write in 320, and the epoch unit's loop writes at a fixed phase)
@@ -36,7 +38,7 @@ that last changed this file.
        forward the write data
      - bench run ``aiding`` (back-to-back rewrites over many segments land in every clock of the
        window, results against the model); RTL assertion in ``state_memory``
-     - bench run passes
+     - passes: bench run, with the assertion; also in gatesim on ``fifth-route``'s netlists
    * - 3
      - A core reset after the core has acknowledged a read clears the acknowledge and the read data,
        so the register side completes with zero data; a register-port reset during a write clears
@@ -46,7 +48,7 @@ that last changed this file.
        every phase of the handshake
      - bench runs ``reg_reset`` and ``core_reset_sweep`` (each reset alone at every offset of a read
        and a write, then an access in the first cycle after the reset)
-     - bench runs pass
+     - passes: bench runs; also in gatesim on ``fifth-route``'s netlists
    * - 4
      - A slot reprogrammed mid-epoch files one satellite's fit under another's PRN and mixes both in
        one buffer
@@ -55,7 +57,7 @@ that last changed this file.
        slot is idle (not enabled, not in the current or the closed epoch); records carry PRN, epoch
        and partial flag
      - bench run ``reprogram``
-     - bench run passes
+     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
    * - 5
      - A core reset while a results half is written leaves a torn half that reads as complete; an
        asynchronous clear near a clock edge could disturb an SRAM write
@@ -64,13 +66,13 @@ that last changed this file.
        flops with a synchronous reset
      - bench run ``core_reset`` (reset during a results write and during a context write-back; no
        half valid afterwards, host words unchanged)
-     - bench run passes
+     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
    * - 6
      - Without a strobe the bank sums of a strong signal wrap after about 1.17 s
      - medium
      - An epoch closes on its own after 512 segments, flagged as a timeout
      - bench run ``timeout``
-     - bench run passes
+     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
    * - 7
      - A clock trunk from the southwest pin to the middle of the bank array brings the clock back to
        lane 0 over 4.6 mm: 4.5 to 4.7 ns of insertion at ss against the 3.8 ns limit
@@ -83,8 +85,10 @@ that last changed this file.
        insertion (``runs/clock-tree.rst``)
      - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
        macro clock pins
-     - open: 4.70 ns of insertion and 1.09 ns of skew at ss on the second route, extracted
-       (``runs/clock-tree.rst``)
+     - open: on ``fifth-route``, extracted, insertion is met (3.453 ns at ss) but skew is not,
+       0.787 ns at ss against 0.7, with three region inputs at 0.926 ns of slew on branch 22's
+       3.6 mm wire; tt (2.038 and 0.561 ns) and ff (1.384 and 0.408 ns) pass
+       (``make clock-insertion``; ``runs/fifth-route.rst``, ``signoff/pending``)
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half
@@ -92,10 +96,11 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: the first global route overflowed by one track at 51 to 71 edges along bank 0's
-       write-port edge; with that channel at 148.8 um the second route had no overflow
-       (``runs/second-route.rst``), but the frozen RTL's placement overflowed by 98 edges along
-       bank 1's read edge (``runs/third-route.rst``)
+     - open: ``fifth-route``'s global route has 53 single-track overflows along the macros' top
+       edges, which the detailed router clears (0 router violations; README,
+       ``runs/fifth-route.rst``). Only the second route, before the RTL freeze, had none
+       (``runs/second-route.rst``); the frozen RTL's routes had 98, 43 and 49 before it
+       (``runs/README.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in
@@ -104,7 +109,7 @@ that last changed this file.
        and a restarting slot's first pass skips samples 0 to k - 1, so the start words hold at the
        strobe sample
      - bench run ``slot_start`` (k = 0, 17, 40, 63)
-     - bench run passes
+     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
    * - 10
      - A slot disabled and enabled again within one epoch reads 1 at both epoch changes, so it kept
        the old satellite's code state under the new PRN
@@ -112,7 +117,7 @@ that last changed this file.
      - A restart flag per slot, set by every 0-to-1 write of its enable bit and consumed at the next
        epoch change; start words and PRN are refused unless the slot is idle
      - bench run ``reprogram``
-     - bench run passes
+     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
    * - 11
      - In scan capture the register-port flops run on clk through the clock mux, but func treats
        the crossing as asynchronous and a shift mode with scan_en held at 1 disables the functional
@@ -121,7 +126,10 @@ that last changed this file.
      - Mode shift fixes only test_mode = 1 and leaves scan_en free, so the two domains' paths are
        timed as synchronous at 20 MHz, shift and capture together
      - sign-off timing of mode shift, setup and hold at every corner
-     - open: checked at placement only
+     - passes: in ``fifth-route``'s whole sign-off run hold passes in shift and func at every
+       corner, and the slack check's only misses are five func setup endpoints at ss
+       (``runs/fifth-route.rst``, ``signoff/pending``); shift hold had failed on
+       ``fourth-route-b`` (-0.490 ns)
    * - 12
      - rst_n falling just before an edge clears the state memory's address counters while the write
        select flop captures an active write, so a lane word lands on a host word
@@ -131,7 +139,11 @@ that last changed this file.
        synchronous reset blocks every later access
      - crossings check (rst_n through a synchronizer); recovery and removal timing of the core reset;
        bench run ``core_reset`` (host words unchanged)
-     - bench run passes; crossings and recovery timing wait for the final netlist
+     - passes: bench run ``core_reset``; in ``fifth-route``'s whole sign-off run the crossings
+       check passes (rst_n is listed as a synchronizer crossing in
+       ``signoff/sqm_array.common.toml``), and recovery and removal are timed by the slack check,
+       whose only misses are five func setup endpoints (``runs/fifth-route.rst``,
+       ``signoff/pending``)
    * - 13
      - A results half stays valid while the next-but-one epoch overwrites it, so a host that reads
        late gets a record that mixes two epochs under one epoch number
@@ -139,8 +151,11 @@ that last changed this file.
      - The half's valid bit is cleared before its first new write and set after the last, with the
        epoch beside it in RESULTS_STATUS; the host checks it before and after reading a record
      - every bench run that checks records (RESULTS_STATUS read before and after each half);
-       ``core_reset``
-     - record checks pass; a directed late read of a half being overwritten is not written yet
+       ``core_reset``; bench run ``late_read`` (records read across the whole overwrite window)
+     - passes: record checks, and ``late_read``: 290 word reads in 50 records landed inside an
+       overwrite window and every such record was discarded by the valid bit; the run fails on a
+       copy of the epoch unit that leaves the valid bit set (``doc/verification.rst``). Not yet in
+       the sign-off's bench list
 
 Left open by the review: the wire count through the west ends of the shared channels (crossbar
 outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the

@@ -49,9 +49,9 @@ Testbench runs
 --------------
 
 ``tb/sqm_array_tb.sv`` runs once for each entry below (``make bench``, or the sign-off's bench
-check). Each run resets both domains first, checks every expected record when its half becomes valid
-(reading RESULTS_STATUS before and after), ends with ``BENCH PASS`` only after every expected check
-has been made, and has a watchdog.
+check, whose list in ``design.json`` does not hold ``late_read`` yet). Each run resets both domains
+first, checks every expected record when its half becomes valid (reading RESULTS_STATUS before and
+after), ends with ``BENCH PASS`` only after every expected check has been made, and has a watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,12 @@ has been made, and has a watchdog.
    * - ``core_reset``
      - rst_n during the epoch unit's results writes and during a context write-back; no half valid,
        enables and status clear, host words unchanged; two more epochs after reconfiguring
+   * - ``late_read``
+     - A host that reads a results half late, while the epoch unit overwrites it with the
+       next-but-one epoch: records read word by word across the whole overwrite window, with
+       RESULTS_STATUS before and after each; a record kept only if the half was valid with one
+       epoch at both reads, and then equal to the model's; every record read inside the window
+       discarded; the run fails if no read lands inside (below)
    * - ``reg_reset``
      - reg_rst_n at its minimum length at every offset of a read and a write; outcome rows of the
        interface document; an access in the first cycle after the reset
@@ -90,10 +96,65 @@ has been made, and has a watchdog.
        an extra bench of the sign-off configuration, because with the chains stitched a high
        scan_en shifts every flop and the run cannot pass on the final netlist
 
-Every case run also reads lag sums through LAG_SELECT and compares them with the model: a whole
-slot per epoch in ``workload``, the first epoch of every started slot in ``slot_start``, reads
-during the epoch unit's own reads in ``contention``, and reads across a core reset in
-``core_reset``. ``timeout`` runs long enough to carry DUMP_WAIT past 2^16.
+Every case run but ``late_read`` also reads lag sums through LAG_SELECT and compares them with the
+model: a whole slot per epoch in ``workload``, the first epoch of every started slot in
+``slot_start``, reads during the epoch unit's own reads in ``contention``, and reads across a core
+reset in ``core_reset``. ``timeout`` runs long enough to carry DUMP_WAIT past 2^16.
+
+The late read (design review row 13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document states the outcome of a host read of a results half while the epoch unit
+writes it: the half's valid bit is clear from before the first write until after the last, and a
+read of the word being written returns the new word; a host that finds the valid bit clear at
+either of its RESULTS_STATUS reads, or the epoch changed, drops the record. The ``late_read`` case
+(``model/make_cases.py``) runs every slot for 26 epochs of 32 segments with nothing in the script
+after the enable, so the bench does the reading itself. For the results of epochs 3 to 26 it reads
+the half of epoch n - 2 while the epoch unit writes epoch n into it: RESULTS_STATUS, the eight
+words of one record, RESULTS_STATUS, record after record, from a start between 420 clocks before
+and 100 clocks after the window clock 0 of the epoch change, which moves from epoch to epoch, until
+the half is valid again with epoch n. The records read alternate between slot 0, which the epoch
+unit writes first, and a second slot that goes round all slots. After each such window it clears
+RESULTS_READY and reads the whole new half as a host on time would, so that all 208 records (at two
+lanes) are checked against the model. Its checks:
+
+* Every word read is the old or the new record's word (the epoch unit is the only writer).
+* A record read with the half valid with one epoch at both RESULTS_STATUS reads is that epoch's
+  record as the model gives it, header included. Any other record is discarded.
+* A word read lies inside the overwrite window when a word of the new epoch had already been read
+  in that window, at that read or before (so the first write had happened), and the read was
+  acknowledged before irq rose for the new results (so the last write and the valid bit were still
+  to come). Neither test rests on the valid bit. A record with a word inside the window must have
+  been discarded.
+* At least one RESULTS_STATUS read in each window sees the half clear, irq rises once per window,
+  the other half stays valid with its epoch throughout, and the run fails if no read in any window
+  lands inside.
+
+On the design the run passes (at two lanes, and on the eco revision). In its 24 windows it reads
+888 words, 290 of them in 50 records inside an overwrite window; 39 records are kept (15 of the old
+epoch, read before the valid bit cleared, and 24 of the new one) and 72 discarded, 16 of which mix
+words of both epochs. RESULTS_STATUS reads saw the half valid up to window clock 132 and clear from
+clock 144 (each at the read's acknowledge), the first new word was read at clock 215 at the
+earliest, the last read inside a window was acknowledged at clock 745, and irq rose at clock 749 or
+750. That fits a valid bit cleared as the epoch unit starts at window clock 128, before its first
+write, and set with RESULTS_READY after the last. One read, of slot 0's word 2 in the first window,
+falls on the edge of that word's write (the SRAM model prints its simultaneous-access warning
+there) and returns the new word, as the results memory's forward gives it.
+
+Failing demonstration. A copy of ``rtl/epoch_unit.v`` in the build folder that leaves the valid bit
+set when processing starts (``half_valid[parity] <= 1'b0`` replaced by
+``half_valid[parity] <= half_valid[parity]``, built with the other RTL files and the bench by the
+same Verilator command) fails the run in its first window::
+
+   BENCH FAIL at 469428.700 ns: epoch 3 over 1: slot 0 read with 7 of its words inside the overwrite
+   window (1 old, 7 new), but RESULTS_STATUS reads 0x80018002 before and 0x80018002 after, half 1
+   valid with epoch 1, so the host would keep it
+
+that is, a record of epoch 1 under which the epoch unit wrote epoch 3, with seven of its eight
+words new, that the host would have kept. The ``workload`` run passes on the same copy, since a
+host that reads at RESULTS_READY never meets the overwrite. A copy of the bench whose reads start
+900 clocks after the epoch change, past the window, fails at once (``irq is high before epoch 3 is
+processed``), so the run cannot pass by reading after the window.
 
 The eco revision
 ~~~~~~~~~~~~~~~~

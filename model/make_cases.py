@@ -809,6 +809,46 @@ def core_reset(lanes, seed):
     return case
 
 
+LATE_EPOCHS = 26
+LATE_EPOCH_SEGMENTS = 32
+
+
+def late_read(lanes, seed):
+    """Every slot active for many epochs of equal length, with nothing in the script after the
+    enable: the bench itself reads each results half late, while the epoch unit overwrites it with
+    the next-but-one epoch, and then reads the new records. An epoch of 32 segments leaves room at
+    four lanes for the epoch unit (up to 14 segments) and a whole read of the half after it."""
+    case = Case("late_read", lanes, seed)
+    slots = list(range(case.slots))
+    satellites = [case.satellite(prn) for prn in case.pick_prns(case.slots)]
+    satellites[1].falling_delay = DISTORTION
+    changes = [20 + LATE_EPOCH_SEGMENTS * epoch for epoch in range(LATE_EPOCHS + 1)]
+    strobes = [case.strobe(segment, (13 + 23 * number) % SEGMENT) for number, segment in enumerate(changes)]
+
+    case.wait(case.sample(1))
+    for slot in slots:
+        case.configure(slot, satellites[slot], strobes[0])
+    case.wait(case.sample(12, 20))
+    case.write(REG_SLOT_ENABLE, mask(slots))
+    case.read(REG_SLOT_ENABLE, mask(slots))
+    case.finish(changes[-1] + LATE_EPOCH_SEGMENTS)
+
+    case.check("records", expect_records({epoch: set(slots) for epoch in range(1, LATE_EPOCHS + 1)}))
+    case.check("partial flags", expect_partial({slot: 1 for slot in slots}))
+
+    # The bench tells an old word from a new one by its value, and leaves out a word that epochs
+    # n and n + 2 share (a small power or mean can repeat); the header always differs by its epoch
+    def distinct(result):
+        found = {(record.epoch, record.slot): record.words for record in result.records}
+        for (epoch, slot), words in found.items():
+            old = found.get((epoch - 2, slot))
+            if old is not None and sum(a != b for a, b in zip(old, words)) < 5:
+                return f"slot {slot}: epochs {epoch - 2} and {epoch} differ in fewer than five words"
+        return True
+    case.check("old and new records differ", distinct)
+    return case
+
+
 CASES = {
     "workload": (workload, 11),
     "slot_start": (slot_start, 12),
@@ -818,6 +858,7 @@ CASES = {
     "timeout": (timeout, 16),
     "contention": (contention, 17),
     "core_reset": (core_reset, 18),
+    "late_read": (late_read, 19),
 }
 
 # Cases whose reads differ in the eco revision, whose bank arbiters grant round-robin. Each is

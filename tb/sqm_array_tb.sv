@@ -1344,6 +1344,302 @@ module sqm_array_tb;
         finish_pass();
     endtask
 
+    // Late reads of a results half (design review row 13). Every slot runs for many epochs of one
+    // length. From the results of epoch 3 on, the bench reads the half of epoch n - 2 while the
+    // epoch unit overwrites it with epoch n, as a host would that reads late: RESULTS_STATUS, the
+    // eight words of one record, RESULTS_STATUS again, record after record, from a start between
+    // 420 clocks before and 100 clocks after the epoch change that starts the epoch unit, until
+    // the half is valid again with epoch n. The start moves from epoch to epoch, and the records
+    // read alternate between slot 0, which the epoch unit writes first, and another slot.
+    //
+    // Every word read must be the old or the new record's word, since the epoch unit is the only
+    // writer and a read of a word being written returns the new word. A record read with the
+    // half valid with one epoch before and after must be that epoch's record as the model gives
+    // it; any other record is discarded. A word read lies inside the overwrite window when a
+    // word of the new epoch had been read at or before it (so the first write had happened) and
+    // it was acknowledged before irq rose for the new results (so the last write and the valid
+    // bit were still to come); neither of these rests on the valid bit. A record with a word
+    // inside the window must have been discarded, and the run fails if no word lands inside.
+    // After each window the bench clears RESULTS_READY and reads the whole new half, so that
+    // every expected record is checked once against the model as well.
+    int late_windows = 0;
+    int late_words = 0;
+    int late_inside_words = 0;
+    int late_inside_records = 0;
+    int late_kept = 0;
+    int late_discarded = 0;
+    int late_torn = 0;
+    int late_status_reads = 0;
+    int ready_rises = 0;
+    realtime ready_rise_time = 0.0;
+    int late_first_new_min = 1 << 30;
+    int late_first_new_max = -(1 << 30);
+    int late_last_inside_max = -(1 << 30);
+    int late_start_min = 1 << 30;
+    int late_start_max = -(1 << 30);
+
+    task automatic watch_ready_rises();
+        logic previous;
+        previous = irq;
+        forever begin
+            @(negedge clk);
+            if (irq && !previous) begin
+                ready_rises++;
+                ready_rise_time = $realtime;
+            end
+            previous = irq;
+        end
+    endtask
+
+    function automatic int find_record(input int epoch, input int slot);
+        for (int r = 0; r < record_count; r++) begin
+            if (record_epoch(r) == epoch && expect_mem[9 * r][7:0] == slot && record_era[r] == 0) return r;
+        end
+        return -1;
+    endfunction
+
+    function automatic logic half_valid_with(input logic [31:0] halves, input int half, input int epoch);
+        return halves[16 * half + 15] && halves[16 * half +: 14] == epoch;
+    endfunction
+
+    // Window clock of a time, counted from window clock 0 of the segment whose last sample the
+    // bench presented at segment_end_time[segment]
+    function automatic int window_clock(input realtime when, input int segment);
+        return $rtoi($floor((when - segment_end_time[segment]) / clk_period - 2.5 + 0.5));
+    endfunction
+
+    realtime late_valid_time = 0.0;
+    realtime late_clear_time = 0.0;
+    logic late_clear_seen = 1'b0;
+
+    // Notes the last read that saw the half valid before it was first seen clear, and that one
+    task automatic late_status(input int half, input int epoch_other, output logic [31:0] halves);
+        host_read(1'b0, ADDR_RESULTS_STATUS, halves);
+        late_status_reads++;
+        if (!halves[16 * half + 15] && !late_clear_seen) begin
+            late_clear_seen = 1'b1;
+            late_clear_time = acknowledge_time;
+        end
+        if (halves[16 * half + 15] && !late_clear_seen) late_valid_time = acknowledge_time;
+        if (epoch_other >= 0 && !half_valid_with(halves, 1 - half, epoch_other)) begin
+            fail($sformatf("RESULTS_STATUS 0x%08h while half %0d is written: half %0d is not valid with epoch %0d",
+                           halves, half, 1 - half, epoch_other));
+        end
+    endtask
+
+    // One late window: the epoch unit writes epoch new_epoch into the half that holds new_epoch - 2
+    task automatic late_window(input int new_epoch, input int segment, input int lead_samples, input int lead_clocks,
+                               input int other_slot);
+        int half;
+        int old_epoch;
+        int rises;
+        int start_clock;
+        int first_new_clock;
+        int last_inside_clock;
+        int inside_words;
+        int inside_records;
+        int count;
+        int slot;
+        int old_record;
+        int new_record;
+        int epoch;
+        int match;
+        logic new_seen;
+        logic done;
+        logic in_window;
+        logic any_old;
+        logic any_new;
+        int record_inside;
+        int old_words;
+        int new_words;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        logic [31:0] value [8];
+        logic word_inside [8];
+        realtime start_time;
+        realtime new_time;
+        realtime last_inside_time;
+
+        half = new_epoch % 2;
+        old_epoch = new_epoch - 2;
+        wait (next_sample > 64 * segment + 63 + lead_samples);
+        repeat (lead_clocks) @(negedge clk);
+        rises = ready_rises;
+        if (irq) fail($sformatf("irq is high before epoch %0d is processed", new_epoch));
+        start_time = $realtime;
+        late_valid_time = $realtime;
+        late_clear_seen = 1'b0;
+        new_seen = 1'b0;
+        done = 1'b0;
+        inside_words = 0;
+        inside_records = 0;
+        count = 0;
+        while (!done) begin
+            slot = count % 2 == 0 ? 0 : other_slot;
+            old_record = find_record(old_epoch, slot);
+            new_record = find_record(new_epoch, slot);
+            if (old_record < 0 || new_record < 0) fail($sformatf("expected.hex has no record of slot %0d in epoch %0d or %0d",
+                                                                 slot, old_epoch, new_epoch));
+            late_status(half, new_epoch - 1, status_before);
+            any_old = 1'b0;
+            any_new = 1'b0;
+            in_window = 1'b0;
+            record_inside = 0;
+            old_words = 0;
+            new_words = 0;
+            for (int i = 0; i < 8; i++) begin
+                host_read(1'b0, ADDR_RESULTS + 128 * half + 8 * slot + i, value[i]);
+                late_words++;
+                if (value[i] != expect_mem[9 * old_record + 1 + i] && value[i] != expect_mem[9 * new_record + 1 + i]) begin
+                    fail($sformatf("epoch %0d over %0d: slot %0d word %0d reads 0x%08h, neither the old 0x%08h nor the new 0x%08h",
+                                   new_epoch, old_epoch, slot, i, value[i], expect_mem[9 * old_record + 1 + i],
+                                   expect_mem[9 * new_record + 1 + i]));
+                end
+                if (expect_mem[9 * old_record + 1 + i] != expect_mem[9 * new_record + 1 + i]) begin
+                    if (value[i] == expect_mem[9 * new_record + 1 + i]) begin
+                        any_new = 1'b1;
+                        new_words++;
+                        if (!new_seen) new_time = acknowledge_time;
+                        new_seen = 1'b1;
+                    end else begin
+                        any_old = 1'b1;
+                        old_words++;
+                    end
+                end
+                word_inside[i] = new_seen && ready_rises == rises;
+                if (word_inside[i]) begin
+                    in_window = 1'b1;
+                    inside_words++;
+                    record_inside++;
+                    last_inside_time = acknowledge_time;
+                end
+            end
+            late_status(half, new_epoch - 1, status_after);
+            if (any_old && any_new) late_torn++;
+            if (in_window) inside_records++;
+
+            if (half_valid_with(status_before, half, status_before[16 * half +: 14]) && half_valid_with(status_after, half, status_before[16 * half +: 14])) begin
+                epoch = status_before[16 * half +: 14];
+                if (in_window) begin
+                    fail($sformatf("epoch %0d over %0d: slot %0d read with %0d of its words inside the overwrite window (%0d old, %0d new), but RESULTS_STATUS reads 0x%08h before and 0x%08h after, half %0d valid with epoch %0d, so the host would keep it",
+                                   new_epoch, old_epoch, slot, record_inside, old_words, new_words, status_before, status_after, half, epoch));
+                end
+                if (epoch != old_epoch && epoch != new_epoch) begin
+                    fail($sformatf("RESULTS_STATUS 0x%08h: half %0d valid with epoch %0d while epoch %0d overwrites epoch %0d",
+                                   status_before, half, epoch, new_epoch, old_epoch));
+                end
+                match = epoch == old_epoch ? old_record : new_record;
+                for (int i = 0; i < 8; i++) begin
+                    if (value[i] != expect_mem[9 * match + 1 + i]) begin
+                        fail($sformatf("epoch %0d over %0d: slot %0d read with half %0d valid with epoch %0d before (0x%08h) and after (0x%08h), but word %0d reads 0x%08h, expected 0x%08h: the record mixes two epochs",
+                                       new_epoch, old_epoch, slot, half, epoch, status_before, status_after, i, value[i],
+                                       expect_mem[9 * match + 1 + i]));
+                    end
+                end
+                if (value[0][31:18] != epoch) fail($sformatf("slot %0d header 0x%08h names another epoch than %0d", slot, value[0], epoch));
+                late_kept++;
+                if (epoch == new_epoch) done = 1'b1;
+            end else begin
+                late_discarded++;
+            end
+            count++;
+            if (count > 400) fail($sformatf("half %0d never became valid with epoch %0d", half, new_epoch));
+        end
+        if (ready_rises != rises + 1) fail($sformatf("irq rose %0d times while epoch %0d was written", ready_rises - rises, new_epoch));
+        if (!new_seen) fail($sformatf("no word of epoch %0d was read while it overwrote epoch %0d", new_epoch, old_epoch));
+
+        start_clock = window_clock(start_time, segment);
+        first_new_clock = window_clock(new_time, segment);
+        last_inside_clock = inside_words > 0 ? window_clock(last_inside_time, segment) : 0;
+        if (!late_clear_seen) fail($sformatf("no RESULTS_STATUS read saw half %0d clear while epoch %0d overwrote it", half, new_epoch));
+        $display("late window %0d: epoch %0d over %0d in half %0d, slots 0 and %0d, reads from clock %0d; valid bit last seen set at clock %0d, first seen clear at %0d; first new word at clock %0d, irq at clock %0d; %0d words in %0d records inside the window",
+                 late_windows, new_epoch, old_epoch, half, other_slot, start_clock, window_clock(late_valid_time, segment),
+                 window_clock(late_clear_time, segment), first_new_clock, window_clock(ready_rise_time, segment),
+                 inside_words, inside_records);
+        if (start_clock < late_start_min) late_start_min = start_clock;
+        if (start_clock > late_start_max) late_start_max = start_clock;
+        if (first_new_clock < late_first_new_min) late_first_new_min = first_new_clock;
+        if (first_new_clock > late_first_new_max) late_first_new_max = first_new_clock;
+        if (inside_words > 0 && last_inside_clock > late_last_inside_max) late_last_inside_max = last_inside_clock;
+        late_inside_words += inside_words;
+        late_inside_records += inside_records;
+        late_windows++;
+    endtask
+
+    // The ordinary reading of a newly valid half, once its window is over
+    task automatic read_whole_half(input int epoch);
+        int half;
+        int record;
+        logic [31:0] status;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        logic [31:0] value;
+        half = epoch % 2;
+        host_read(1'b0, ADDR_STATUS, status);
+        register_checks++;
+        if (status != 32'd1) fail($sformatf("STATUS reads 0x%08h after the results of epoch %0d, expected 0x00000001", status, epoch));
+        host_write(1'b0, ADDR_STATUS, 32'd1);
+        host_read(1'b0, ADDR_RESULTS_STATUS, status_before);
+        if (!half_valid_with(status_before, half, epoch)) fail($sformatf("RESULTS_STATUS 0x%08h after irq for epoch %0d", status_before, epoch));
+        for (int slot = 0; slot < num_slots; slot++) begin
+            record = find_record(epoch, slot);
+            if (record < 0) fail($sformatf("expected.hex has no record of slot %0d in epoch %0d", slot, epoch));
+            for (int i = 0; i < 8; i++) begin
+                host_read(1'b0, ADDR_RESULTS + 128 * half + 8 * slot + i, value);
+                record_words++;
+                if (value != expect_mem[9 * record + 1 + i]) begin
+                    fail($sformatf("epoch %0d slot %0d word %0d (0x%03h) reads 0x%08h, expected 0x%08h",
+                                   epoch, slot, i, ADDR_RESULTS + 128 * half + 8 * slot + i, value, expect_mem[9 * record + 1 + i]));
+                end
+            end
+            records_checked++;
+        end
+        host_read(1'b0, ADDR_RESULTS_STATUS, status_after);
+        status_rechecks++;
+        if (!half_valid_with(status_after, half, epoch)) fail($sformatf("RESULTS_STATUS 0x%08h after reading epoch %0d", status_after, epoch));
+        epochs_checked++;
+    endtask
+
+    task automatic test_late_read(input string folder);
+        int last_epoch;
+        int segment;
+        int k;
+        load_case(folder);
+        if (core_reset_ops != 0) fail("the late_read case must not reset the core");
+        watchdog_ns = (5.0 * sample_count + 120000.0) * clk_period + 50000.0;
+        reset_all();
+        check_reset_values();
+        start_core_era();
+        enable_results_irq();
+        fork
+            stream_samples();
+            run_script();
+            watch_ready_rises();
+        join_none
+
+        // Epoch e starts at strobe e - 1, and the records begin with epoch 1
+        last_epoch = record_count > 0 ? record_epoch(record_count - 1) : 0;
+        if (record_count == 0 || record_epoch(0) != 1 || last_epoch + 1 > strobe_count) fail("the late_read case needs records from epoch 1 on");
+        for (int epoch = 1; epoch <= last_epoch; epoch++) begin
+            segment = strobe_mem[epoch] / 64;
+            if (epoch >= 3) begin
+                k = epoch - 3;
+                late_window(epoch, segment, -84 + (11 * k) % 105, k % 5, k % num_slots);
+            end else begin
+                wait (ready_rises >= epoch);
+            end
+            read_whole_half(epoch);
+        end
+        wait (script_done);
+        if (records_checked != record_count) fail($sformatf("%0d of %0d records checked", records_checked, record_count));
+        $display("checked %0d late reads of results words in %0d windows: %0d words in %0d records inside an overwrite window, %0d records kept, %0d discarded (%0d mixing two epochs), %0d RESULTS_STATUS reads",
+                 late_words, late_windows, late_inside_words, late_inside_records, late_kept, late_discarded, late_torn, late_status_reads);
+        $display("late reads started at window clocks %0d to %0d; the first new word was seen at clocks %0d to %0d, the last read inside a window at clock %0d",
+                 late_start_min, late_start_max, late_first_new_min, late_first_new_max, late_last_inside_max);
+        if (late_inside_words == 0) fail("no late read landed inside an overwrite window");
+        finish_pass();
+    endtask
+
     // Run selection
     initial begin
         void'($value$plusargs("period_ns=%f", clk_period));
@@ -1359,6 +1655,8 @@ module sqm_array_tb;
             test_core_reset_sweep();
         end else if (test_name == "scan_hold") begin
             test_scan_hold();
+        end else if (test_name == "late_read") begin
+            test_late_read(case_folder);
         end else begin
             run_case(case_folder);
         end
