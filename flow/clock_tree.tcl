@@ -231,6 +231,7 @@ proc build_clock_tree {} {
     # leaves than gate_size gets clones, each driving its own share.
     set middle {}
     set ::clock_middles {}
+    set ::clock_gated_leaves {}
     set switch_index 0
     foreach entry $switched {
         lassign $entry iterm output
@@ -245,6 +246,9 @@ proc build_clock_tree {} {
             sink_point $sink
         }]
         set leaves [build_level gated${switch_index}_leaf $sinks $::leaf_size "" $::leaf_span]
+        foreach leaf $leaves {
+            lappend ::clock_gated_leaves [lrange $leaf 2 3]
+        }
         set shares [expr {$is_gate ? [bisect_by_zone $leaves $::gate_size $::gate_span] : [list $leaves]}]
         set clone_index 0
         foreach share $shares {
@@ -467,11 +471,14 @@ proc delay_subtrees {subtrees arrivals} {
 }
 
 # Branches first, so that a subtree that is early as a whole takes its delay
-# once, then regions, then the gates, mux and free leaves below
+# once, then regions, then the gates, mux and free leaves, and last the leaves
+# under the gates. In the sixth route's first tree a register under a gate
+# clone still came 0.6 ns before the latest, since each level above is
+# judged by the latest leaf of its subtree.
 proc balance_clock_tree {rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
-        foreach level {branches regions middles} \
-            subtrees [list $::clock_branches $::clock_regions $::clock_middles] {
+        foreach level {branches regions middles leaves} \
+            subtrees [list $::clock_branches $::clock_regions $::clock_middles $::clock_gated_leaves] {
             lassign [delay_subtrees $subtrees [subtree_arrivals $subtrees]] latest inserted
             puts [format "balance round %d, %s: latest leaf output %.3f ns, %d delay cells added" \
                 $round $level $latest $inserted]
