@@ -27,16 +27,6 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_connect
-
-# The repair and its legalization moved the tree's sinks: in the sixth
-# route the skew at ss went from 0.54 to 0.72 ns over them, so the tree is
-# balanced once more on the moved sinks
-balance_clock_tree 1
-detailed_placement
-global_connect
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
