@@ -32,7 +32,11 @@ global_route -congestion_iterations 20 -congestion_report_file $flow_dir/congest
 # or met3 run broke 0.75 ns of slew where the placement estimate did not.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
-repair_timing -setup -repair_tns 100
+
+# Setup is repaired 0.3 ns beyond the period, since the fifth route lost
+# 0.1 to 0.2 ns from this estimate to the extracted layout, and the routed
+# repair only sizes cells
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
@@ -44,7 +48,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/congestion_repai
 # of bank 1 came out 1.2 ns late, behind a chain of buffers that the slew
 # repair had hung on its detour.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
