@@ -695,6 +695,10 @@ and the row height (2.72 um): a core of 3,252.20 x 2,167.84 um (797 rows, 7.050 
 22 sites on each side and four rows at the bottom and top (10.12 um and 10.88 um), for
 3,272.44 x 2,189.60 um.
 
+This outline was fixed at RTL freeze, and later netlists keep it. The accumulators' carry select,
+added after the freeze to meet setup, brings synthesis to 45,188 cells and 533,723 um2, so the core
+starts at 45.3% (the floorplan check allows 45 +/- 0.5%).
+
 .. list-table:: Macro placement (lower-left corner, um)
    :header-rows: 1
 
@@ -744,8 +748,15 @@ the sample pins, valid and strobe sit at the middle of the west edge. The regist
 test_mode and scan_en lie on the south edge below the results macro, and each scan_in and scan_out
 pair below the strip of flops that its chain serves.
 
+Each bank's read-data register, and the two or three cells between it and the SRAM's dout1 pin,
+is placed at the macro's read edge, one row a cell outward from the pin, and held there through
+global placement. An SRAM output can drive only 27.56 fF, and left to itself the placer had put
+bank 1's register on the far side of the macro, 430 um from its pins.
+
 The power grid has met1 rails under the rows, met4 straps every 27.14 um and met5 straps every
-27.2 um, both 1.6 um wide, and joins the SRAM rings (vccd1, vssd1) on met4. Signals are routed on
+27.2 um, both 1.6 um wide, and joins the SRAM rings (vccd1, vssd1) on met4. The met5 straps run to
+the west and east edges of the die, where the top level joins them (met5 is the top layer here),
+and the static drop is judged with the supply fed only at those strap ends. Signals are routed on
 met1 to met4.
 
 Clock tree
@@ -768,11 +779,15 @@ stages, and the lanes near the pin are delayed to match.
      - At the clk pin
    * - Trunk
      - clkinv_16
-     - Stations at x = 0, 2,050 and 2,450 um on the trunk line, the last between the bank columns
+     - Stations at x = 0, 2,050 and 2,450 um on the trunk line, the last between the bank columns;
+       the trunk ends at the easternmost branch, and a station beyond it is left out
    * - Tap and branch
      - clkbuf_16 or clkinv_16, then clkinv_16
      - On the trunk line below the branch's regions, at least 40 um from any macro that the wire
        would pass, at most three regions within 1,000 um
+   * - Repeater
+     - clkbuf_16
+     - Halfway along a branch wire longer than 1.5 mm, driving the regions at its far end
    * - Region
      - clkinv_16
      - At most 12 gates or 12 free leaves within 400 um and within one zone, never both
@@ -790,10 +805,14 @@ one zone and each channel between bank rows is another. Regions and gate clones 
 from one zone only. The channels beside the bank columns are nearly full on met2 and met4 at global
 route, and in fourth-route-b a region with children on both sides of bank 1's west edge, and a
 branch 8 um from that edge, were routed 2.4 and 3.3 mm round the macro. The 120 um leaf span holds the clock-pin slew at the typical corner
-to 150 ps. No clock gate sits on the bank branches. After the build, the latest leaf output under
-each branch, then each region, then each gate, mux and free leaf is measured at ss, and an earlier
-subtree gets a chain of clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s18 and clkbuf_2 cells in front of
-it, the longest that fits in what it lacks, until it lies within 0.3 ns of the latest. Insertion
+to 150 ps. No clock gate sits on the bank branches. The repeaters came after the fifth route, where
+one branch drove regions above bank rows 2 and 3 over 3.6 mm of wire and their inputs saw
+0.926 ns of slew at ss. After the build, the latest leaf output under each branch, then each
+region, then each gate, mux and free leaf, and last each leaf under a gate is measured at ss, and
+an earlier subtree gets a chain of clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s18 and clkbuf_2 cells
+in front of it, the longest that fits in what it lacks, until it lies within 0.2 ns of the latest.
+The window leaves room under the 0.7 ns skew limit for the spread inside a leaf and for the
+difference between the placement estimate and the routed layout (about 0.1 ns in the fifth route). Insertion
 delay and skew are measured on the routed layout at every corner by ``make clock-insertion``.
 
 Sizes and margins

@@ -7,6 +7,14 @@ read_flow_sdc
 set_layers
 set_propagated_clock [all_clocks]
 
+# Cells that drive nothing go, and their inputs' nets are routed again.
+# Synthesis keeps the accumulators' increment wires, and ABC then builds the
+# select from other signals and leaves the gates of those wires unread
+# (2,117 cells in the sixth route, found once it was placed).
+global_route -start_incremental
+eliminate_dead_logic
+global_route -end_incremental
+
 set route_args [list \
     -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
