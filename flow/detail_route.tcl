@@ -20,10 +20,12 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Diodes where the routed wires break the antenna rule, and the nets routed
-# again. Each round routes the whole block again (20 to 30 minutes), and the
-# rounds after the third took fewer than 15 nets, so the nets left over wait
-# for the rounds after the routed timing repair.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# again. A round here routes the whole block again (20 to 25 minutes), while
+# a round in the routed repair passes, which route only the nets without
+# wires, took under 10. In the fifth route the first round took 783 nets and
+# the second 87, so one round stays here and the rest go to the four rounds
+# of the repair passes.
+if {[check_antennas]} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }
