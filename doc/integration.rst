@@ -1,48 +1,278 @@
 Integration notes
 =================
 
-sqm_array is delivered as a hard block for the monitor's top level. These notes give what the
-integrator needs beyond the interface document.
+sqm_array is the chip-shape monitoring correlator array of the GNSS reference-station integrity
+monitor, delivered to the top level as a flat hard block in sky130hd. It contains ten sky130 SRAM
+macros (eight 512x32 bank macros and the 256x32 state and results memories), runs its core on clk at
+81.84 MHz and serves the host through a 20 MHz request/acknowledge register port on reg_clk. The die
+is 3,272.44 x 2,189.60 um around a core of 3,252.20 x 2,167.84 um, and it has one supply pair, VPWR
+and VGND. The ports, the register protocol and the register map are given in the interface document,
+and the function and the implementation in the specification. Neither revision of the block is
+signed off yet.
 
 Views
 -----
 
-``make views`` writes the hand-off views of a revision under ``build/views/REVISION/``: GDS, LEF
-abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner and
-the SDC of each mode. Both revisions (``base`` and ``eco``) are delivered. The README says which
-of them are signed off.
+The views are generated from a routed layout and are not committed. ``make views`` writes those of
+the base revision to ``build/views/base/`` from the layout in ``build/flow/``, and
+``make views-eco`` writes the same set for the eco revision to ``build/views/eco/`` from
+``build/eco/flow/``. A view target takes the layout as it stands, so ``make gds`` or
+``make eco-gds`` must bring the layout up to date first. ``layout.txt`` in each folder records which
+layout files the views were made from.
 
-Placement at the top
---------------------
+.. list-table::
+   :header-rows: 1
 
-All pins are on the west and south edges; nothing is on the north or east edge, so the block can sit
-against the die's north-east. The clock pin is the southmost pin of the west edge, next to the
-south-west corner, where the synthesizer's clock should arrive. The samples, valid and strobe come
-from the west, the register port and the interrupt from the south.
+   * - File
+     - Content
+   * - ``sqm_array.gds``
+     - Layout
+   * - ``sqm_array.lef``
+     - Abstract: outline, signal pins, VPWR and VGND pins on the met5 straps, and obstructions
+       that cover the whole block on every layer it uses
+   * - ``sqm_array_ss_100C_1v60.lib``, ``sqm_array_tt_025C_1v80.lib``,
+       ``sqm_array_ff_n40C_1v95.lib``
+     - Timing model at each corner, in the func mode
+   * - ``sqm_array.v``
+     - Netlist without power pins
+   * - ``sqm_array_pg.v``
+     - Netlist with VPWR and VGND
+   * - ``sqm_array_slow.spef``, ``sqm_array_typical.spef``, ``sqm_array_fast.spef``
+     - Parasitics at ss, tt and ff
+   * - ``constraints/func.sdc``, ``constraints/shift.sdc``, ``constraints/shared.sdc``
+     - SDC of each mode as committed
+   * - ``sqm_array_MODE_CORNER.sdc`` (modes func and shift, corners ss, tt and ff)
+     - SDC of one mode at one corner, with the shared file inlined and the reference pin of each
+       port budget written in
+   * - ``timing_MODE_CORNER.txt``
+     - Worst slack and total negative slack for setup and hold, the mean clock arrival at the
+       registers for each clock, and the five worst paths of each group
 
-Clocks and resets
------------------
+The Liberty models are timed with the block's built clock tree on the corner's parasitics, so their
+arcs count from the clk and reg_clk pins. They carry no OCV derate and no input drive, so the top
+applies its own derates and drivers to them.
 
-clk (81.84 MHz) and reg_clk (20 MHz) are asynchronous; the block synchronizes everything that
-crosses between them, and needs no constraint between them at the top. The port budgets in the
-interface document count from the mean clock arrival at the block's registers, so the top's clock
-tree should deliver clk to the pin with its own latency balanced against that of the block's tree,
-which the block's Liberty reports.
+The committed SDC places each port budget against a reference pin inside the block, chosen when the
+file is read so that the budget counts from the mean clock arrival at the registers. The
+per-mode-and-corner files have these pins written in, so any timer can read them as they are. The
+port budgets themselves are given in the interface document.
 
-rst_n and reg_rst_n are asynchronous and active low, with the minimum lengths of the
-specification. test_mode must change only while both are asserted.
+Pins
+----
+
+Every signal pin is on the west or south edge, and nothing is on the north or east edge. The
+positions below are the floorplan's placement ranges, in die coordinates, and the LEF abstract gives
+the exact pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - West
+     - met3
+     - clk
+     - Southmost pin, y = 10.88 to 20.88 um
+   * - West
+     - met3
+     - rst_n
+     - y = 30.88 to 50.88 um
+   * - West
+     - met3
+     - smp_data[7:0], smp_valid, epoch_strobe
+     - Middle of the edge, y = 1,054.80 to 1,134.80 um
+   * - South
+     - met2
+     - reg_clk, reg_rst_n, reg_req, reg_write, reg_addr[9:0], reg_wdata[31:0], reg_ack,
+       reg_rdata[31:0], irq, test_mode, scan_en
+     - Below the results macro, x = 836.34 to 1,616.12 um
+   * - South
+     - met2
+     - scan_in[i] and scan_out[i], i = 0 to 7
+     - Within 10 um of x = 10.12 + 406.525 (i + 0.5) um, below the flops of chain i (213.38 um for
+       chain 0, 3,059.06 um for chain 7)
+
+Clock
+-----
+
+clk enters at the southwest corner pin. Inside, a clkinv_16 root at the pin drives one trunk up the
+west edge to y = 545 um and then east along the channel between bank rows 0 and 1. Branches,
+regions, clock gates and leaves hang from the trunk, as the specification describes under Clock
+tree.
+
+The top's tree has to balance its own sinks that exchange data with the block against the block's
+insertion delay, which the top sees as the delay from the clk pin to the block's registers. The
+table gives that delay in run ``fifth-route``, measured by ``make clock-insertion`` on the extracted
+routed layout in the func mode. Every figure is a late rise arrival from the pin and includes the 5%
+late derate of the setup timing.
+
+.. list-table:: Insertion delay of clk in run fifth-route
+   :header-rows: 1
+
+   * - Corner
+     - Minimum (ns)
+     - Maximum (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - 2.666
+     - 3.453
+     - 0.787
+   * - tt_025C_1v80
+     - 1.477
+     - 2.038
+     - 0.561
+   * - ff_n40C_1v95
+     - 0.977
+     - 1.384
+     - 0.408
+
+At ss the skew is over the block's own 0.7 ns limit. In that layout one branch drove the regions
+above bank rows 2 and 3 over 3.6 mm of wire, and the clock tree script has since put a repeater
+halfway along every branch wire longer than 1.5 mm, so a new layout gives new figures. The port
+budgets count from the mean clock arrival at the block's registers, and each timing report in the
+views prints that mean at its corner.
+
+reg_clk goes only to the clock mux, through one clkbuf_4 at its pin. The mux selects reg_clk in the
+functional mode and clk in test mode. reg_clk is asynchronous to clk, and every crossing between the
+two goes through the register port's handshake inside the block, so the top needs no balancing or
+constraint between them.
 
 Power
 -----
 
-The block has one supply pair, VPWR and VGND, on its met4 and met5 grid, which joins the SRAM
-macros' vccd1 and vssd1. Signals use met1 to met4 only; the top may route over the block on met5
-where the block's straps leave room. The static drop inside the block is judged with the top's
-feeds on the block's met5 straps; the block's share of the drop budget is in the README's table.
+The grid has met1 rails under the rows, vertical met4 straps every 27.14 um and horizontal met5
+straps every 27.2 um, all straps 1.6 um wide. It joins the SRAM rings (vccd1 and vssd1) on met4. The
+met4 straps stay inside the block and do not reach the die edge. The met5 straps run from the west
+edge of the die to the east edge, and they are the block's power pins. Since met5 is the top layer
+of the stack, the top level can join the grid only at the strap ends.
+
+.. list-table:: met5 straps
+   :header-rows: 1
+
+   * - Net
+     - Centre lines
+     - Straps
+   * - VPWR
+     - y = 38.08 + 27.2 k um, k = 0 to 78
+     - 79
+   * - VGND
+     - y = 24.48 + 27.2 k um, k = 0 to 79
+     - 80
+
+The static drop of the block is computed with the supply fed at both ends of every met5 strap,
+at x = 0.8 um on the west edge and x = 3,271.64 um on the east edge, on each strap's centre line.
+That is 318 points in all. The top must join every strap end on both edges, for example with its
+own met5 straps abutting the block's or with a ring along both edges, since the drop figure below
+assumes every one of them.
+
+On the fifth-route layout this feed gave a drop of 0.43% on each rail against the block's 3% limit.
+In that layout the met5 straps still ended at the core edge, and the feed was taken at those ends.
+The straps reach the die edge from the floorplan that followed, and the next layout run renews the
+figure. The block's power on the workload run is 149.9 mW at tt in the func mode (fifth-route
+sign-off run). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
+4 mW for each 512x32 macro and 3 mW for each 256x32 macro, so the power and the drop are estimates.
+
+The 3% limit covers the drop inside the block, from the strap ends to the cells. The drop in the
+top's grid up to the strap ends adds to it, so in the chip the supply budget is shared between the
+two levels and the top gets what the block leaves.
+
+Resets and test mode
+--------------------
+
+Each domain has its own asynchronous, active-low reset. rst_n resets the core and is synchronized on
+both edges. reg_rst_n resets the register port, takes effect at once and is released through a
+synchronizer. Each reset must be held low for at least the time below, and because these times cover
+synchronizer stages in both domains, both clocks must run while a reset is held.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - rst_n
+     - 20 clk periods and 4 reg_clk periods (250 ns at the nominal clocks)
+   * - reg_rst_n
+     - 4 reg_clk periods and 8 clk periods (200 ns)
+
+Either reset can be asserted alone. A core reset clears the core's control registers, including the
+slot enables, the slot sets, the results valid bits and the epoch counters, and leaves the SRAM
+contents as they were. While rst_n is low, smp_valid is ignored and a register request waits without
+acknowledge. A register-port reset alone abandons the transfer in progress and leaves the core
+running. While reg_rst_n is low, reg_req is ignored and reg_ack is low.
+
+A reset never completes a transfer with cleared data, because the holding registers on both sides of
+the crossing have no reset. A request that the core has not yet seen when rst_n falls is performed
+and acknowledged after the reset. A write that the core had performed before the reset, but whose
+acknowledge the reg_clk side had not yet seen, may be performed once more with the same address and
+data. After a register-port reset, a write that the core had already sampled is performed once,
+any other write is not, and read data is discarded. After both resets a write may or
+may not have been performed, but never with another address or data. The interface document lists
+every case under Resets during a transfer. An access in the first reg_clk cycle after either reset
+ends completes normally.
+
+test_mode may change only while both resets are asserted, so that the clock mux never switches a
+running clock. In test mode both resets bypass their synchronizers and clear the registers directly,
+so the tester changes them only while clk is stopped. In the functional mode test_mode and scan_en
+must be held low, as the functional constraints assume.
 
 Scan
 ----
 
-Eight chains, scan_in[i] to scan_out[i], all shifting on clk at up to 20 MHz with scan_en high and
-test_mode high. The register-port domain runs on clk in test mode. SRAMs are neither read nor written
-while scan_en or test_mode is high.
+The block has 8 scan chains, all shifting on clk. Chain i runs from scan_in[i] to scan_out[i]. Shift
+needs test_mode and scan_en high, with clk at up to 20 MHz. The shift mode is timed at a 50 ns
+period, with 10 ns of input delay on scan_in and scan_en and 10 ns of output delay on scan_out, all
+against clk, and capture is timed at the same period. In test mode the register-port domain runs on
+clk through the clock mux, so every flop of the block is on clk.
+
+In the fifth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
+layout). The lengths follow the layout, so the test program should take them from the netlist of the
+revision it tests. The SRAMs are neither read nor written while scan_en or test_mode is high,
+because their wrappers hold the macro selects inactive.
+
+Figures that rest on the SRAM model
+-----------------------------------
+
+The kit's Liberty for the two SRAM macros used here has one view only, TT at 1.8 V and 25 C. The
+flow and the views use that model at every corner, and the shared constraints derate the SRAMs' own
+delays by 10% each way (0.90 early, 1.10 late). The figures below rest on it and are estimates at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Note
+   * - Setup and hold of every path through an SRAM, from its read data and into its address, data,
+       mask and select pins
+     - Every mode and corner, in the timing reports of the views
+   * - Slew at the SRAM address and mask pins
+     - Their model is characterized only up to 0.04 ns of input slew, which no sky130hd cell
+       drives. The flow reads a copy without that limit, and the SDC holds every pin to 0.75 ns.
+   * - Load on the SRAM outputs
+     - The model allows 27.56 fF on an output
+   * - The SRAMs' share of the power
+     - Typical model plus the assumed 4 mW for each 512x32 and 3 mW for each 256x32 macro
+   * - Static IR drop
+     - Follows from the power
+
+Base and eco revisions
+----------------------
+
+The block comes in two revisions with the same function. In the base revision each bank grants the
+lowest-numbered waiting lane. In the eco revision each bank grants round-robin. A 2-bit pointer per
+bank names the lane where priority starts, the lowest-numbered waiting lane at or after the pointer
+wins, and after a grant to lane g the pointer moves to lane g + 1 (mod NUM_LANES). The core reset
+clears the pointers, so the first grant after a reset is the base revision's. At two lanes the upper
+pointer bit is constant and synthesis removes it, which leaves four pointer flops, one per bank.
+
+Both revisions give the same sums, and only the order in which lanes wait for a bank differs. The
+per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
+the counts to expect in each revision. The ID register reads the same in both.
+
+The eco layout is a change to the base revision's routed database (25 cells added, 1 resized and 1
+moved on fifth-route-b). The ports, the pins and their order, the outline, the macros, the power
+grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
+chains (12,067 flops in the 8 chains on fifth-route-b). Both revisions are delivered with the same
+set of views, so the top can take either one without other changes.
