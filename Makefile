@@ -68,24 +68,35 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
 
 # The one target that rebuilds every result from committed files, the eco
-# revision included. Every check runs, and the target fails at the end if any
-# of them failed.
+# revision included. Both revisions are signed off side by side while the own
+# checks run, since drc and lvs take most of a sign-off run. Every check runs,
+# and the target fails at the end if any of them failed. SIGNOFF_RECORD=--record
+# writes the runs' figures to runs/signoff.csv.
 ECO_GATE_DIR := $(BUILD)/gate_eco
+ECO_CLOCK_DIR := $(BUILD)/clock_eco
+SIGNOFF_CORES ?= 6
+SIGNOFF_RECORD ?=
 
 signoff: gds views eco-synth eco-gds views-eco
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j 8 --out $(BUILD)/signoff/full \
-	    > $(BUILD)/signoff/full.log 2>&1 || failed="$$failed sign-off"; \
-	tail -n 40 $(BUILD)/signoff/full.log; \
-	for check in scan-shift four-state clock-insertion check-floorplan-final; do \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	for check in scan-shift four-state clock-insertion check-floorplan-final check-frozen-grid; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/eco \
-	    > $(BUILD)/signoff/eco.log 2>&1 || failed="$$failed eco-sign-off"; \
-	tail -n 40 $(BUILD)/signoff/eco.log; \
 	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(BUILD)/eco/flow/final.v \
 	    GATE_DIR=$(ECO_GATE_DIR) || failed="$$failed eco-scan-shift"; \
+	$(MAKE) --no-print-directory clock-insertion CLOCK_DB=$(BUILD)/eco/flow/final.odb \
+	    CLOCK_SPEF_SLOW=$(BUILD)/eco/flow/final_slow.spef CLOCK_SPEF_TYPICAL=$(BUILD)/eco/flow/final_typical.spef \
+	    CLOCK_SPEF_FAST=$(BUILD)/eco/flow/final_fast.spef CLOCK_DIR=$(ECO_CLOCK_DIR) \
+	    || failed="$$failed eco-clock-insertion"; \
+	wait $$base || failed="$$failed sign-off"; \
+	wait $$eco || failed="$$failed eco-sign-off"; \
+	tail -n 40 $(BUILD)/signoff/full.log; \
+	tail -n 40 $(BUILD)/signoff/eco.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

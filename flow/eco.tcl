@@ -60,6 +60,11 @@ proc is_buffer {inst} {
     expr {[lsort $pins] eq {A X}}
 }
 
+# Delay cells of hold repair (dlygate, dlymetal, clkdlybuf) have A and X too
+proc is_delay_cell {inst} {
+    string match *dly* [[$inst getMaster] getName]
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -298,8 +303,13 @@ foreach bank $banks {
 
     # The new gates take r0 from the net whose driver is nearest the arbiter.
     # In bank 2 the root is the queue's flop, 0.7 mm away, and a pin there
-    # left r0 with 1.5 ns of slew at ss.
+    # left r0 with 1.5 ns of slew at ss. A hold delay cell of the base's
+    # repair is no source: in fourth-route-b's bank 3 it was the nearest and
+    # cost 1.34 ns of setup margin. The root's driver is no buffer, so the
+    # root always stays a candidate.
     set local_request [lindex [lsort -integer -index 0 [lmap net [tree_nets $root] {
+        set driver [driver_of $net]
+        if {$driver ne "" && [is_delay_cell $driver]} continue
         list [distance [driver_of $net] $arbiter] $net
     }]] 0 1]
 
@@ -472,6 +482,136 @@ global_route -end_incremental
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
+# Slew of the ECO's nets on parasitics extracted from its route at the slow
+# corner by flow/extract.tcl. The repair before routing judged
+# them on the placement estimate, which put bank 2's r0 (the queue's flop to
+# place16818, routed again over 0.7 mm) at 0.62 ns where sign-off's
+# extraction gave 1.38 ns at ss. A net whose pins the ECO changed, or that is
+# on an ECO cell, and that goes over the limit gets a chain of buffers toward
+# its far loads; only the nets of those buffers are routed again. Clock nets
+# are left alone: the tree is frozen.
+set eco_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
+
+# flow/extract.tcl runs in a session of its own on a copy of the database:
+# extract_parasitics here would drop the router's patches, and the database
+# written at the end broke met3's minimum area 906 times.
+proc extract_slow {} {
+    write_db $::eco_dir/eco_route.odb
+    exec env FLOW_DIR=$::eco_dir STAGE=eco_route CORNER=slow \
+        openroad -no_init -no_splash -exit flow/extract.tcl >& $::eco_dir/extract_eco_route.log
+    file delete $::eco_dir/eco_route.odb
+    read_spef -corner slow $::eco_dir/eco_route_slow.spef
+}
+
+proc is_clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
+
+# ECO nets over the limit at slow, each as {net worst_slew worst_pin}
+proc slow_nets {limit} {
+    set over {}
+    dict for {name net} [touched_nets] {
+        if {[$net isSpecial] || [is_clock_net $net]} continue
+        set worst 0.0
+        set worst_pin ""
+        foreach iterm [$net getITerms] {
+            if {[catch {get_property [get_pins [pin_name $iterm]] slew_max} slew] || $slew eq ""} continue
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [pin_name $iterm]
+            }
+        }
+        if {$worst > $limit} { lappend over [list $net $worst $worst_pin] }
+    }
+    return $over
+}
+
+# Buffers from beside the driver toward the centre of the loads more than
+# 100 um from it, one for each 400 um of the way, so that the driver sees its
+# near loads and the first buffer, and each buffer about 400 um of wire
+# (extracted, some 1.9 ohm and 0.44 fF a micron). On fifth-route-b one stage
+# of 463 um still read 0.77 ns at ss and took the second round.
+set slew_buffers 0
+proc buffer_far_loads {net new_buffers} {
+    upvar $new_buffers buffers
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+    set far_distance [expr {100 * [$::block getDbUnitsPerMicron]}]
+    set step [expr {400 * [$::block getDbUnitsPerMicron]}]
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        if {abs($x - $dx) + abs($y - $dy) <= $far_distance} continue
+        lappend far $iterm
+        incr sx $x
+        incr sy $y
+    }
+    if {![llength $far]} { return 0 }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    set count [expr {max(1, int(ceil(double(abs($cx - $dx) + abs($cy - $dy)) / $step)))}]
+    set source $net
+    for {set k 0} {$k < $count} {incr k} {
+        set x [expr {$dx + ($cx - $dx) * $k / $count}]
+        set y [expr {$dy + ($cy - $dy) * $k / $count}]
+        set index [incr ::slew_buffers]
+        set buffer [new_cell eco_slew_buf_$index sky130_fd_sc_hd__buf_12 [list $x $y]]
+        set output [new_net eco_slew_net_$index]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        dict set buffers [$buffer getName] $buffer
+        set source $output
+    }
+    foreach iterm $far { move_pin $iterm $source }
+    puts [format "slew: %s: %d buffers toward %d loads %.0f um away" [$net getName] $count [llength $far] \
+        [expr {double(abs($cx - $dx) + abs($cy - $dy)) / [$::block getDbUnitsPerMicron]}]]
+    return $count
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    extract_slow
+    set over [slow_nets $eco_max_slew]
+    puts "slew round $round: [llength $over] ECO nets over $eco_max_slew ns at slow"
+    if {![llength $over]} break
+
+    global_route -start_incremental
+    set new_buffers [dict create]
+    set added 0
+    foreach entry $over {
+        lassign $entry net slew pin
+        puts [format "slew: %s %.3f ns at %s" [$net getName] $slew $pin]
+        incr added [buffer_far_loads $net new_buffers]
+    }
+    if {$added} { legalize $new_buffers }
+    set rerouted [dict create]
+    dict for {name buffer} $new_buffers {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    if {!$added} break
+    puts "slew round $round: $added buffers, [dict size $rerouted] nets routed again"
+    detailed_route {*}$route_args
+}
+
 # Antenna diodes where the edit broke the rule. repair_antennas would take on
 # every violator, the base layout's own too, so a diode goes beside each
 # violating pin of the new violators and only their nets are routed again.
@@ -504,6 +644,15 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_route {*}$route_args
 }
 check_budget
+
+# Slew of the ECO's nets as routed at last, antenna diodes in
+extract_slow
+set over [slow_nets $eco_max_slew]
+puts "eco slew: [llength $over] ECO nets over $eco_max_slew ns at slow"
+foreach entry $over {
+    lassign $entry net slew pin
+    puts [format "eco slew: %s %.3f ns at %s" [$net getName] $slew $pin]
+}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -37,7 +37,7 @@ eco-synth: eco-rtl $(ECO_SRAM_COPIES)
 # Edit and parasitics
 ECO_INPUTS := $(addprefix $(ECO_BASE_DIR)/,final.odb synth.odb final_slow.spef final_fast.spef)
 
-$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) flow/eco.tcl flow/common.tcl flow/reports.tcl
+$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) flow/eco.tcl flow/common.tcl flow/reports.tcl flow/extract.tcl
 	@mkdir -p $(@D)
 	FLOW_DIR=$(ECO_BASE_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco.log flow/eco.tcl
 
@@ -69,3 +69,28 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
 	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW_DIR)/gds.log 2>&1 || (tail $(ECO_FLOW_DIR)/gds.log; exit 1)
 
 eco-gds: $(ECO_FLOW_DIR)/final.gds
+
+# Macros and the supply grid's met4 as in the base (scripts/check_frozen_grid.tcl).
+# Either database may be named; by default the base and the ECO of $(BUILD).
+# The check reads the databases as they stand and builds nothing.
+FROZEN_BASE_DB ?= $(BUILD)/flow/final.odb
+FROZEN_ECO_DB ?= $(BUILD)/eco/flow/final.odb
+FROZEN_GRID_DIR ?= $(BUILD)/eco/check_frozen_grid
+
+.PHONY: check-frozen-grid check-frozen-grid-demo
+
+check-frozen-grid:
+	@mkdir -p $(FROZEN_GRID_DIR)
+	FROZEN_BASE_DB=$(FROZEN_BASE_DB) FROZEN_ECO_DB=$(FROZEN_ECO_DB) \
+	    $(ECO_OPENROAD) -log $(FROZEN_GRID_DIR)/check_frozen_grid.log scripts/check_frozen_grid.tcl
+
+# The check must fail on a copy of the ECO database with one macro moved 10 um
+check-frozen-grid-demo:
+	@mkdir -p $(FROZEN_GRID_DIR)
+	MOVE_FROM=$(FROZEN_ECO_DB) MOVE_TO=$(FROZEN_GRID_DIR)/macro_moved.odb \
+	    $(ECO_OPENROAD) -log $(FROZEN_GRID_DIR)/move_macro.log scripts/move_macro.tcl
+	if FROZEN_BASE_DB=$(FROZEN_BASE_DB) FROZEN_ECO_DB=$(FROZEN_GRID_DIR)/macro_moved.odb \
+	    $(ECO_OPENROAD) scripts/check_frozen_grid.tcl > $(FROZEN_GRID_DIR)/check_frozen_grid_demo.log 2>&1; then \
+	    echo "check_frozen_grid passed a moved macro"; rm -f $(FROZEN_GRID_DIR)/macro_moved.odb; exit 1; fi
+	rm -f $(FROZEN_GRID_DIR)/macro_moved.odb
+	grep -h "FAIL" $(FROZEN_GRID_DIR)/check_frozen_grid_demo.log

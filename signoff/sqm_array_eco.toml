@@ -21,10 +21,18 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# Only the power grid uses met5 and via4; signals stop at met4
+layers = ["met5", "via4"]
 except = ["*u_arbiter*"]
 reason = "the four round-robin pointer registers join existing clock leaves"
 
-# ECO budget of the specification: at most 150 cells added or resized, at most 400 moved
+# ECO budget of the specification: at most 150 cells added or resized, as one budget, at most
+# 400 moved. The formula goal holds the one budget; the figures stay bounded on their own too.
+[[goal]]
+figure = "cells_added_or_resized"
+value = "cells_added + cells_resized"
+max = 150
+
 [[goal]]
 figure = "cells_added"
 max = 150
