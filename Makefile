@@ -69,15 +69,16 @@ early:
 
 # The one target that rebuilds every result from committed files, the eco
 # revision included. Both revisions are signed off side by side while the own
-# checks run, since drc and lvs take most of a sign-off run. Every check runs,
-# and the target fails at the end if any of them failed. SIGNOFF_RECORD=--record
-# writes the runs' figures to runs/signoff.csv.
+# checks run and the views are written, since drc and lvs take most of a
+# sign-off run. Every check runs, and the target fails at the end if any of
+# them failed. SIGNOFF_RECORD=--record writes the runs' figures to
+# runs/signoff.csv.
 ECO_GATE_DIR := $(BUILD)/gate_eco
 ECO_CLOCK_DIR := $(BUILD)/clock_eco
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 5
 SIGNOFF_RECORD ?=
 
-signoff: gds views eco-synth eco-gds views-eco
+signoff: gds eco-synth eco-gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
@@ -93,6 +94,9 @@ signoff: gds views eco-synth eco-gds views-eco
 	    CLOCK_SPEF_SLOW=$(BUILD)/eco/flow/final_slow.spef CLOCK_SPEF_TYPICAL=$(BUILD)/eco/flow/final_typical.spef \
 	    CLOCK_SPEF_FAST=$(BUILD)/eco/flow/final_fast.spef CLOCK_DIR=$(ECO_CLOCK_DIR) \
 	    || failed="$$failed eco-clock-insertion"; \
+	for views in views views-eco; do \
+	  $(MAKE) --no-print-directory -j 4 VIEWS_THREADS=1 $$views || failed="$$failed $$views"; \
+	done; \
 	wait $$base || failed="$$failed sign-off"; \
 	wait $$eco || failed="$$failed eco-sign-off"; \
 	tail -n 40 $(BUILD)/signoff/full.log; \
