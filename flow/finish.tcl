@@ -1,0 +1,103 @@
+# Last slew and antenna misses of the repaired layout, on its own extraction.
+# The settle pass's antenna rounds came after its slew repair: in the sixth
+# route they left about 60 pins at up to 0.89 ns on nets with many diodes,
+# and one net that four rounds of diodes could not protect (bank 1's
+# din0[5], driven from the far side of the macro). Slew is repaired again,
+# and a macro input that still breaks the antenna rule gets a buffer beside
+# its pin, so that the wire reaching the pin is short.
+
+source flow/common.tcl
+read_stage_db repaired
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_layers
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Nets that still break the rule
+set report $flow_dir/antenna_finish_before.rpt
+check_antennas -report_file $report
+set names {}
+set file [open $report]
+foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names $name }
+}
+close $file
+puts "antenna nets before: [llength $names]"
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $flow_dir/repaired_slow.spef
+read_spef -corner fast $flow_dir/repaired_fast.spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+repair_design -slew_margin 5 -cap_margin 20
+
+# A buffer 8 um outside the macro edge at each macro input of those nets
+set buffered 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "antenna report names $name, which the database does not hold" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set box [$inst getBBox]
+        set offset [expr {round(8 * $dbu)}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name antenna_buffer_$buffered -net_name antenna_net_$buffered
+        incr buffered
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "antenna buffers: $buffered"
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+
+# Wires of every net on a new, resized or moved cell are routed again
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "finish touched $touched nets"
+global_route -end_incremental
+
+set route_args [list \
+    -output_drc $flow_dir/finish_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+# The diodes keep no padding from the tie cells (flow/repair.tcl)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+check_antennas -report_file $flow_dir/antenna_finish.rpt
+write_db $flow_dir/finished.odb
