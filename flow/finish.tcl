@@ -1,10 +1,12 @@
 # Last slew and antenna misses of the repaired layout, on its own extraction.
 # The settle pass's antenna rounds came after its slew repair: in the sixth
-# route they left about 60 pins at up to 0.89 ns on nets with many diodes,
-# and one net that four rounds of diodes could not protect (bank 1's
-# din0[5], driven from the far side of the macro). Slew is repaired again,
-# and a macro input that still breaks the antenna rule gets a buffer beside
-# its pin, so that the wire reaching the pin is short.
+# route they left about 60 pins at up to 0.89 ns on nets with many diodes.
+# Banks 1 and 2 have their read-data registers, and so their adders, in the
+# channel between them, so their write data runs 400 to 800 um round the
+# macro to din0, and two of those nets broke the antenna rule on the met4
+# pin after four rounds of diodes. Slew is repaired again, and every macro
+# input driven from more than 300 um away gets a buffer beside its pin, so
+# that the wire reaching the pin is short.
 
 source flow/common.tcl
 read_stage_db repaired
@@ -40,28 +42,43 @@ foreach inst [$block getInsts] {
 
 repair_design -slew_margin 5 -cap_margin 20
 
-# A buffer 8 um outside the macro edge at each macro input of those nets
+# A buffer 8 um outside the macro edge nearest the pin, for each macro
+# input on a net of the antenna report or driven from afar
+set far [expr {300 * $dbu}]
+set offset [expr {round(8 * $dbu)}]
 set buffered 0
-foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "antenna report names $name, which the database does not hold" }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         lassign [$iterm getAvgXY] found x y
-        set box [$inst getBBox]
-        set offset [expr {round(8 * $dbu)}]
-        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        set distance 0
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            if {[string match *conb* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+        if {$distance <= $far && [$net getName] ni $names} continue
+        set edges [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] gap buffer_x buffer_y
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name antenna_buffer_$buffered -net_name antenna_net_$buffered
+            -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+            -buffer_name pin_buffer_$buffered -net_name pin_net_$buffered
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr buffered
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "antenna buffers: $buffered"
+puts "macro input buffers: $buffered"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
