@@ -4,9 +4,9 @@
 # Banks 1 and 2 have their read-data registers, and so their adders, in the
 # channel between them, so their write data runs 400 to 800 um round the
 # macro to din0, and two of those nets broke the antenna rule on the met4
-# pin after four rounds of diodes. Slew is repaired again, and every macro
-# input driven from more than 300 um away gets a buffer beside its pin, so
-# that the wire reaching the pin is short.
+# pin after four rounds of diodes. Every macro input driven from more than
+# 300 um away gets a buffer beside its pin, so that the wire reaching the
+# pin is short, and then slew is repaired with long nets cut.
 
 source flow/common.tcl
 read_stage_db repaired
@@ -39,8 +39,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-repair_design -slew_margin 5 -cap_margin 20
 
 # A buffer 8 um outside the macro edge nearest the pin, for each macro
 # input on a net of the antenna report or driven from afar
@@ -80,6 +78,15 @@ foreach inst [$block getInsts] {
 }
 puts "macro input buffers: $buffered"
 
+# Slew and load on the extraction, and on the estimate for the nets that
+# the buffers split. Nets are cut at 600 um, since the diodes that a longer
+# net needs broke the slew limit again (1.15 ns on a buffer's input, with
+# the repair before the buffers).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600
+repair_timing -setup -repair_tns 100 -setup_margin 0.1 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
@@ -106,7 +113,7 @@ global_route -end_incremental
 set route_args [list \
     -output_drc $flow_dir/finish_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas]} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }
