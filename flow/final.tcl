@@ -3,7 +3,7 @@
 
 source flow/common.tcl
 source flow/reports.tcl
-read_stage_db finished
+read_stage_db repaired
 set ::clock_tree_built 1
 read_flow_sdc
 set_layers

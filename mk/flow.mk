@@ -23,7 +23,6 @@ CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
 REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl
-FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/extract.tcl
 FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 export FLOW_DIR
@@ -126,23 +125,12 @@ $(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repaired.key $(FLOW_DIR)/routed.odb
 	done
 	REPAIR_MODE=settle $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_settle.log flow/repair.tcl
 
-# The slew and antenna misses that the repair passes leave, on the repaired
-# layout's own extraction
-$(FLOW_DIR)/finished.key: $(FLOW_DIR)/repaired.key FORCE
-	$(call stage_key,finish,$(FINISH_INPUTS))
-
-$(FLOW_DIR)/finished.odb: $(FLOW_DIR)/finished.key $(FLOW_DIR)/repaired.odb
-	STAGE=repaired CORNER=slow $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_finish_slow.log flow/extract.tcl & slow=$$!; \
-	STAGE=repaired CORNER=fast $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_finish_fast.log flow/extract.tcl & fast=$$!; \
-	wait $$slow && wait $$fast
-	$(OPENROAD_RUN) -log $(FLOW_DIR)/finish.log flow/finish.tcl
-
 # Views of the routed layout, and the parasitics of each corner in a session
 # of its own
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/finished.key FORCE
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/repaired.key FORCE
 	$(call stage_key,final,$(FINAL_INPUTS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/finished.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repaired.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl
 	for corner in slow typical fast; do \
 	    STAGE=final CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; \
