@@ -656,6 +656,10 @@ foreach entry $over {
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
+
+# The base's antenna diodes keep no padding from the tie cells
+# (flow/repair.tcl), so the check runs without it
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file $eco_dir/antenna_eco.rpt
 
