@@ -78,7 +78,7 @@ ECO_CLOCK_DIR := $(BUILD)/clock_eco
 SIGNOFF_CORES ?= 5
 SIGNOFF_RECORD ?=
 
-signoff: gds eco-synth eco-gds
+signoff: gds eco-synth eco-layout eco-gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
