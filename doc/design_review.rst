@@ -85,10 +85,10 @@ that last changed this file.
        insertion (``runs/clock-tree.rst``)
      - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
        macro clock pins
-     - open: on ``fifth-route``, extracted, insertion is met (3.453 ns at ss) but skew is not,
-       0.787 ns at ss against 0.7, with three region inputs at 0.926 ns of slew on branch 22's
-       3.6 mm wire; tt (2.038 and 0.561 ns) and ff (1.384 and 0.408 ns) pass
-       (``make clock-insertion``; ``runs/fifth-route.rst``, ``signoff/pending``)
+     - open: on ``sixth-route``, extracted, func passes at every corner (ss 3.440 ns of insertion,
+       0.690 ns of skew, 0.677 ns of region slew); shift at ss has 0.800 ns of skew from the
+       register-port flops behind the clock mux (``make clock-insertion``; ``runs/sixth-route.rst``,
+       ``signoff/pending``)
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half
@@ -96,11 +96,8 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: ``fifth-route``'s global route has 53 single-track overflows along the macros' top
-       edges, which the detailed router clears (0 router violations; README,
-       ``runs/fifth-route.rst``). Only the second route, before the RTL freeze, had none
-       (``runs/second-route.rst``); the frozen RTL's routes had 98, 43 and 49 before it
-       (``runs/README.rst``)
+     - open: ``sixth-route``'s first global route has 76 single-track overflows, 64 on met4 along the
+       macros' top edges; the detailed router clears them (0 violations) (``runs/sixth-route.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

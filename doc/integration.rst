@@ -104,11 +104,11 @@ tree.
 
 The top's tree has to balance its own sinks that exchange data with the block against the block's
 insertion delay, which the top sees as the delay from the clk pin to the block's registers. The
-table gives that delay in run ``fifth-route``, measured by ``make clock-insertion`` on the extracted
+table gives that delay in run ``sixth-route``, measured by ``make clock-insertion`` on the extracted
 routed layout in the func mode. Every figure is a late rise arrival from the pin and includes the 5%
 late derate of the setup timing.
 
-.. list-table:: Insertion delay of clk in run fifth-route
+.. list-table:: Insertion delay of clk in run sixth-route
    :header-rows: 1
 
    * - Corner
@@ -116,21 +116,21 @@ late derate of the setup timing.
      - Maximum (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.666
-     - 3.453
-     - 0.787
+     - 2.750
+     - 3.440
+     - 0.690
    * - tt_025C_1v80
-     - 1.477
-     - 2.038
-     - 0.561
+     - 1.533
+     - 1.931
+     - 0.397
    * - ff_n40C_1v95
-     - 0.977
-     - 1.384
-     - 0.408
+     - 1.018
+     - 1.274
+     - 0.256
 
-At ss the skew is over the block's own 0.7 ns limit. In that layout one branch drove the regions
-above bank rows 2 and 3 over 3.6 mm of wire, and the clock tree script has since put a repeater
-halfway along every branch wire longer than 1.5 mm, so a new layout gives new figures. The port
+In the shift mode the register-port flops take clk through the clock mux and arrive last, at
+3.550 ns at ss (0.800 ns of skew, over the block's own 0.7 ns limit); at tt and ff the shift figures
+lie within 0.03 ns of the func ones. The port
 budgets count from the mean clock arrival at the block's registers, and each timing report in the
 views prints that mean at its corner.
 
@@ -167,11 +167,10 @@ That is 318 points in all. The top must join every strap end on both edges, for 
 own met5 straps abutting the block's or with a ring along both edges, since the drop figure below
 assumes every one of them.
 
-On the fifth-route layout this feed gave a drop of 0.43% on each rail against the block's 3% limit.
-In that layout the met5 straps still ended at the core edge, and the feed was taken at those ends.
-The straps reach the die edge from the floorplan that followed, and the next layout run renews the
-figure. The block's power on the workload run is 149.9 mW at tt in the func mode (fifth-route
-sign-off run). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
+On the sixth-route layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
+base revision and 0.43% (7.8 mV) in the eco revision, against the block's 3% limit. The block's
+power on the workload run is 148.4 mW (base) and 151.9 mW (eco) at tt in the func mode (sixth-route
+sign-off runs). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
 4 mW for each 512x32 macro and 3 mW for each 256x32 macro, so the power and the drop are estimates.
 
 The 3% limit covers the drop inside the block, from the strap ends to the cells. The drop in the
@@ -226,7 +225,7 @@ period, with 10 ns of input delay on scan_in and scan_en and 10 ns of output del
 against clk, and capture is timed at the same period. In test mode the register-port domain runs on
 clk through the clock mux, so every flop of the block is on clk.
 
-In the fifth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
+In the sixth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
 layout). The lengths follow the layout, so the test program should take them from the netlist of the
 revision it tests. The SRAMs are neither read nor written while scan_en or test_mode is high,
 because their wrappers hold the macro selects inactive.
@@ -271,8 +270,8 @@ Both revisions give the same sums, and only the order in which lanes wait for a 
 per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
 the counts to expect in each revision. The ID register reads the same in both.
 
-The eco layout is a change to the base revision's routed database (25 cells added, 1 resized and 1
-moved on fifth-route-b). The ports, the pins and their order, the outline, the macros, the power
+The eco layout is a change to the base revision's routed database (19 cells added, 2 resized and 1
+moved on sixth-route). The ports, the pins and their order, the outline, the macros, the power
 grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
-chains (12,067 flops in the 8 chains on fifth-route-b). Both revisions are delivered with the same
+chains (``make scan-shift`` passes on the eco netlist of sixth-route). Both revisions are delivered with the same
 set of views, so the top can take either one without other changes.

@@ -181,11 +181,22 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - passes
      - 53
      - 0 router violations
+   * - ``sixth-route``: carry select, read-edge registers, settle pass, branch repeaters
+     - 850ae8d (stages keyed by content, see ``sixth-route.rst``)
+     - GDS and whole sign-off run of both revisions (sign-off figures)
+     - 45,188
+     - 57,974 (about 6,400 diodes)
+     - 49.3%
+     - +0.248
+     - 0
+     - +0.049
+     - 76
+     - 0 router violations
 
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
-``fifth-route.rst``, ``eco-trial.rst``. Pictures: ``placement.png``, of the second placement, and
-``layout.png``, of the routed ``fifth-route``.
+``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``. Pictures: ``placement.png``, of the second placement, and
+``layout.png``, of the routed ``sixth-route``.

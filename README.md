@@ -10,64 +10,71 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `fifth-route` (RTL of commit b849889, flow of commit c1f1027).
+Routed layout of run `sixth-route` (flow and RTL of commit 850ae8d).
 
 ## Targets and results
 
-Each figure names the run that gave it; `runs/` gives each run's commits and records.
-`fifth-route` is the frozen RTL's latest routed layout, made by the make targets of the flow,
-with a whole sign-off run recorded in `runs/signoff.csv`. `fifth-route-b` is the same routed
-layout with the routed timing repair run again under the func constraints as sign-off reads them
-(the flow's current `flow/repair.tcl`); only its timing checks have been run. The design is not
-signed off.
+The design is not signed off. Figures come from `sixth-route` (`runs/sixth-route.rst`), built by
+the make targets of a clean checkout and signed off there by `make signoff` at commit 850ae8d,
+with both revisions' sign-off figures recorded in `runs/signoff.csv`.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Core clock 81.84 MHz (12.218 ns) at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | not met: WNS -0.262 ns in func at ss, 5 of 27,355 endpoints (lane history to lane accumulator) | sign-off on `fifth-route` |
-| | -0.239 ns, 6 endpoints (the same paths), after the routed repair under the func constraints | sign-off timing checks on `fifth-route-b` |
-| Hold 50 ps uncertainty, every corner | passes in func and shift at every corner | sign-off on `fifth-route` |
-| Register port 20 MHz, 1.5 ns uncertainty | reg_clk paths pass | sign-off on `fifth-route` |
-| Port budgets (5.5, 6.5, 20, 6.0 ns) and port skew | pass in func and shift | sign-off on `fifth-route` |
-| Insertion delay at most 3.8 ns, skew 0.7 ns | insertion met, skew not: 3.453 and 0.787 ns at ss (extracted, OCV in), 3 region inputs at 0.926 ns of slew on one 3.6 mm branch wire; tt 2.038 and 0.561 ns, ff 1.384 and 0.408 ns | `make clock-insertion` on `fifth-route` |
-| Clock-pin slew 150 ps at tt | passes | sign-off on `fifth-route` |
-| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops, every bit shifted right in the gate-level simulation; 38 clock gates, cloned in layout | `make scan-shift` on `fifth-route` |
-| Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um, 45.0% at floorplan, 49.1% routed | `fifth-route` |
-| Pins west and south only, clk southmost west | floorplan check passes on the routed database | `fifth-route` |
-| Signals met1 to met4, grid met4 and met5 | routing, DRC and LVS pass | sign-off on `fifth-route` |
-| Antenna rule | passes (4,969 diodes) | sign-off on `fifth-route` |
-| Slew 0.75 ns and pin loads | not met: 103 pins over 0.75 ns at ss (worst 1.119 ns), 1 at tt; one SRAM output load 28.48 fF against 27.56 | sign-off on `fifth-route` |
-| Global route without overflow (R8) | not met: 53 single-track overflows along the macros' top edges, cleared by the detailed router | `fifth-route` |
-| Static IR drop within 3% per rail | passes, fed over all met5 pin shapes: an estimate until the top's feed points are given | sign-off on `fifth-route` |
-| About 38,000 placed cells (ceiling 76,000) | 42,439 synthesized, 55,912 routed with 4,969 antenna diodes, at NUM_LANES = 2 | `fifth-route` |
-| Sustained rate 16.368 Msps per active slot | 16.369 (`bench_sustained_msps`) | sign-off bench, RTL b849889 |
-| Bench, mutants, coverage | bench, gatesim, mutants and coverage pass | sign-off on `fifth-route` |
-| Power (workload run) | 149.9 mW (the macros by their Liberty and the specification's 4 and 3 mW each: an estimate) | sign-off on `fifth-route` |
-| No control output unknown after reset | passes (512 clocks after reset) | `make four-state` on `fifth-route` |
+| Target (specification) | Base | Eco | Source |
+|---|---|---|---|
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.248 ns | met: +0.248 ns | sign-off |
+| Hold 50 ps uncertainty, every corner, func and shift | met: +0.049 ns | met: +0.049 ns | sign-off |
+| Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
+| Insertion at most 3.8 ns, skew 0.7 ns | func met at every corner (ss 3.440 ns, skew 0.690); shift at ss not met, 0.800 ns of skew | see `runs/sixth-route.rst` | `make clock-insertion` |
+| Slew 0.75 ns, loads | not met: 88 pins at ss (worst 0.886 ns, diode pins), none at tt; loads pass | not met: 97 at ss (worst 1.327 ns), 9 at tt | sign-off |
+| Antenna rule | not met: 1 net (bank 1 din0[5]) | the same net | sign-off |
+| Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass | sign-off |
+| Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.8 mV) | sign-off |
+| Power on the sustained workload | 148.4 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 151.9 mW | sign-off |
+| Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um fixed at RTL freeze, 45.3% at floorplan, 49.3% routed | same outline | floorplan check |
+| Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
+| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist | `make scan-shift` |
+| Global route without overflow (review row 8) | not met: 76 single-track overflows at the first route | | `sixth-route` |
+| About 38,000 placed cells | 45,188 synthesized, 57,974 placed with about 6,400 antenna diodes, NUM_LANES = 2 | | sign-off |
+| Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
+| Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
+| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 19 added, 2 resized, 1 moved; equiv passes | sign-off |
+| No control output unknown after reset | passes | | `make four-state` |
+
+Every figure that goes through an SRAM (its read data, its address and data setup, its power and
+so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-RTL freeze is declared at commit b849889: from there an RTL change needs a reason from a report,
-a review finding or a failing test, and CI runs coverage with its sign-off checks. The outline,
-macro placement and clock tree are recorded in `doc/specification.rst`.
+Closed in `sixth-route`: setup and hold in both modes at every corner, on both revisions (the
+accumulators' carry select, an RTL change whose reason is the fifth route's setup report); the
+clock tree in func at every corner; the SRAM output load; DRC, LVS, IR drop fed at the strap
+ends, and the ECO's equivalence, frozen items and budget.
 
-The frozen RTL's latest layout, `fifth-route` (`runs/fifth-route.rst`), was built stage by stage
-with the make targets of the flow and has a whole sign-off run. Its misses stand in
-`signoff/pending` with figure and cause: setup (-0.262 ns), slew and one SRAM output load, and the
-clock skew at ss (0.787 ns, on one long branch wire). Hold in both modes, port skew and antennas,
-open in `fourth-route-b`, now pass. `fifth-route-b` repeats the routed repair with the func
-constraints as sign-off reads them (`flow/repair.tcl` as committed): setup improves only to -0.239
-ns, though the flow's own extracted timing read +0.115 ns after its repair, so the next closure
-work is to find that gap between the flow's timing and sign-off's on the lane accumulators'
-ripple-carry paths. Figures of `fifth-route` come from the flow of commit c1f1027, those of
-`fifth-route-b` from the flow of the commit that records it.
+Open, each in `signoff/pending` with figure and cause: 88 slew pins that the routed repair's last
+antenna rounds leave, one antenna net on bank 1's din0[5], the shift-mode skew at ss (0.800 ns,
+the register-port flops through the clock mux), the ECO's one slow net, and global-route overflow.
+The write data of banks 1 and 2 now runs round their macros from adders placed at their read edges,
+which is where the slew and antenna misses concentrate; `runs/sixth-route.rst` gives the three
+attempts at a finishing stage and the placement change that addresses the cause.
 
-The eco revision (round-robin bank arbiters) has its RTL patch, proof, bench cases and bench
-(`make eco-rtl eco-proof eco-bench`, in CI), its sign-off configuration
-(`signoff/sqm_array_eco.toml`) and its layout script (`make eco-synth eco-layout eco-gds`).
-The layout script was tried on `fourth-route-b` and run on `fifth-route-b` (`runs/eco-trial.rst`):
-25 cells added, 1 resized, 1 moved; equivalence to the patched RTL, the frozen items and the ECO
-goals pass, scan shift passes, and slack and slew miss as in the base, plus one rerouted request
-net (`dump_valid[2]`, 1.38 ns of slew). Its DRC, LVS and RTL checks have not been run.
+Release 1.0 is not declared, since neither revision is signed off.
+
+## Views
+
+`make views` and `make views-eco` write the hand-off views of each revision to
+`build/views/base` and `build/views/eco`; `doc/integration.rst` describes them.
+
+| File | Contents |
+|---|---|
+| `sqm_array.gds` | layout with the cells' and SRAMs' layouts merged in |
+| `sqm_array.lef` | abstract: pins, VPWR and VGND on met5, every layer obstructed over the core |
+| `sqm_array_ss_100C_1v60.lib`, `_tt_025C_1v80.lib`, `_ff_n40C_1v95.lib` | timing models, one corner a session, func mode, no input drive and no OCV derate |
+| `sqm_array.v`, `sqm_array_pg.v` | final netlist without and with power pins |
+| `sqm_array_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics at ss, tt and ff |
+| `constraints/func.sdc`, `shift.sdc`, `shared.sdc` | the committed constraints |
+| `sqm_array_<mode>_<ss/tt/ff>.sdc` | the same constraints in one file, with the port budgets' reference pins written in |
+| `timing_<mode>_<ss/tt/ff>.txt` | worst slack, TNS and the five worst setup and hold paths of each group |
+
+The timing models and reports of paths through the SRAMs are estimates (typical-only SRAM model).
 
 ## Using the repository
 
@@ -90,10 +97,11 @@ The test command is `.ci/run`, which CI runs on a clean checkout. It calls `make
 
 `make bench` runs the testbench runs directly, and `make cases` regenerates the test cases from
 the model. `make signoff` is the one target that rebuilds every result from committed files: the
-flow to GDS and the views, the eco revision's layout, the sign-off command on both revisions, and
-the project's own checks (`scan-shift` on both netlists, `four-state`, `clock-insertion`, and the
-floorplan check on the routed database). It takes hours and runs outside CI; it has not been run
-end to end as one target.
+flow to GDS, the eco revision's layout, the sign-off command on both revisions side by side, the
+project's own checks (`scan-shift` and `clock-insertion` on both layouts, `four-state`, the
+floorplan check on the routed database, `check-frozen-grid`) and the views of both revisions.
+It takes about three hours from an empty build folder and runs outside CI. `SIGNOFF_RECORD=--record`
+writes the sign-off figures to `runs/signoff.csv`.
 
 Documents: `doc/specification.rst` (function and implementation plan), `doc/interface.rst`
 (ports, registers, collisions), `doc/units.rst` (ports between units), `doc/verification.rst`,
