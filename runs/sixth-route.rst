@@ -234,6 +234,10 @@ base layout::
    ff_n40C_1v95  func     1.274    1.018  0.256  12083/12083  0.296/0.750  PASS
    ff_n40C_1v95  shift    1.290    1.018  0.272  12083/12083  0.296/0.750  PASS
 
+On the eco layout (run after the target, with its views) the same check gives the same figures on
+12,087 sinks, the four pointer flops on existing leaves; ``make views-eco`` then wrote all the eco
+views.
+
 The repeaters brought the region inputs from 0.926 to 0.677 ns of slew and the func skew at ss from
 0.787 to 0.690 ns. In shift the register-port flops take clk through the clock mux and arrive last
 (3.550 ns). The tree's balancing is timed under func, where the mux passes reg_clk, so it never

@@ -23,7 +23,7 @@ with both revisions' sign-off figures recorded in `runs/signoff.csv`.
 | Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.248 ns | met: +0.248 ns | sign-off |
 | Hold 50 ps uncertainty, every corner, func and shift | met: +0.049 ns | met: +0.049 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
-| Insertion at most 3.8 ns, skew 0.7 ns | func met at every corner (ss 3.440 ns, skew 0.690); shift at ss not met, 0.800 ns of skew | see `runs/sixth-route.rst` | `make clock-insertion` |
+| Insertion at most 3.8 ns, skew 0.7 ns | func met at every corner (ss 3.440 ns, skew 0.690); shift at ss not met, 0.800 ns of skew | the same figures, 12,087 sinks | `make clock-insertion` |
 | Slew 0.75 ns, loads | not met: 88 pins at ss (worst 0.886 ns, diode pins), none at tt; loads pass | not met: 97 at ss (worst 1.327 ns), 9 at tt | sign-off |
 | Antenna rule | not met: 1 net (bank 1 din0[5]) | the same net | sign-off |
 | Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass | sign-off |
