@@ -17,6 +17,12 @@ set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 
+# The register port's clock mux drives its leaves in shift mode. At mux2_2 it
+# took 0.74 ns with 0.58 ns of output slew at ss, and its flops came 0.11 ns
+# after the latest func sink (shift skew 0.800 ns in the sixth route), since
+# balancing is timed in func, where the mux passes reg_clk.
+set clock_mux_master sky130_fd_sc_hd__mux2_8
+
 # Children per cell and spans (um)
 set leaf_size 24
 set leaf_span 120
@@ -239,6 +245,8 @@ proc build_clock_tree {} {
         set is_gate [string match *sdlclkp* [[$inst getMaster] getName]]
         if {$is_gate} {
             $inst swapMaster [$::db findMaster $::clock_gate_master]
+        } else {
+            $inst swapMaster [$::db findMaster $::clock_mux_master]
         }
         set gated_net [[$inst findITerm $output] getNet]
         set sinks [lmap sink [$gated_net getITerms] {
@@ -278,7 +286,11 @@ proc build_clock_tree {} {
             set input [$driver findITerm [expr {$is_gate ? "CLK" : [[$iterm getMTerm] getName]}]]
             set share_leaves [lmap leaf $share { lindex $leaf 3 0 }]
             lappend ::clock_middles [list $input $share_leaves]
-            lappend middle [lreplace [sink_point $input] 3 3 $share_leaves]
+            if {$is_gate} {
+                lappend middle [lreplace [sink_point $input] 3 3 $share_leaves]
+            } else {
+                set mux_input $input
+            }
             incr clone_index
         }
         incr switch_index
@@ -336,6 +348,29 @@ proc build_clock_tree {} {
         lappend trunk [list $net $inversions $station $end]
     }
     puts [format "%-8s %4d cells to x %.0f um" trunk [llength $trunk] [expr {$trunk_end / double($::dbu)}]]
+
+    # The clock mux hangs on a buffer at the nearest trunk net of the clock's
+    # own sense, and balancing delays it from there. Under a region it sat
+    # behind its branch's delay cells and came 0.11 ns after the latest func
+    # sink in shift (sixth route), and no delay cell can make a subtree
+    # earlier. The buffer keeps the wire down to the mux off the trunk, which
+    # without it reached every sink 0.14 ns later.
+    lassign [sink_point $mux_input] mux_x mux_y
+    set feed ""
+    foreach segment $trunk {
+        lassign $segment net inversions x0 x1
+        if {$inversions % 2} continue
+        set distance [expr {max(0, $x0 - $mux_x, $mux_x - $x1)}]
+        if {$feed eq "" || $distance < [lindex $feed 0]} {
+            set feed [list $distance $net [expr {max($x0, min($x1, $mux_x))}]]
+        }
+    }
+    if {$feed eq ""} { error "no trunk net of the clock's sense for the clock mux" }
+    lassign $feed distance trunk_net feed_x
+    lassign [clock_cell clkmux_tap $::clock_buffer $feed_x $line] feed_cell feed_net
+    [$feed_cell findITerm A] connect $trunk_net
+    $mux_input disconnect
+    $mux_input connect $feed_net
 
     # Branch cells on the trunk line. The tap in front of each is a buffer,
     # which loads the trunk little, or an inverter where the count of

@@ -10,6 +10,12 @@ set_layers
 
 build_clock_tree
 set_propagated_clock [all_clocks]
+
+# Balanced with test_mode at 1, as in shift, so that the clock mux passes clk
+# and the register-port flops are timed with every other sink. The func
+# constraints are read again below.
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to X [get_cells u_clock_mux/u_cell]
 balance_clock_tree 2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

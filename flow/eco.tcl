@@ -581,36 +581,41 @@ proc buffer_far_loads {net new_buffers} {
     return $count
 }
 
-for {set round 0} {$round < 2} {incr round} {
-    extract_slow
-    set over [slow_nets $eco_max_slew]
-    puts "slew round $round: [llength $over] ECO nets over $eco_max_slew ns at slow"
-    if {![llength $over]} break
+# Slew rounds, before the antenna diodes and again after them: in the sixth
+# route a diode's reroute left u_crossbar/net16693 at 1.327 ns
+proc repair_eco_slew {stage rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        extract_slow
+        set over [slow_nets $::eco_max_slew]
+        puts "$stage slew round $round: [llength $over] ECO nets over $::eco_max_slew ns at slow"
+        if {![llength $over]} break
 
-    global_route -start_incremental
-    set new_buffers [dict create]
-    set added 0
-    foreach entry $over {
-        lassign $entry net slew pin
-        puts [format "slew: %s %.3f ns at %s" [$net getName] $slew $pin]
-        incr added [buffer_far_loads $net new_buffers]
-    }
-    if {$added} { legalize $new_buffers }
-    set rerouted [dict create]
-    dict for {name buffer} $new_buffers {
-        foreach iterm [$buffer getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+        global_route -start_incremental
+        set new_buffers [dict create]
+        set added 0
+        foreach entry $over {
+            lassign $entry net slew pin
+            puts [format "slew: %s %.3f ns at %s" [$net getName] $slew $pin]
+            incr added [buffer_far_loads $net new_buffers]
         }
+        if {$added} { legalize $new_buffers }
+        set rerouted [dict create]
+        dict for {name buffer} $new_buffers {
+            foreach iterm [$buffer getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+            }
+        }
+        dict for {name net} $rerouted {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        if {!$added} break
+        puts "$stage slew round $round: $added buffers, [dict size $rerouted] nets routed again"
+        detailed_route {*}$::route_args
     }
-    dict for {name net} $rerouted {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    if {!$added} break
-    puts "slew round $round: $added buffers, [dict size $rerouted] nets routed again"
-    detailed_route {*}$route_args
 }
+repair_eco_slew edit 2
 
 # Antenna diodes where the edit broke the rule. repair_antennas would take on
 # every violator, the base layout's own too, so a diode goes beside each
@@ -643,6 +648,7 @@ for {set round 0} {$round < 3} {incr round} {
     global_route -end_incremental
     detailed_route {*}$route_args
 }
+repair_eco_slew antenna 2
 check_budget
 
 # Slew of the ECO's nets as routed at last, antenna diodes in

@@ -84,10 +84,44 @@ foreach bank $banks {
 }
 puts "read edge: [llength $read_cells] cells at the banks' dout1 pins"
 
+# A buffer at each bank din0 pin, at the macro's write edge. With the read
+# path held at the read edge, the adders of banks 1 and 2 stay there too, and
+# in the sixth route their sums ran 610 to 720 um round the macro to din0
+# (mean length). That wire ended on the SRAM's 0.06 um2 gate, so bank 1's
+# din0[5] broke the met4 antenna rule with 11 diodes at the pin. The long
+# wire now ends on a buffer, where the slew and antenna repairs can work.
+set write_cells {}
+foreach bank $banks {
+    set box [$bank getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$bank getITerms] {
+        if {![string match din0* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$pin_y > $middle} {
+            set y [expr {[$box yMax] + round(10 * $dbu)}]
+        } else {
+            set y [expr {[$box yMin] - round(10 * $dbu) - $row_height}]
+        }
+        set name din_buffer_[llength $write_cells]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+        set pin_net [odb::dbNet_create $block din_pin_[llength $write_cells]]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $y
+        $buffer setPlacementStatus LOCKED
+        lappend write_cells $buffer
+    }
+}
+puts "write edge: [llength $write_cells] buffers at the banks' din0 pins"
+
 # Global placement, timing driven
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
-foreach inst $read_cells {
+foreach inst [concat $read_cells $write_cells] {
     $inst setPlacementStatus PLACED
 }
 

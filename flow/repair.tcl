@@ -48,8 +48,11 @@ foreach inst [$block getInsts] {
 # Sizing and pin swaps only for setup: a new buffer's net has no global route
 # for the resizer to estimate it from (RSZ-0074)
 if {$repair_mode ne "shift"} {
-    # Slew and load first, since the antenna diodes came after the last repair
-    repair_design -slew_margin 5 -cap_margin 20
+    # Slew and load first. The antenna rounds below add their diodes after
+    # this repair, about 1 fF each: in the sixth route nets of 470 to 570 um
+    # took 14 to 21 of them and rose from under the limit to 0.886 ns at ss,
+    # so the margin leaves a quarter of the limit for them.
+    repair_design -slew_margin 25 -cap_margin 20
     # The margin stands for the nets that the repair reroutes, which are
     # timed on the placement estimate here. Without it, fourth-route-b left
     # -0.023 ns in the flow and -0.267 ns at sign-off.
@@ -90,7 +93,7 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # The rerouted nets and new buffers can break the antenna rule again
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }
