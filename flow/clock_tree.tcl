@@ -39,10 +39,14 @@ set branch_span 1000
 set repeat_length 1500
 
 # Trunk line and stations (um). The first inverter drives the branches of
-# the lanes along 2 mm of the line, the second starts at the first bank
-# column and the third in the gap between the columns.
+# the lanes along 1.8 mm of the line, the second starts just short of the
+# first bank column and the third in the gap between the columns. With the
+# second at 2.05 mm, the first net was routed over 3 mm and reached 0.78 ns
+# of slew at ss (seventh route). A station at 1.1 mm moved the lanes' east
+# taps behind one more inversion, where they are inverters with six times a
+# buffer's input load, and its net reached 0.83 ns at the tree's estimate.
 set trunk_y 545
-set trunk_stations {0 2050 2450}
+set trunk_stations {0 1800 2450}
 
 # Balancing delay cells, longest first. Each figure is a little above the
 # cell's delay at the slow corner between two delay cells (ns), so that a
@@ -103,16 +107,24 @@ proc clear_of_macros {x y} {
 # since the macros block met3 and met4 and the router would go round them.
 # It keeps 40 um from the macro's edge, because the met4 tracks beside the
 # bank columns are filled by the crossbar, and a branch 8 um from bank 1 was
-# routed 3.3 mm round it.
+# routed 3.3 mm round it. Beside the state and results macros it goes west,
+# away from the crossbar's channel: a branch 40 um east of the state macro
+# was routed 3.6 mm for a pin box of 1.5 mm, and its regions saw 0.98 ns of
+# slew at ss (seventh route).
 proc clear_column {x y0 y1} {
     set margin [expr {round(40 * $::dbu)}]
+    set bank_master [lindex $::sram_masters 0]
     foreach inst $::macro_insts {
         set box [$inst getBBox]
         if {max($y0, $y1) <= [$box yMin] || min($y0, $y1) >= [$box yMax]} continue
         set x0 [expr {[$box xMin] - $margin}]
         set x1 [expr {[$box xMax] + $margin}]
         if {$x <= $x0 || $x >= $x1} continue
-        set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        if {[[$inst getMaster] getName] ne $bank_master} {
+            set x $x0
+        } else {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
     }
     return $x
 }

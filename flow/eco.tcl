@@ -434,6 +434,33 @@ proc worst_slack_through {pins corner side} {
     sta::time_sta_ui [[lindex $ends 0] slack]
 }
 
+# Hold through the new cells at fast. On the seventh route's base the edit
+# left one path at -0.024 ns, so each failing endpoint gets a delay cell in
+# front of it, beside its pin.
+set hold_cells 0
+for {set round 0} {$round < 2} {incr round} {
+    set ends [find_timing_paths -through $eco_pins -path_delay min -scenes fast \
+        -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $ends]} break
+    foreach end $ends {
+        set pin [get_full_name [get_property $end endpoint]]
+        set slash [string last / $pin]
+        set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco: no cell $inst_name for hold endpoint $pin" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        lassign [$iterm getAvgXY] found x y
+        set delay [new_cell eco_hold_[incr hold_cells] sky130_fd_sc_hd__dlygate4sd1_1 [list $x $y]]
+        set net [new_net eco_hold_net_$hold_cells]
+        [$delay findITerm A] connect [$iterm getNet]
+        [$delay findITerm X] connect $net
+        move_pin $iterm $net
+        puts [format "hold: %s %.3f ns, delay cell %s" $pin [sta::time_sta_ui [$end slack]] [$delay getName]]
+    }
+    legalize [eco_cells]
+    estimate_touched_nets
+}
+
 set setup_slack [worst_slack_through $eco_pins slow max]
 set hold_slack [worst_slack_through $eco_pins fast min]
 puts [format "paths through the new cells: setup %.3f ns at slow, hold %.3f ns at fast" $setup_slack $hold_slack]
