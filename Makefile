@@ -68,7 +68,8 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
 
 # The one target that rebuilds every result from committed files, the eco
-# revision included. Both revisions are signed off side by side while the own
+# revision included. The base is signed off while the eco layout is built and
+# the base's own checks run, and the eco revision beside it while the eco's
 # checks run and the views are written, since drc and lvs take most of a
 # sign-off run. Every check runs, and the target fails at the end if any of
 # them failed. SIGNOFF_RECORD=--record writes the runs' figures to
@@ -78,16 +79,19 @@ ECO_CLOCK_DIR := $(BUILD)/clock_eco
 SIGNOFF_CORES ?= 5
 SIGNOFF_RECORD ?=
 
-signoff: gds eco-synth eco-layout eco-gds
+signoff: gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)/flow -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	    --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
-	    --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	for check in scan-shift four-state clock-insertion check-floorplan-final check-frozen-grid; do \
+	$(MAKE) --no-print-directory eco-synth eco-layout eco-gds > $(BUILD)/signoff/eco_layout.log 2>&1 & layout=$$!; \
+	for check in scan-shift four-state clock-insertion check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$layout || { tail -n 40 $(BUILD)/signoff/eco_layout.log; failed="$$failed eco-layout"; }; \
+	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
+	    --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory check-frozen-grid || failed="$$failed check-frozen-grid"; \
 	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(BUILD)/eco/flow/final.v \
 	    GATE_DIR=$(ECO_GATE_DIR) || failed="$$failed eco-scan-shift"; \
 	$(MAKE) --no-print-directory clock-insertion CLOCK_DB=$(BUILD)/eco/flow/final.odb \

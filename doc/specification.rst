@@ -751,7 +751,10 @@ pair below the strip of flops that its chain serves.
 Each bank's read-data register, and the two or three cells between it and the SRAM's dout1 pin,
 is placed at the macro's read edge, one row a cell outward from the pin, and held there through
 global placement. An SRAM output can drive only 27.56 fF, and left to itself the placer had put
-bank 1's register on the far side of the macro, 430 um from its pins.
+bank 1's register on the far side of the macro, 430 um from its pins. Each bank din0 pin gets a
+buf_4 10 um outside the write edge, held there in the same way. The adders then stay beside the
+read-data registers, and the wire across the macro ends on that buffer and not on the SRAM's
+0.06 um2 input gate, which no diode could protect against 700 um of met4.
 
 The power grid has met1 rails under the rows, met4 straps every 27.14 um and met5 straps every
 27.2 um, both 1.6 um wide, and joins the SRAM rings (vccd1, vssd1) on met4. The met5 straps run to
@@ -779,21 +782,24 @@ stages, and the lanes near the pin are delayed to match.
      - At the clk pin
    * - Trunk
      - clkinv_16
-     - Stations at x = 0, 2,050 and 2,450 um on the trunk line, the last between the bank columns;
+     - Stations at x = 0, 1,800 and 2,450 um on the trunk line, the last between the bank columns;
        the trunk ends at the easternmost branch, and a station beyond it is left out
    * - Tap and branch
      - clkbuf_16 or clkinv_16, then clkinv_16
      - On the trunk line below the branch's regions, at least 40 um from any macro that the wire
-       would pass, at most three regions within 1,000 um
+       would pass (west of the state and results macros), at most three regions within 1,000 um
    * - Repeater
      - clkbuf_16
      - Halfway along a branch wire longer than 1.5 mm, driving the regions at its far end
    * - Region
      - clkinv_16
      - At most 12 gates or 12 free leaves within 400 um and within one zone, never both
-   * - Gate or mux
-     - sdlclkp_4, the clock mux
-     - A gate is cloned so that each clone drives two leaves within 150 um
+   * - Gate
+     - sdlclkp_4
+     - Under a region; cloned so that each clone drives two leaves within 150 um
+   * - Clock mux
+     - mux2_8, behind a clkbuf_16 on the trunk line
+     - Fed from the nearest trunk net of the clock's own sense, and delayed from there
    * - Leaf
      - clkbuf_16
      - At most 24 registers or macro pins within 120 um
@@ -811,6 +817,10 @@ one branch drove regions above bank rows 2 and 3 over 3.6 mm of wire and their i
 region, then each gate, mux and free leaf, and last each leaf under a gate is measured at ss, and
 an earlier subtree gets a chain of clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s18 and clkbuf_2 cells
 in front of it, the longest that fits in what it lacks, until it lies within 0.2 ns of the latest.
+Balancing runs with test_mode at 1, so that the clock mux passes clk and the register-port flops,
+which are on clk in the shift mode, are balanced with every other sink. Under a region, behind its
+branch's delay cells, the mux's subtree had come 0.11 ns after the latest func sink, and a delay
+cell cannot make a subtree earlier.
 The window leaves room under the 0.7 ns skew limit for the spread inside a leaf and for the
 difference between the placement estimate and the routed layout (about 0.1 ns in the fifth route). Insertion
 delay and skew are measured on the routed layout at every corner by ``make clock-insertion``.
