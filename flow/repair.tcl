@@ -90,12 +90,45 @@ if {$repair_mode eq "func"} {
 
 set route_args [list \
     -output_drc $flow_dir/repair_${repair_mode}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
+
+# The router can stop on a pin that the untouched wires around it leave
+# without an access point (DRT-1231 on an epoch unit flop's RESET_B in the
+# eighth route's shift pass). The wires of that cell's nets go too, and the
+# route runs again.
+proc route_changed_nets {route_args} {
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::redirectStringEnd]
+        puts $log
+        if {!$failed} return
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set name [string range $pin 0 [string last / $pin]-1]
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$inst eq "NULL"} { error "detailed route: no cell $name" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                puts "route: [$net getName] routed again for $pin"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
+    error "detailed route: pins without access after $attempt attempts"
+}
+route_changed_nets $route_args
 
 # The rerouted nets and new buffers can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    route_changed_nets $route_args
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
