@@ -85,10 +85,10 @@ that last changed this file.
        insertion (``runs/clock-tree.rst``)
      - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
        macro clock pins
-     - open: on ``sixth-route``, extracted, func passes at every corner (ss 3.440 ns of insertion,
-       0.690 ns of skew, 0.677 ns of region slew); shift at ss has 0.800 ns of skew from the
-       register-port flops behind the clock mux (``make clock-insertion``; ``runs/sixth-route.rst``,
-       ``signoff/pending``)
+     - passes: on ``eighth-route``, extracted, func and shift pass at every corner (ss 2.960 to
+       3.515 ns of insertion, 0.555 ns of skew, 0.633 ns of clock slew), now that the clock mux is
+       fed from the trunk and balanced with the other sinks (``make clock-insertion``;
+       ``runs/eighth-route.rst``)
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half
@@ -96,8 +96,8 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: ``sixth-route``'s first global route has 76 single-track overflows, 64 on met4 along the
-       macros' top edges; the detailed router clears them (0 violations) (``runs/sixth-route.rst``)
+     - open: ``eighth-route``'s first global route has 104 single-track overflows (6 on met1, 43 on met2, 42 on
+       met3, 13 on met4); the detailed router clears them (0 violations) (``runs/eighth-route.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

@@ -104,11 +104,11 @@ tree.
 
 The top's tree has to balance its own sinks that exchange data with the block against the block's
 insertion delay, which the top sees as the delay from the clk pin to the block's registers. The
-table gives that delay in run ``sixth-route``, measured by ``make clock-insertion`` on the extracted
+table gives that delay in run ``eighth-route``, measured by ``make clock-insertion`` on the extracted
 routed layout in the func mode. Every figure is a late rise arrival from the pin and includes the 5%
 late derate of the setup timing.
 
-.. list-table:: Insertion delay of clk in run sixth-route
+.. list-table:: Insertion delay of clk in run eighth-route
    :header-rows: 1
 
    * - Corner
@@ -116,22 +116,21 @@ late derate of the setup timing.
      - Maximum (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.750
-     - 3.440
-     - 0.690
+     - 2.960
+     - 3.515
+     - 0.555
    * - tt_025C_1v80
-     - 1.533
-     - 1.931
-     - 0.397
+     - 1.642
+     - 1.951
+     - 0.309
    * - ff_n40C_1v95
-     - 1.018
-     - 1.274
-     - 0.256
+     - 1.087
+     - 1.319
+     - 0.232
 
-In the shift mode the register-port flops take clk through the clock mux and arrive last, at
-3.550 ns at ss (0.800 ns of skew, over the block's own 0.7 ns limit); at tt and ff the shift figures
-lie within 0.03 ns of the func ones. The port
-budgets count from the mean clock arrival at the block's registers, and each timing report in the
+In the shift mode the register-port flops take clk through the clock mux, which the tree feeds from
+its trunk and balances with the other sinks, so the shift figures equal the func ones at every
+corner. The port budgets count from the mean clock arrival at the block's registers, and each timing report in the
 views prints that mean at its corner.
 
 reg_clk goes only to the clock mux, through one clkbuf_4 at its pin. The mux selects reg_clk in the
@@ -167,9 +166,9 @@ That is 318 points in all. The top must join every strap end on both edges, for 
 own met5 straps abutting the block's or with a ring along both edges, since the drop figure below
 assumes every one of them.
 
-On the sixth-route layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
+On the eighth-route layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
 base revision and 0.43% (7.8 mV) in the eco revision, against the block's 3% limit. The block's
-power on the workload run is 148.4 mW (base) and 151.9 mW (eco) at tt in the func mode (sixth-route
+power on the workload run is 149.7 mW (base) and 153.2 mW (eco) at tt in the func mode (eighth-route
 sign-off runs). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
 4 mW for each 512x32 macro and 3 mW for each 256x32 macro, so the power and the drop are estimates.
 
@@ -225,7 +224,7 @@ period, with 10 ns of input delay on scan_in and scan_en and 10 ns of output del
 against clk, and capture is timed at the same period. In test mode the register-port domain runs on
 clk through the clock mux, so every flop of the block is on clk.
 
-In the sixth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
+In the eighth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
 layout). The lengths follow the layout, so the test program should take them from the netlist of the
 revision it tests. The SRAMs are neither read nor written while scan_en or test_mode is high,
 because their wrappers hold the macro selects inactive.
@@ -270,8 +269,8 @@ Both revisions give the same sums, and only the order in which lanes wait for a 
 per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
 the counts to expect in each revision. The ID register reads the same in both.
 
-The eco layout is a change to the base revision's routed database (19 cells added, 2 resized and 1
-moved on sixth-route). The ports, the pins and their order, the outline, the macros, the power
+The eco layout is a change to the base revision's routed database (24 cells added, 2 resized and 2
+moved on eighth-route, by sign-off's count). The ports, the pins and their order, the outline, the macros, the power
 grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
-chains (``make scan-shift`` passes on the eco netlist of sixth-route). Both revisions are delivered with the same
+chains (``make scan-shift`` passes on the eco netlist of eighth-route). Both revisions are delivered with the same
 set of views, so the top can take either one without other changes.

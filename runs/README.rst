@@ -192,11 +192,33 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.049
      - 76
      - 0 router violations
-
+   * - ``seventh-route``: din0 buffers at the write edge, clock mux on its own trunk tap
+     - 128b1a7
+     - GDS; sign-off timing, electrical, antenna and clocks only (sign-off figures)
+     - 45,188
+     - 57,603 (5,537 diodes)
+     - 49.3%
+     - +0.118
+     - 0
+     - +0.011
+     - 94
+     - 0 router violations
+   * - ``eighth-route``: clock branches west of the state and results macros, trunk station at 1.8 mm
+     - 8f68c39 (stages keyed by content, see ``eighth-route.rst``)
+     - GDS and whole sign-off run of both revisions (sign-off figures)
+     - 45,178
+     - 57,600 (5,692 diodes)
+     - 49.3%
+     - +0.003
+     - 0
+     - +0.046
+     - 104
+     - 0 router violations
 The clean-checkout run also passed the constraint checks of both modes and the floorplan check
 (all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
-``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``. Pictures: ``placement.png``, of the second placement, and
-``layout.png``, of the routed ``sixth-route``.
+``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
+``eighth-route.rst``. Pictures: ``placement.png``, of the second placement, and
+``layout.png``, of the routed ``eighth-route``.
