@@ -762,6 +762,14 @@ the west and east edges of the die, where the top level joins them (met5 is the 
 and the static drop is judged with the supply fed only at those strap ends. Signals are routed on
 met1 to met4.
 
+A signal between two channels has to go round a macro, and the router may take it the long way
+when the channel beside the bank column is full. The resizer buffers a net along its Steiner tree,
+which crosses the macros, so such a net can come out of the routed repair over the slew limit. In
+the eighth route one net between the read channels above and below bank 2 ran 1.94 mm round its
+I macro, for 0.72 mm between its pins, and reached 1.155 ns at ss. The routed repair's last pass
+therefore reads the extraction of its own route and gives every net over 0.70 ns a buf_8 halfway
+along its routed wire, ahead of the loads beyond that point, and routes those nets again.
+
 Clock tree
 ----------
 
@@ -824,6 +832,16 @@ cell cannot make a subtree earlier.
 The window leaves room under the 0.7 ns skew limit for the spread inside a leaf and for the
 difference between the placement estimate and the routed layout (about 0.1 ns in the fifth route). Insertion
 delay and skew are measured on the routed layout at every corner by ``make clock-insertion``.
+
+The spread inside that window is also used for setup. The routed repair's last pass times the
+layout on its own extraction, and a setup miss within 0.1 ns that cell sizing cannot mend gets a
+later capture clock: the last delay cell on its capture path is replaced by the next larger one of
+clkdlybuf4s15, clkdlybuf4s18, clkdlybuf4s25 and clkdlybuf4s50. The change stands only if the end's
+slack rises, the worst setup and hold of the design do not fall (hold timed with the scan paths,
+and kept at 0.05 ns at least), and no sink below the cell arrives later than the latest sink of the
+tree, so that insertion delay and skew stay as built. In the eighth route, lane 0's history
+register was clocked through 1 ns of lane-branch delay cells at 3.36 ns (ss, late) while its
+bank 2 accumulators were captured at 2.87 ns (early), and the path ended at +0.003 ns.
 
 Sizes and margins
 -----------------

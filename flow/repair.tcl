@@ -4,7 +4,8 @@
 # (REPAIR_MODE=shift) repairs hold in shift, where the register-port flops
 # run on clk through the clock mux and their port paths have other hold, and
 # routes the nets that both passes changed. A third (REPAIR_MODE=settle)
-# repairs func again on parasitics extracted after that route.
+# repairs func again on parasitics extracted after that route, and then
+# buffers the nets that its own extraction finds over the slew limit.
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -58,6 +59,17 @@ if {$repair_mode ne "shift"} {
     # -0.023 ns in the flow and -0.267 ns at sign-off.
     repair_timing -setup -repair_tns 100 -setup_margin 0.1 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+
+# Setup misses that sizing leaves get a later capture clock. In the eighth
+# route lane 0's history into its bank 2 accumulators ended at +0.003 ns,
+# launched on a lane branch through 1 ns of delay cells at 3.36 ns of
+# insertion and captured at 2.87 ns, where the tree spreads from 2.96 to
+# 3.52 ns at ss. One step up of the accumulators' delay cell read +0.148 ns
+# there, with insertion and skew as built.
+if {$repair_mode eq "settle"} {
+    source flow/useful_skew.tcl
+    delay_capture_clocks 0.1 0.05
 }
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -130,6 +142,48 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     route_changed_nets $route_args
 }
+
+# Slew on the extracted layout. repair_design buffers a net along its Steiner
+# tree, which crosses the macros, so a net that the router takes round a macro
+# can stay over the limit: in the eighth route net18666 ran 1.94 mm round bank
+# 2's I macro between pins 0.72 mm apart and read 1.155 ns at ss. Such a net
+# gets a buffer halfway along its routed wire, ahead of the loads beyond that
+# point, and only the changed nets are routed again.
+if {$repair_mode eq "settle"} {
+    source flow/route_slew.tcl
+    for {set round 0} {$round < 2} {incr round} {
+        set route_slew_nets [dict create]
+        write_db $flow_dir/slew_round.odb
+        exec env FLOW_DIR=$flow_dir STAGE=slew_round CORNER=slow \
+            openroad -no_init -no_splash -exit flow/extract.tcl >& $flow_dir/extract_slew_round.log
+        file delete $flow_dir/slew_round.odb
+        read_spef -corner slow $flow_dir/slew_round_slow.spef
+        set pins [slew_violators slow $route_slew_limit]
+        puts "slew round $round: [llength $pins] pins over $route_slew_limit ns at slow"
+        if {![llength $pins]} break
+
+        global_route -start_incremental
+        set changed [dict create]
+        foreach pin $pins {
+            set changed [dict merge $changed [buffer_route_midpoint $pin]]
+        }
+        if {![dict size $changed]} {
+            global_route -end_incremental
+            break
+        }
+        legalize_new_buffers
+        dict for {name net} $changed {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        route_changed_nets $route_args
+        if {[check_antennas]} {
+            repair_antennas -ratio_margin 30
+            route_changed_nets $route_args
+        }
+    }
+}
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 

@@ -22,7 +22,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/rep
 CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
-REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl
+REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl flow/useful_skew.tcl flow/route_slew.tcl
 FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 export FLOW_DIR
