@@ -138,10 +138,13 @@ proc route_changed_nets {route_args} {
 route_changed_nets $route_args
 
 # The rerouted nets and new buffers can break the antenna rule again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
-    route_changed_nets $route_args
+proc antenna_rounds {route_args} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas -ratio_margin 30
+        route_changed_nets $route_args
+    }
 }
+antenna_rounds $route_args
 
 # Slew on the extracted layout. repair_design buffers a net along its Steiner
 # tree, which crosses the macros, so a net that the router takes round a macro
@@ -177,10 +180,7 @@ if {$repair_mode eq "settle"} {
         }
         global_route -end_incremental
         route_changed_nets $route_args
-        if {[check_antennas]} {
-            repair_antennas -ratio_margin 30
-            route_changed_nets $route_args
-        }
+        antenna_rounds $route_args
     }
 }
 
