@@ -27,9 +27,9 @@ that last changed this file.
        history, the epoch unit rebuilds the loop state, and the first results are partial
      - bench run ``slot_start``; gate-level runs from random states (no result before a slot is
        enabled)
-     - passes: bench run; on ``fifth-route`` (RTL b849889), gatesim of its whole sign-off run (the
-       bench on the synthesized and final netlists from random starts) and ``make four-state`` (no
-       control output unknown after reset) (README, ``runs/fifth-route.rst``)
+     - passes: bench run; on ``ninth-route`` (RTL b849889), gatesim of its whole sign-off run of
+       both revisions (the bench on the synthesized and final netlists from random starts) and
+       ``make four-state`` (no control output unknown after reset) (README, ``runs/ninth-route.rst``)
    * - 2
      - A lane's prefetch of a state word on the edge where a host write to it is latched gets an
        undefined read (about one host write in 320, and the epoch unit's loop writes at a fixed phase)
@@ -38,7 +38,7 @@ that last changed this file.
        forward the write data
      - bench run ``aiding`` (back-to-back rewrites over many segments land in every clock of the
        window, results against the model); RTL assertion in ``state_memory``
-     - passes: bench run, with the assertion; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run, with the assertion; also in gatesim on ``ninth-route``'s netlists
    * - 3
      - A core reset after the core has acknowledged a read clears the acknowledge and the read data,
        so the register side completes with zero data; a register-port reset during a write clears
@@ -48,7 +48,7 @@ that last changed this file.
        every phase of the handshake
      - bench runs ``reg_reset`` and ``core_reset_sweep`` (each reset alone at every offset of a read
        and a write, then an access in the first cycle after the reset)
-     - passes: bench runs; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench runs; also in gatesim on ``ninth-route``'s netlists
    * - 4
      - A slot reprogrammed mid-epoch files one satellite's fit under another's PRN and mixes both in
        one buffer
@@ -57,7 +57,7 @@ that last changed this file.
        slot is idle (not enabled, not in the current or the closed epoch); records carry PRN, epoch
        and partial flag
      - bench run ``reprogram``
-     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run; also in gatesim on ``ninth-route``'s netlists
    * - 5
      - A core reset while a results half is written leaves a torn half that reads as complete; an
        asynchronous clear near a clock edge could disturb an SRAM write
@@ -66,13 +66,13 @@ that last changed this file.
        flops with a synchronous reset
      - bench run ``core_reset`` (reset during a results write and during a context write-back; no
        half valid afterwards, host words unchanged)
-     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run; also in gatesim on ``ninth-route``'s netlists
    * - 6
      - Without a strobe the bank sums of a strong signal wrap after about 1.17 s
      - medium
      - An epoch closes on its own after 512 segments, flagged as a timeout
      - bench run ``timeout``
-     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run; also in gatesim on ``ninth-route``'s netlists
    * - 7
      - A clock trunk from the southwest pin to the middle of the bank array brings the clock back to
        lane 0 over 4.6 mm: 4.5 to 4.7 ns of insertion at ss against the 3.8 ns limit
@@ -85,10 +85,10 @@ that last changed this file.
        insertion (``runs/clock-tree.rst``)
      - ``make clock-insertion`` on the routed layout at every corner and mode, flops and all 20
        macro clock pins
-     - passes: on ``eighth-route``, extracted, func and shift pass at every corner (ss 2.960 to
-       3.515 ns of insertion, 0.555 ns of skew, 0.633 ns of clock slew), now that the clock mux is
-       fed from the trunk and balanced with the other sinks (``make clock-insertion``;
-       ``runs/eighth-route.rst``)
+     - passes: on ``ninth-route``, extracted, func and shift pass at every corner in both
+       revisions (base ss 2.960 to 3.514 ns of insertion, 0.555 ns of skew, 0.633 ns of clock
+       slew), with the clock mux fed from the trunk and balanced with the other sinks
+       (``make clock-insertion``; ``runs/eighth-route.rst``, ``runs/ninth-route.rst``)
    * - 8
      - Four rows of macros with 100 um channels need 2,166 um against a 2,163 um core, and two
        columns need 1,666 um against a 1,622 um eastern half
@@ -96,8 +96,11 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: ``eighth-route``'s first global route has 104 single-track overflows (6 on met1, 43 on met2, 42 on
-       met3, 13 on met4); the detailed router clears them (0 violations) (``runs/eighth-route.rst``)
+     - open: the first global route of ``eighth-route`` and ``ninth-route`` (the same stages) has 104
+       single-track overflows (6 on met1, 43 on met2, 42 on met3, 13 on met4), most in the gcell
+       rows that banks 0 and 1 overlap by 1.27 um at their top edges; the detailed router clears
+       them (0 violations). Moving the gcell grid by 1.0 or -0.7 um gave 106
+       (``runs/eighth-route.rst``, ``runs/ninth-route.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in
@@ -106,7 +109,7 @@ that last changed this file.
        and a restarting slot's first pass skips samples 0 to k - 1, so the start words hold at the
        strobe sample
      - bench run ``slot_start`` (k = 0, 17, 40, 63)
-     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run; also in gatesim on ``ninth-route``'s netlists
    * - 10
      - A slot disabled and enabled again within one epoch reads 1 at both epoch changes, so it kept
        the old satellite's code state under the new PRN
@@ -114,7 +117,7 @@ that last changed this file.
      - A restart flag per slot, set by every 0-to-1 write of its enable bit and consumed at the next
        epoch change; start words and PRN are refused unless the slot is idle
      - bench run ``reprogram``
-     - passes: bench run; also in gatesim on ``fifth-route``'s netlists
+     - passes: bench run; also in gatesim on ``ninth-route``'s netlists
    * - 11
      - In scan capture the register-port flops run on clk through the clock mux, but func treats
        the crossing as asynchronous and a shift mode with scan_en held at 1 disables the functional
@@ -123,10 +126,9 @@ that last changed this file.
      - Mode shift fixes only test_mode = 1 and leaves scan_en free, so the two domains' paths are
        timed as synchronous at 20 MHz, shift and capture together
      - sign-off timing of mode shift, setup and hold at every corner
-     - passes: in ``fifth-route``'s whole sign-off run hold passes in shift and func at every
-       corner, and the slack check's only misses are five func setup endpoints at ss
-       (``runs/fifth-route.rst``, ``signoff/pending``); shift hold had failed on
-       ``fourth-route-b`` (-0.490 ns)
+     - passes: in ``ninth-route``'s whole sign-off run the slack check passes in shift and func at
+       every corner in both revisions (base hold +0.047 ns) (``runs/ninth-route.rst``); shift hold
+       had failed on ``fourth-route-b`` (-0.490 ns)
    * - 12
      - rst_n falling just before an edge clears the state memory's address counters while the write
        select flop captures an active write, so a lane word lands on a host word
@@ -136,11 +138,10 @@ that last changed this file.
        synchronous reset blocks every later access
      - crossings check (rst_n through a synchronizer); recovery and removal timing of the core reset;
        bench run ``core_reset`` (host words unchanged)
-     - passes: bench run ``core_reset``; in ``fifth-route``'s whole sign-off run the crossings
-       check passes (rst_n is listed as a synchronizer crossing in
+     - passes: bench run ``core_reset``; in ``ninth-route``'s whole sign-off run of both revisions
+       the crossings check passes (rst_n is listed as a synchronizer crossing in
        ``signoff/sqm_array.common.toml``), and recovery and removal are timed by the slack check,
-       whose only misses are five func setup endpoints (``runs/fifth-route.rst``,
-       ``signoff/pending``)
+       which passes (``runs/ninth-route.rst``)
    * - 13
      - A results half stays valid while the next-but-one epoch overwrites it, so a host that reads
        late gets a record that mixes two epochs under one epoch number

@@ -214,11 +214,24 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.046
      - 104
      - 0 router violations
-The clean-checkout run also passed the constraint checks of both modes and the floorplan check
-(all eight chains traced). Its ``make early`` failed sdc on reg_clk in shift, which bd8586c fixed.
+   * - ``ninth-route``: useful skew and routed-wire slew buffers in the settle pass
+     - fde53b3 (stages before the repair as in ``eighth-route``, see ``ninth-route.rst``)
+     - GDS and whole sign-off run of both revisions (sign-off figures); base SIGNOFF PASS
+     - 45,178
+     - 57,613
+     - 49.3%
+     - +0.128
+     - 0
+     - +0.047
+     - 104
+     - 0 router violations
+
+The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
+both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
+reg_clk in shift, which bd8586c fixed.
 
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
-``eighth-route.rst``. Pictures: ``placement.png``, of the second placement, and
-``layout.png``, of the routed ``eighth-route``.
+``eighth-route.rst``, ``ninth-route.rst``. Pictures: ``placement.png``, of the second placement,
+and ``layout.png``, of the routed ``ninth-route``.

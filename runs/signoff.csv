@@ -1,30 +1,30 @@
 name,figure,value
 sqm_array-base,bench_sustained_msps,16.3693
-sqm_array-base,cell_area_um2,746127
+sqm_array-base,cell_area_um2,746222
 sqm_array-base,core_area_um2,7.05025e+06
 sqm_array-base,die_area_um2,7.16533e+06
 sqm_array-base,excepted_endpoints,2062
 sqm_array-base,exceptions,12
-sqm_array-base,hold_slack_ns,0.04568
+sqm_array-base,hold_slack_ns,0.046687
 sqm_array-base,max_delays_ns,62.218
 sqm_array-base,period_ns,12.218
-sqm_array-base,power_mw,149.731
-sqm_array-base,setup_slack_ns,0.003013
+sqm_array-base,power_mw,149.736
+sqm_array-base,setup_slack_ns,0.127641
 sqm_array-base,synth_cells,45178
 sqm_array-base,timed_endpoints,68394
-sqm_array-base,wire_length_um,3.79707e+06
+sqm_array-base,wire_length_um,3.79649e+06
 sqm_array-eco,bench_sustained_msps,16.3693
-sqm_array-eco,cell_area_um2,746536
-sqm_array-eco,cells_added_or_resized,26
+sqm_array-eco,cell_area_um2,746551
+sqm_array-eco,cells_added_or_resized,22
 sqm_array-eco,core_area_um2,7.05025e+06
 sqm_array-eco,die_area_um2,7.16533e+06
 sqm_array-eco,excepted_endpoints,2070
 sqm_array-eco,exceptions,12
-sqm_array-eco,hold_slack_ns,0.045859
+sqm_array-eco,hold_slack_ns,0.046791
 sqm_array-eco,max_delays_ns,62.218
 sqm_array-eco,period_ns,12.218
-sqm_array-eco,power_mw,153.234
-sqm_array-eco,setup_slack_ns,-0.005958
+sqm_array-eco,power_mw,153.231
+sqm_array-eco,setup_slack_ns,0.125839
 sqm_array-eco,synth_cells,45157
 sqm_array-eco,timed_endpoints,68422
-sqm_array-eco,wire_length_um,3.80274e+06
+sqm_array-eco,wire_length_um,3.80183e+06

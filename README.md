@@ -10,33 +10,34 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `eighth-route` (flow and RTL of commit 8f68c39).
+Routed layout of run `ninth-route` (flow and RTL of commit fde53b3).
 
 ## Targets and results
 
-The design is not signed off. Figures come from `eighth-route` (`runs/eighth-route.rst`), built by
-the make targets of a clean checkout and signed off there by `make signoff` at commit 8f68c39,
-with both revisions' sign-off figures recorded in `runs/signoff.csv`.
+The base revision is signed off; the eco revision is not. Figures come from `ninth-route`
+(`runs/ninth-route.rst`), built by the make targets of a clean checkout and signed off there by
+`make signoff` at commit fde53b3, with both revisions' sign-off figures recorded in
+`runs/signoff.csv`.
 
 | Target (specification) | Base | Eco | Source |
 |---|---|---|---|
-| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.003 ns (no margin left) | not met: -0.006 ns on one endpoint, the base's worst path | sign-off |
-| Hold 50 ps uncertainty, every corner, func and shift | met: +0.046 ns | met: +0.046 ns | sign-off |
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.128 ns | met: setup +0.126 ns | sign-off |
+| Hold 50 ps uncertainty, every corner, func and shift | met: +0.047 ns | met: +0.047 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
-| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.515 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 3.516 ns, skew 0.556), 12,087 sinks | `make clock-insertion` |
-| Slew 0.75 ns, loads | not met: 2 pins on one net at ss (1.155 ns) and tt (0.792 ns); loads pass | not met: the base's 2 pins; every ECO net under 0.75 ns | sign-off |
-| Antenna rule | met (the check failed only on the sixth route's pending row, since removed) | met, likewise | sign-off |
+| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.514 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 2.960 to 3.515 ns, skew 0.555), 12,087 sinks | `make clock-insertion` |
+| Slew 0.75 ns, loads | met | not met: 9 pins on one net at ss (0.848 ns), the bank 2 arbiter's r0 with the ECO's new loads and diodes; loads pass | sign-off |
+| Antenna rule | met | met | sign-off |
 | Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass, 0 DRC | sign-off |
 | Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.8 mV) | sign-off |
 | Power on the sustained workload | 149.7 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 153.2 mW | sign-off |
 | Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um fixed at RTL freeze, 45.3% at floorplan, 49.3% routed | same outline | floorplan check |
 | Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
-| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist | `make scan-shift` |
-| Global route without overflow (review row 8) | not met: 104 single-track overflows at the first route | | `eighth-route` |
-| About 38,000 placed cells | 45,178 synthesized, 57,600 placed with 5,692 antenna diodes, NUM_LANES = 2 | | sign-off |
+| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,511) | `make scan-shift` |
+| Global route without overflow (review row 8) | not met: 104 single-track overflows at the first route | | `ninth-route` (stages as in `eighth-route`) |
+| About 38,000 placed cells | 45,178 synthesized, 57,613 placed, NUM_LANES = 2 | | sign-off |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
-| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 24 added, 2 resized, 2 moved by sign-off's count (26 against the budget of 150); the ECO script counts 30 added, 19 for the edit, 5 slew buffers and 6 diodes; equiv passes | sign-off |
+| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 20 added, 2 resized, 2 moved by sign-off's count (22 against the budget of 150); the ECO script counts 26 added, its 6 antenna diodes and 1 slew buffer among them; equiv passes | sign-off |
 | No control output unknown after reset | passes | | `make four-state` |
 
 Every figure that goes through an SRAM (its read data, its address and data setup, its power and
@@ -44,19 +45,19 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-Closed in `eighth-route`: setup and hold in both modes at every corner in the base (the eco
-revision misses setup by 0.006 ns on one base path); the clock tree in both modes at every corner, the shift mode included, now that the register-port flops' clock mux
-is fed from the trunk and balanced with the other sinks; the antenna rule, since every bank din0
-pin has a buffer at the macro's write edge and the long write-data wire ends on it; DRC, LVS, IR
-drop fed at the strap ends, and the ECO's equivalence, frozen items and budget.
+Closed in `ninth-route`: the base revision, with SIGNOFF PASS (28 checks) from the clean-checkout
+`make signoff`, and `make clock-insertion`, `make scan-shift`, `make four-state` and the floorplan
+check passing on its layout. Since the eighth route, the routed repair's last pass steps up a delay
+cell in front of a setup miss's capture registers where the tree's spread allows it (+0.003 to
++0.128 ns), and buffers nets over 0.70 ns of slew halfway along their routed wire (net18666, 1.155
+ns round a bank macro, among five). In the eco revision, setup, hold, equivalence with the patched
+RTL, the frozen items and the budget pass.
 
-Open, each in `signoff/pending` with figure and cause: two slew pins on one net, in both revisions;
-the eco revision's setup miss of 0.006 ns on the base's worst path, for which the base's +0.003 ns
-leaves no room; and global-route overflow. `runs/seventh-route.rst` and `runs/eighth-route.rst` give the causes and
-fixes since the sixth route, which left 88 slew pins, one antenna net and 0.800 ns of shift skew.
+Open, each in `signoff/pending` with figure and cause: the eco revision's slew on one net, whose
+check in the ECO script read it under the limit (`runs/ninth-route.rst`), and global-route
+overflow (review row 8), which the detailed router clears.
 
-Release 1.0 is not declared, since neither revision is signed off, and `signoff run --release` was
-not run in this round.
+Release 1.0 is not declared, since the eco revision is not signed off.
 
 ## Views
 
