@@ -526,7 +526,6 @@ proc extract_slow {} {
     write_db $::eco_dir/eco_route.odb
     exec env FLOW_DIR=$::eco_dir STAGE=eco_route CORNER=slow \
         openroad -no_init -no_splash -exit flow/extract.tcl >& $::eco_dir/extract_eco_route.log
-    file delete $::eco_dir/eco_route.odb
     read_spef -corner slow $::eco_dir/eco_route_slow.spef
 }
 
@@ -538,23 +537,35 @@ proc is_clock_net {net} {
     return 0
 }
 
-# ECO nets over the limit at slow, each as {net worst_slew worst_pin}
+# ECO nets over the limit at slow, each as {net worst_slew worst_pin}. The
+# slews come from flow/eco_slew.tcl in a session of its own, on the database
+# and extraction that extract_slow wrote. In this session the timer kept the
+# placement estimate of nets that the script had changed: on the ninth route
+# bank 2's r0 read under the limit here and 0.848 ns at sign-off.
 proc slow_nets {limit} {
-    set over {}
-    dict for {name net} [touched_nets] {
-        if {[$net isSpecial] || [is_clock_net $net]} continue
-        set worst 0.0
-        set worst_pin ""
-        foreach iterm [$net getITerms] {
-            if {[catch {get_property [get_pins [pin_name $iterm]] slew_max} slew] || $slew eq ""} continue
-            if {$slew > $worst} {
-                set worst $slew
-                set worst_pin [pin_name $iterm]
-            }
+    set report $::eco_dir/eco_slew.txt
+    exec env FLOW_DIR=$::eco_dir STAGE=eco_route LIMIT=$limit OUT=$report \
+        openroad -no_init -no_splash -exit flow/eco_slew.tcl >& $::eco_dir/eco_slew.log
+    set touched [touched_nets]
+    set worst [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        lassign $line pin slew
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+        if {$inst eq "NULL"} { error "eco: no cell for slew pin $pin" }
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [is_clock_net $net]} continue
+        if {![dict exists $worst [$net getName]] || $slew > [lindex [dict get $worst [$net getName]] 1]} {
+            dict set worst [$net getName] [list $net $slew $pin]
         }
-        if {$worst > $limit} { lappend over [list $net $worst $worst_pin] }
     }
-    return $over
+    close $file
+    return [dict values $worst]
 }
 
 # Buffers from beside the driver toward the centre of the loads more than
@@ -678,14 +689,45 @@ for {set round 0} {$round < 3} {incr round} {
 repair_eco_slew antenna 2
 check_budget
 
-# Slew of the ECO's nets as routed at last, antenna diodes in
-extract_slow
-set over [slow_nets $eco_max_slew]
-puts "eco slew: [llength $over] ECO nets over $eco_max_slew ns at slow"
-foreach entry $over {
-    lassign $entry net slew pin
-    puts [format "eco slew: %s %.3f ns at %s" [$net getName] $slew $pin]
+# Slew of the ECO's nets as routed at last, antenna diodes in. A net still
+# over the limit gets a buffer halfway along its routed wire, as in the base's
+# settle pass: on the ninth route bank 2's r0 ran round the state memory to
+# the lane 0 queue and read 0.848 ns at ss.
+source flow/route_slew.tcl
+foreach inst [$block getInsts] {
+    if {[string match route_slew_buffer_* [$inst getName]]} { lappend route_slew_buffers $inst }
 }
+for {set round 0} {$round < 3} {incr round} {
+    extract_slow
+    set over [slow_nets $eco_max_slew]
+    puts "eco slew round $round: [llength $over] ECO nets over $eco_max_slew ns at slow"
+    foreach entry $over {
+        lassign $entry net slew pin
+        puts [format "eco slew: %s %.3f ns at %s" [$net getName] $slew $pin]
+    }
+    if {![llength $over] || $round == 2} break
+
+    set route_slew_nets [dict create]
+    set first [llength $route_slew_buffers]
+    global_route -start_incremental
+    set rerouted [dict create]
+    foreach entry $over {
+        set rerouted [dict merge $rerouted [buffer_route_midpoint [lindex $entry 2]]]
+    }
+    set new_buffers [dict create]
+    foreach buffer [lrange $route_slew_buffers $first end] {
+        dict set new_buffers [$buffer getName] $buffer
+    }
+    if {[dict size $new_buffers]} { legalize $new_buffers }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    if {![dict size $new_buffers]} break
+    detailed_route {*}$route_args
+}
+file delete $eco_dir/eco_route.odb
+check_budget
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
