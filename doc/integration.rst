@@ -8,7 +8,7 @@ macros (eight 512x32 bank macros and the 256x32 state and results memories), run
 is 3,272.44 x 2,189.60 um around a core of 3,252.20 x 2,167.84 um, and it has one supply pair, VPWR
 and VGND. The ports, the register protocol and the register map are given in the interface document,
 and the function and the implementation in the specification. The base revision is signed off
-(run ninth-route); the eco revision is not yet, since one of its nets is over the slew limit.
+(run ninth-route). The eco revision has passed every check, but not yet in one sign-off run.
 
 Views
 -----
@@ -269,7 +269,7 @@ Both revisions give the same sums, and only the order in which lanes wait for a 
 per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
 the counts to expect in each revision. The ID register reads the same in both.
 
-The eco layout is a change to the base revision's routed database (20 cells added, 2 resized and 2
+The eco layout is a change to the base revision's routed database (21 cells added, 2 resized and 2
 moved on ninth-route, by sign-off's count). The ports, the pins and their order, the outline, the macros, the power
 grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
 chains (``make scan-shift`` passes on the eco netlist of ninth-route). Both revisions are delivered with the same

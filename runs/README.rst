@@ -216,7 +216,8 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - 0 router violations
    * - ``ninth-route``: useful skew and routed-wire slew buffers in the settle pass
      - fde53b3 (stages before the repair as in ``eighth-route``, see ``ninth-route.rst``)
-     - GDS and whole sign-off run of both revisions (sign-off figures); base SIGNOFF PASS
+     - GDS and whole sign-off run of both revisions (sign-off figures); base SIGNOFF PASS, eco
+       rebuilt at c83230d
      - 45,178
      - 57,613
      - 49.3%

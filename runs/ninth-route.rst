@@ -6,7 +6,9 @@ repair, both taken from the eighth route's sign-off. Every stage before the repa
 and the stage keys found them equal. It was built by make in a clean clone of main whose build
 folder started empty: ``make detail-route`` at commit 49a6fcf, then ``make signoff
 SIGNOFF_RECORD=--record ECO_THREADS=8`` at commit fde53b3 in the same clone, which found the stages
-up to the routed database up to date by their keys and built the rest.
+up to the routed database up to date by their keys and built the rest. A first ``make signoff`` at
+afda622 was stopped in the repair stage's shift pass, once a trial of the settle pass (below) had
+left one antenna violation, and the stage ran again from its start at fde53b3.
 
 Causes and fixes
 ----------------
@@ -102,7 +104,55 @@ equal). The views of both revisions were written, and ``make signoff`` ended wit
 failed: eco-sign-off``, every own check and view target having passed.
 
 
-Not done in this run: the ECO slew fix above, and global-route overflow (104, review row 8).
+Eco revision again
+------------------
+
+The ECO script now reads slew in a session of its own (``flow/eco_slew.tcl``), on the database and
+extraction that it has just written, and a net still over the limit after the diodes gets a buffer
+halfway along its routed wire, as in the base's settle pass. At commit c83230d the same clone ran
+``make eco-layout eco-gds ECO_THREADS=8``, which rebuilt only the eco layout (the base's stages and
+the eco netlist were up to date), then the eco sign-off with ``--record``, ``check-frozen-grid``,
+``make scan-shift`` on the eco netlist, ``make clock-insertion`` on the eco layout and ``make
+views-eco``. The first slew round after the edit now sees what the old check had missed::
+
+   slew: u_crossbar/gen_bank\[2\].u_arbiter/net16628 1.450 ns at gen_lane[0].u_lane/gen_bank[2].u_queue/_1041_/A1
+   slew: dump_valid\[1\] 1.340 ns at gen_lane[0].u_lane/gen_bank[1].u_queue/_1041_/A1
+   edit slew round 0: 2 buffers, 4 nets routed again
+   edit slew round 1: 0 ECO nets over 0.75 ns at slow
+   eco slew round 0: 0 ECO nets over 0.75 ns at slow
+
+The script counts 27 cells added (19 for the edit, 2 slew buffers, 6 antenna diodes), 2 resized
+and 2 moved.
+
+The eco sign-off of this rebuild::
+
+   FAIL  electrical   19 of 20 items passed, 604 s
+           fail pending/*: nothing fails under the pending row sqm_array_eco:electrical: remove the row
+   SIGNOFF FAIL sqm_array-eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record
+   figures: ... power_mw=153.23 period_ns=12.218 setup_slack_ns=0.12729 hold_slack_ns=0.04685 ... cells_added_or_resized=23
+
+Every slew pin now passes, and the check fails only on the pending row for the old slew miss,
+which the clone's commit still held. Setup is +0.127 ns, hold +0.047 ns, the budget 21 added,
+2 resized and 2 moved (23 against 150), IR 0.43% (7.8 mV) and power 153.2 mW. ``check-frozen-grid``,
+``make scan-shift`` on the eco netlist (chains of 1,507 to 1,511 flops), ``make clock-insertion``
+on the eco layout (ss 2.960 to 3.516 ns, 0.556 ns of skew, 12,087 sinks, PASS at every corner in
+both modes) and ``make views-eco`` passed.
+
+``signoff run --release`` ran from the project's own checkout, where the lock is compared, on the
+base database of ``make signoff`` at fde53b3 and on this eco database, with the eco pending row
+removed::
+
+   SIGNOFF PASS sqm_array-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL sqm_array-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+           fail cells_added_or_resized: 23, recorded as 22 (within 0.44)
+
+The eco release run failed only because ``runs/signoff.csv`` still held the first eco run's budget
+figure (22); the rebuild's recorded figures (23) are now in it. The eco revision has therefore
+passed every check of its own, but in two runs that each failed on a stale bookkeeping row, and no
+single run has given it SIGNOFF PASS. The next step is ``signoff run --release`` on the eco
+revision again, and a whole ``make signoff`` from a clean checkout of the current commit.
+
+Not done in this run: global-route overflow (104, review row 8).
 
 .. list-table::
    :header-rows: 1

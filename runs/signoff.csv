@@ -14,17 +14,17 @@ sqm_array-base,synth_cells,45178
 sqm_array-base,timed_endpoints,68394
 sqm_array-base,wire_length_um,3.79649e+06
 sqm_array-eco,bench_sustained_msps,16.3693
-sqm_array-eco,cell_area_um2,746551
-sqm_array-eco,cells_added_or_resized,22
+sqm_array-eco,cell_area_um2,746571
+sqm_array-eco,cells_added_or_resized,23
 sqm_array-eco,core_area_um2,7.05025e+06
 sqm_array-eco,die_area_um2,7.16533e+06
 sqm_array-eco,excepted_endpoints,2070
 sqm_array-eco,exceptions,12
-sqm_array-eco,hold_slack_ns,0.046791
+sqm_array-eco,hold_slack_ns,0.04685
 sqm_array-eco,max_delays_ns,62.218
 sqm_array-eco,period_ns,12.218
-sqm_array-eco,power_mw,153.231
-sqm_array-eco,setup_slack_ns,0.125839
+sqm_array-eco,power_mw,153.233
+sqm_array-eco,setup_slack_ns,0.127295
 sqm_array-eco,synth_cells,45157
 sqm_array-eco,timed_endpoints,68422
-sqm_array-eco,wire_length_um,3.80183e+06
+sqm_array-eco,wire_length_um,3.80189e+06

@@ -14,18 +14,19 @@ Routed layout of run `ninth-route` (flow and RTL of commit fde53b3).
 
 ## Targets and results
 
-The base revision is signed off; the eco revision is not. Figures come from `ninth-route`
-(`runs/ninth-route.rst`), built by the make targets of a clean checkout and signed off there by
-`make signoff` at commit fde53b3, with both revisions' sign-off figures recorded in
-`runs/signoff.csv`.
+The base revision is signed off. The eco revision passes every check, but no single run has yet
+given it SIGNOFF PASS (see State). Figures come from `ninth-route` (`runs/ninth-route.rst`): the
+base from `make signoff` in a clean checkout at commit fde53b3, the eco revision from its rebuild in
+the same checkout at commit c83230d, whose ECO script judges slew in a session of its own. Both
+revisions' sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target (specification) | Base | Eco | Source |
 |---|---|---|---|
-| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.128 ns | met: setup +0.126 ns | sign-off |
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.128 ns | met: setup +0.127 ns | sign-off |
 | Hold 50 ps uncertainty, every corner, func and shift | met: +0.047 ns | met: +0.047 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
-| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.514 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 2.960 to 3.515 ns, skew 0.555), 12,087 sinks | `make clock-insertion` |
-| Slew 0.75 ns, loads | met | not met: 9 pins on one net at ss (0.848 ns), the bank 2 arbiter's r0 with the ECO's new loads and diodes; loads pass | sign-off |
+| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.514 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 2.960 to 3.516 ns, skew 0.556), 12,087 sinks | `make clock-insertion` |
+| Slew 0.75 ns, loads | met | met (the c83230d rebuild; 9 pins at 0.848 ns on bank 2's r0 in the fde53b3 run) | sign-off |
 | Antenna rule | met | met | sign-off |
 | Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass, 0 DRC | sign-off |
 | Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.8 mV) | sign-off |
@@ -37,7 +38,7 @@ The base revision is signed off; the eco revision is not. Figures come from `nin
 | About 38,000 placed cells | 45,178 synthesized, 57,613 placed, NUM_LANES = 2 | | sign-off |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
-| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 20 added, 2 resized, 2 moved by sign-off's count (22 against the budget of 150); the ECO script counts 26 added, its 6 antenna diodes and 1 slew buffer among them; equiv passes | sign-off |
+| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 21 added, 2 resized, 2 moved by sign-off's count (23 against the budget of 150); the ECO script counts 27 added, its 6 antenna diodes and 2 slew buffers among them; equiv passes | sign-off |
 | No control output unknown after reset | passes | | `make four-state` |
 
 Every figure that goes through an SRAM (its read data, its address and data setup, its power and
@@ -46,18 +47,24 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 ## State
 
 Closed in `ninth-route`: the base revision, with SIGNOFF PASS (28 checks) from the clean-checkout
-`make signoff`, and `make clock-insertion`, `make scan-shift`, `make four-state` and the floorplan
-check passing on its layout. Since the eighth route, the routed repair's last pass steps up a delay
-cell in front of a setup miss's capture registers where the tree's spread allows it (+0.003 to
-+0.128 ns), and buffers nets over 0.70 ns of slew halfway along their routed wire (net18666, 1.155
-ns round a bank macro, among five). In the eco revision, setup, hold, equivalence with the patched
-RTL, the frozen items and the budget pass.
+`make signoff` at fde53b3 and from `signoff run --release` (30 checks, the lock compared), and
+`make clock-insertion`, `make scan-shift`, `make four-state` and the floorplan check passing on its
+layout. Since the eighth route, the routed repair's last pass steps up a delay cell in front of a
+setup miss's capture registers where the tree's spread allows it (+0.003 to +0.128 ns), and
+buffers nets over 0.70 ns of slew halfway along their routed wire (net18666, 1.155 ns round a bank
+macro, among five).
 
-Open, each in `signoff/pending` with figure and cause: the eco revision's slew on one net, whose
-check in the ECO script read it under the limit (`runs/ninth-route.rst`), and global-route
-overflow (review row 8), which the detailed router clears.
+The eco revision failed slew on one net in the fde53b3 run, because the ECO script's own check
+read a placement estimate. At c83230d the check runs in a session of its own and the net takes a
+buffer; the rebuilt eco layout then passed every check, equivalence with the patched RTL, the
+frozen items and the budget included, along with its own checks (`check-frozen-grid`, scan shift,
+clock insertion). Its sign-off run failed only on the stale pending row of the old slew miss, and
+its `signoff run --release` only on the stale budget figure in `runs/signoff.csv`; both are now
+updated, but neither run was repeated, so the eco revision is not signed off.
 
-Release 1.0 is not declared, since the eco revision is not signed off.
+Open: global-route overflow (review row 8, in `signoff/pending`), which the detailed router clears,
+and one eco run that gives SIGNOFF PASS. Release 1.0 is not declared, since the eco revision is
+not signed off.
 
 ## Views
 
