@@ -96,11 +96,14 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: the first global route of ``eighth-route`` and ``ninth-route`` (the same stages) has 104
-       single-track overflows (6 on met1, 43 on met2, 42 on met3, 13 on met4), most in the gcell
-       rows that banks 0 and 1 overlap by 1.27 um at their top edges; the detailed router clears
-       them (0 violations). Moving the gcell grid by 1.0 or -0.7 um gave 106
-       (``runs/eighth-route.rst``, ``runs/ninth-route.rst``)
+     - open: the first global route of ``eighth-route``, ``ninth-route`` and ``release-1.0`` (the
+       same stages) has 104 single-track overflows (6 on met1, 43 on met2, 42 on met3, 13 on
+       met4); the detailed router clears them (0 violations). 39 of the 99 gcells over capacity
+       hold macro pins' nets where the macros' top edges cross 1.27 um above a gcell boundary.
+       A trial global route with every macro 1.27 um lower, so that the edges fall on the
+       boundary, gave 55 (none at a macro edge), and the same change built from the floorplan on
+       gave 65, its congestion report placing every congested edge at the west mouths of the channels between banks 0 and 1 and banks 1 and 2; the floorplan was not
+       changed for release 1.0 (``runs/release-1.0.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

@@ -7,8 +7,8 @@ macros (eight 512x32 bank macros and the 256x32 state and results memories), run
 81.84 MHz and serves the host through a 20 MHz request/acknowledge register port on reg_clk. The die
 is 3,272.44 x 2,189.60 um around a core of 3,252.20 x 2,167.84 um, and it has one supply pair, VPWR
 and VGND. The ports, the register protocol and the register map are given in the interface document,
-and the function and the implementation in the specification. The base revision is signed off
-(run ninth-route). The eco revision has passed every check, but not yet in one sign-off run.
+and the function and the implementation in the specification. Both revisions are signed off, and
+release 1.0 is commit 1f15fa6 (run release-1.0, one ``make signoff`` from a clean checkout).
 
 Views
 -----
@@ -104,11 +104,11 @@ tree.
 
 The top's tree has to balance its own sinks that exchange data with the block against the block's
 insertion delay, which the top sees as the delay from the clk pin to the block's registers. The
-table gives that delay in run ``ninth-route``, measured by ``make clock-insertion`` on the extracted
+table gives that delay in run ``release-1.0``, measured by ``make clock-insertion`` on the extracted
 routed layout in the func mode. Every figure is a late rise arrival from the pin and includes the 5%
 late derate of the setup timing.
 
-.. list-table:: Insertion delay of clk in run ninth-route
+.. list-table:: Insertion delay of clk in run release-1.0
    :header-rows: 1
 
    * - Corner
@@ -166,9 +166,9 @@ That is 318 points in all. The top must join every strap end on both edges, for 
 own met5 straps abutting the block's or with a ring along both edges, since the drop figure below
 assumes every one of them.
 
-On the ninth-route layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
+On the release-1.0 layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
 base revision and 0.43% (7.8 mV) in the eco revision, against the block's 3% limit. The block's
-power on the workload run is 149.7 mW (base) and 153.2 mW (eco) at tt in the func mode (ninth-route
+power on the workload run is 149.7 mW (base) and 153.2 mW (eco) at tt in the func mode (release-1.0
 sign-off runs). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
 4 mW for each 512x32 macro and 3 mW for each 256x32 macro, so the power and the drop are estimates.
 
@@ -224,7 +224,7 @@ period, with 10 ns of input delay on scan_in and scan_en and 10 ns of output del
 against clk, and capture is timed at the same period. In test mode the register-port domain runs on
 clk through the clock mux, so every flop of the block is on clk.
 
-In the ninth-route layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
+In the release-1.0 layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
 layout). The lengths follow the layout, so the test program should take them from the netlist of the
 revision it tests. The SRAMs are neither read nor written while scan_en or test_mode is high,
 because their wrappers hold the macro selects inactive.
@@ -270,7 +270,7 @@ per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interfa
 the counts to expect in each revision. The ID register reads the same in both.
 
 The eco layout is a change to the base revision's routed database (21 cells added, 2 resized and 2
-moved on ninth-route, by sign-off's count). The ports, the pins and their order, the outline, the macros, the power
+moved in release-1.0, by sign-off's count). The ports, the pins and their order, the outline, the macros, the power
 grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
-chains (``make scan-shift`` passes on the eco netlist of ninth-route). Both revisions are delivered with the same
+chains (``make scan-shift`` passes on the eco netlist of release-1.0). Both revisions are delivered with the same
 set of views, so the top can take either one without other changes.

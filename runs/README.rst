@@ -226,6 +226,18 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.047
      - 104
      - 0 router violations
+   * - ``release-1.0``: ``make signoff`` from a clean checkout, both revisions in one run
+     - 1f15fa6
+     - GDS and whole sign-off run of both revisions (sign-off figures); SIGNOFF PASS for both,
+       then ``signoff run --release`` on both
+     - 45,178
+     - 57,613
+     - 49.3%
+     - +0.128
+     - 0
+     - +0.047
+     - 104
+     - 0 router violations
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -234,5 +246,5 @@ reg_clk in shift, which bd8586c fixed.
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
-``eighth-route.rst``, ``ninth-route.rst``. Pictures: ``placement.png``, of the second placement,
-and ``layout.png``, of the routed ``ninth-route``.
+``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``. Pictures: ``placement.png``, of
+the second placement, and ``layout.png``, of the routed ``release-1.0``.

@@ -10,15 +10,15 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `ninth-route` (flow and RTL of commit fde53b3).
+Routed layout of run `release-1.0` (commit 1f15fa6).
 
 ## Targets and results
 
-The base revision is signed off. The eco revision passes every check, but no single run has yet
-given it SIGNOFF PASS (see State). Figures come from `ninth-route` (`runs/ninth-route.rst`): the
-base from `make signoff` in a clean checkout at commit fde53b3, the eco revision from its rebuild in
-the same checkout at commit c83230d, whose ECO script judges slew in a session of its own. Both
-revisions' sign-off figures are recorded in `runs/signoff.csv`.
+Both revisions are signed off, and release 1.0 is commit 1f15fa6. Figures come from run
+`release-1.0` (`runs/release-1.0.rst`): one `make signoff` in a clean checkout of that commit with
+an empty build folder, which gave SIGNOFF PASS for both revisions and passed every check of the
+project's own, followed by `signoff run --release` on both. Both revisions' sign-off figures are
+recorded in `runs/signoff.csv`.
 
 | Target (specification) | Base | Eco | Source |
 |---|---|---|---|
@@ -26,7 +26,7 @@ revisions' sign-off figures are recorded in `runs/signoff.csv`.
 | Hold 50 ps uncertainty, every corner, func and shift | met: +0.047 ns | met: +0.047 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
 | Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.514 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 2.960 to 3.516 ns, skew 0.556), 12,087 sinks | `make clock-insertion` |
-| Slew 0.75 ns, loads | met | met (the c83230d rebuild; 9 pins at 0.848 ns on bank 2's r0 in the fde53b3 run) | sign-off |
+| Slew 0.75 ns, loads | met | met | sign-off |
 | Antenna rule | met | met | sign-off |
 | Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass, 0 DRC | sign-off |
 | Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.8 mV) | sign-off |
@@ -34,7 +34,7 @@ revisions' sign-off figures are recorded in `runs/signoff.csv`.
 | Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um fixed at RTL freeze, 45.3% at floorplan, 49.3% routed | same outline | floorplan check |
 | Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
 | Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,511) | `make scan-shift` |
-| Global route without overflow (review row 8) | not met: 104 single-track overflows at the first route | | `ninth-route` (stages as in `eighth-route`) |
+| Global route without overflow (review row 8) | not met: 104 single-track overflows at the first route, which the detailed router clears | | `release-1.0` |
 | About 38,000 placed cells | 45,178 synthesized, 57,613 placed, NUM_LANES = 2 | | sign-off |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
@@ -46,25 +46,28 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-Closed in `ninth-route`: the base revision, with SIGNOFF PASS (28 checks) from the clean-checkout
-`make signoff` at fde53b3 and from `signoff run --release` (30 checks, the lock compared), and
-`make clock-insertion`, `make scan-shift`, `make four-state` and the floorplan check passing on its
-layout. Since the eighth route, the routed repair's last pass steps up a delay cell in front of a
-setup miss's capture registers where the tree's spread allows it (+0.003 to +0.128 ns), and
-buffers nets over 0.70 ns of slew halfway along their routed wire (net18666, 1.155 ns round a bank
-macro, among five).
+Release 1.0 is commit 1f15fa6. At that commit `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8`
+ran in a fresh clone with an empty build folder (run `release-1.0`) and ended with `make signoff:
+every check passed`: SIGNOFF PASS for sqm_array-base (28 checks) and sqm_array-eco (29 checks, the
+ECO's equivalence with its patched RTL, its frozen items and its cell budget among them), and
+`make scan-shift`, `make four-state`, `make clock-insertion` and the floorplan check on the base,
+`check-frozen-grid`, scan shift and clock insertion on the eco revision, and the views of both.
+`signoff run --release` on both databases of that run, from the project checkout with the lock
+compared, gave SIGNOFF PASS for the base (30 checks) and the eco revision (31 checks). The run
+reproduced `ninth-route` and its eco rebuild figure for figure.
 
-The eco revision failed slew on one net in the fde53b3 run, because the ECO script's own check
-read a placement estimate. At c83230d the check runs in a session of its own and the net takes a
-buffer; the rebuilt eco layout then passed every check, equivalence with the patched RTL, the
-frozen items and the budget included, along with its own checks (`check-frozen-grid`, scan shift,
-clock insertion). Its sign-off run failed only on the stale pending row of the old slew miss, and
-its `signoff run --release` only on the stale budget figure in `runs/signoff.csv`; both are now
-updated, but neither run was repeated, so the eco revision is not signed off.
+Open: global-route overflow (review row 8, in `signoff/pending`). The first global route has 104
+single-track overflows, which the detailed router clears (0 violations). 39 of the 99 gcells over
+capacity hold macro pins' wires where the macros' top edges cross a gcell 1.27 um above its lower
+boundary. A trial with
+every macro's top edge on a boundary gave 65 through global route, the rest at the west mouths of
+two bank channels (`runs/release-1.0.rst`). The floorplan was kept for release 1.0, since both
+revisions were signed off on it.
 
-Open: global-route overflow (review row 8, in `signoff/pending`), which the detailed router clears,
-and one eco run that gives SIGNOFF PASS. Release 1.0 is not declared, since the eco revision is
-not signed off.
+Noted in the release runs: sign-off's rtl check judges one compare point of the epoch unit
+(tree_carry[0]) on 20,000 random cycles rather than by proof, in both revisions. The eco
+revision's design file names its patched RTL relative to the checkout, so a sign-off run of
+another build folder (`-D build=`) must be made from a checkout whose `make eco-rtl` is current.
 
 ## Views
 
