@@ -56,7 +56,7 @@ lint: $(BUILD)/lint/kit_cells.v $(BUILD)/lint/kit.vlt
 	  -v $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 # Everything CI runs, in order
-CI_TARGETS := lint model-test bank-test bank-proof eco-rtl eco-lint eco-proof eco-bench signoff-ci flow-ci early
+CI_TARGETS := lint model-test bank-test bank-proof eco-rtl eco-lint eco-proof eco-bench signoff-ci flow-ci early route-check-demo
 
 ci:
 	for target in $(CI_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done

@@ -67,7 +67,8 @@
       "+test=contention",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=core_reset_sweep"
+      "+test=core_reset_sweep",
+      "+test=late_read"
     ]
   },
   "spec": "doc/specification.rst",

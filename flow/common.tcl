@@ -37,3 +37,5 @@ proc set_layers {} {
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal met1-$::max_routing_layer -clock met3-$::max_routing_layer
 }
+
+source flow/route_check.tcl

@@ -17,7 +17,7 @@ global_route -end_incremental
 
 set route_args [list \
     -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
+route_clean $route_args
 
 # Diodes where the routed wires break the antenna rule, and the nets routed
 # again. A round here routes the whole block again (20 to 25 minutes), while
@@ -27,7 +27,7 @@ detailed_route {*}$route_args
 # of the repair passes.
 if {[check_antennas]} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    route_clean $route_args
 }
 check_antennas -report_file $flow_dir/antenna_route.rpt
 

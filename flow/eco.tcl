@@ -507,7 +507,7 @@ puts "eco touched [dict size $touched] nets"
 global_route -end_incremental
 
 set route_args [list -output_drc $eco_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
+route_clean $route_args
 
 # Slew of the ECO's nets on parasitics extracted from its route at the slow
 # corner by flow/extract.tcl. The repair before routing judged
@@ -650,7 +650,7 @@ proc repair_eco_slew {stage rounds} {
         global_route -end_incremental
         if {!$added} break
         puts "$stage slew round $round: $added buffers, [dict size $rerouted] nets routed again"
-        detailed_route {*}$::route_args
+        route_clean $::route_args
     }
 }
 repair_eco_slew edit 2
@@ -684,7 +684,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     legalize $new_diodes
     global_route -end_incremental
-    detailed_route {*}$route_args
+    route_clean $route_args
 }
 repair_eco_slew antenna 2
 check_budget
@@ -724,7 +724,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     global_route -end_incremental
     if {![dict size $new_buffers]} break
-    detailed_route {*}$route_args
+    route_clean $route_args
 }
 file delete $eco_dir/eco_route.odb
 check_budget

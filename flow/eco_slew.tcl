@@ -1,5 +1,6 @@
 # Slew at the slow corner of a database and its extraction, in a session of
-# its own, for flow/eco.tcl: every pin over LIMIT, one "pin slew" line each
+# its own, for flow/eco.tcl and the settle pass of flow/repair.tcl: every
+# pin over LIMIT, one "pin slew" line each
 
 source flow/common.tcl
 read_stage_db $::env(STAGE)

@@ -105,14 +105,14 @@ puts [format "Bank channels: outer %.1f um, inner %.1f um (banks 0 and 1: %.1f u
     $outer_channel $shared_channel [expr {$shared_channel + [lindex $extra_channel 0]}] $side_channel]
 
 # The SRAM pins reach 1.06 um into the macro from its top and bottom edges,
-# and the global router gives no vertical capacity to a gcell that a macro
-# overlaps. A top edge 1.27 um above a 6.9 um gcell line keeps both edges'
-# pins inside one gcell for both macro heights. At 0.8 um the pins of bank
-# 1's read edge reached into the gcell below and overflowed by 98 tracks;
-# at 1.27 um 43 single-track overflows remain along the macros' top edges,
-# which the detailed router clears. Coordinates go on the 5 nm grid.
+# and the global router takes all vertical capacity from a gcell that a
+# macro overlaps at all. Every top edge goes on a 6.9 um gcell line (gcells
+# count from the die origin), so the pins of the top edge stay in the first
+# free gcell above it. With the top edges 1.27 um above a line, as in
+# release 1.0, 39 gcells along them overflowed by one track on met2, and at
+# 0.8 um bank 1's read edge lost 98 tracks. Coordinates go on the 5 nm grid.
 proc snap_top {y height} {
-    set top [expr {6.9 * round(($y + $height - 1.27) / 6.9) + 1.27}]
+    set top [expr {6.9 * round(($y + $height) / 6.9)}]
     expr {round(($top - $height) * 200) / 200.0}
 }
 proc on_grid {value} { expr {round($value * 200) / 200.0} }

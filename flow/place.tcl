@@ -33,6 +33,20 @@ foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
     }
 }
 
+# Partial blockages over the inner channels' west mouths, where every wire
+# into a bank row enters. The placer had filled them to 52% with lane 0's
+# per-bank accumulators and shadow queues for banks 0 and 1, and the first
+# global route overflowed there. The global placer keeps these boxes to a
+# quarter of their sites; legalization and repair ignore them.
+set i_west [lindex [lsort -integer [lmap inst $banks { [$inst getBBox] xMin }]] 0]
+set mouth_west [expr {$i_west - round(40 * $dbu)}]
+set mouth_east [expr {$i_west + round(80 * $dbu)}]
+foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    set blockage [odb::dbBlockage_create $block $mouth_west [expr {$lower + $bank_height}] $mouth_east $upper]
+    $blockage setSoft
+    $blockage setMaxDensity 25
+}
+
 # Each bank's read-data register, and the cells between it and the macro,
 # at the macro's read edge beside its dout1 pin. The SRAM output is weak
 # (27.56 fF at most), and the placer had put bank 1's register on the far

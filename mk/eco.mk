@@ -25,7 +25,7 @@ eco-rtl:
 	patch -d $(ECO_BUILD) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
 	python3 -c "import json, os, sys; \
 	  design = json.load(open('design.json')); \
-	  design['files'] = [os.path.join(sys.argv[1], path) if path.startswith('rtl/') else path for path in design['files']]; \
+	  design['files'] = [os.path.abspath(os.path.join(sys.argv[1], path)) if path.startswith('rtl/') else path for path in design['files']]; \
 	  design['bench']['plusargs'] = [run + ' +case_dir=tests/cases/eco/' + run[6:] if os.path.isdir('tests/cases/eco/' + run[6:]) else run for run in design['bench']['plusargs']]; \
 	  missing = [path for path in design['files'] if not os.path.isfile(path)]; \
 	  sys.exit('eco-rtl: missing ' + ' '.join(missing)) if missing else None; \

@@ -37,7 +37,7 @@ eco-synth: eco-rtl $(ECO_SRAM_COPIES)
 # Edit and parasitics
 ECO_INPUTS := $(addprefix $(ECO_BASE_DIR)/,final.odb synth.odb final_slow.spef final_fast.spef)
 
-$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) flow/eco.tcl flow/common.tcl flow/reports.tcl flow/extract.tcl flow/eco_slew.tcl flow/route_slew.tcl
+$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) flow/eco.tcl flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/extract.tcl flow/eco_slew.tcl flow/route_slew.tcl
 	@mkdir -p $(@D)
 	FLOW_DIR=$(ECO_BASE_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco.log flow/eco.tcl
 

@@ -20,15 +20,16 @@ FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/reports.tcl flow/place.tcl \
     constraints/func.sdc constraints/shared.sdc
 CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
-GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/reports.tcl flow/global_route.tcl
-DETAIL_ROUTE_INPUTS := flow/common.tcl flow/detail_route.tcl
-REPAIR_INPUTS := flow/common.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl flow/useful_skew.tcl flow/route_slew.tcl
+GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/global_route.tcl
+DETAIL_ROUTE_INPUTS := flow/common.tcl flow/route_check.tcl flow/detail_route.tcl
+REPAIR_INPUTS := flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/repair.tcl flow/extract.tcl flow/useful_skew.tcl flow/route_slew.tcl \
+    flow/eco_slew.tcl
 FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 export FLOW_DIR
 export PROJECT_DIR := $(CURDIR)
 
-.PHONY: synth floorplan place cts global-route detail-route repair final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo FORCE
+.PHONY: synth floorplan place cts global-route detail-route repair final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo route-check-demo FORCE
 
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -110,6 +111,21 @@ $(FLOW_DIR)/routed.key: $(FLOW_DIR)/global_route.key FORCE
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key $(FLOW_DIR)/global_route.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
 
+# A repair pass that ends with exit code 3 stopped its route on a pin without
+# an access point, and runs again from the database that it wrote before that
+# route, at most twice
+define repair_pass
+	status=0; \
+	REPAIR_MODE=$(1) $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_$(1).log flow/repair.tcl || status=$$?; \
+	for attempt in 1 2; do \
+	    [ $$status -eq 3 ] || break; \
+	    status=0; \
+	    REPAIR_MODE=$(1) ROUTE_RESUME=1 $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_$(1)_resume$$attempt.log \
+	        flow/repair.tcl || status=$$?; \
+	done; \
+	[ $$status -eq 0 ]
+endef
+
 # Repair on the routed layout's own parasitics, extracted a corner a session
 $(FLOW_DIR)/repaired.key: $(FLOW_DIR)/routed.key FORCE
 	$(call stage_key,repair,$(REPAIR_INPUTS))
@@ -118,12 +134,12 @@ $(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/repaired.key $(FLOW_DIR)/routed.odb
 	for corner in slow fast; do \
 	    STAGE=routed CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_routed_$$corner.log flow/extract.tcl || exit 1; \
 	done
-	REPAIR_MODE=func $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_func.log flow/repair.tcl
-	REPAIR_MODE=shift $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_shift.log flow/repair.tcl
+	$(call repair_pass,func)
+	$(call repair_pass,shift)
 	for corner in slow fast; do \
 	    STAGE=repaired_shift CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_DIR)/extract_repaired_$$corner.log flow/extract.tcl || exit 1; \
 	done
-	REPAIR_MODE=settle $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_settle.log flow/repair.tcl
+	$(call repair_pass,settle)
 
 # Views of the routed layout, and the parasitics of each corner in a session
 # of its own
@@ -174,3 +190,21 @@ check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	    > $(FLOW_DIR)/check_floorplan_demo.log 2>&1; then \
 	    echo "check_floorplan passed a pin on the north edge"; exit 1; fi
 	grep -h "FAIL" $(FLOW_DIR)/check_floorplan_demo.log
+
+# The route check must pass an empty marker report and fail one with a
+# marker, or none at all
+ROUTE_DEMO := $(FLOW_DIR)/route_check_demo
+
+route-check-demo:
+	@mkdir -p $(ROUTE_DEMO)
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer met1\n' \
+	    > $(ROUTE_DEMO)/markers.rpt
+	: > $(ROUTE_DEMO)/clean.rpt
+	rm -f $(ROUTE_DEMO)/missing.rpt
+	echo 'source flow/route_check.tcl; check_route_report $$::env(REPORT)' > $(ROUTE_DEMO)/check.tcl
+	REPORT=$(ROUTE_DEMO)/clean.rpt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/check.tcl
+	for report in markers missing; do \
+	    if REPORT=$(ROUTE_DEMO)/$$report.rpt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/check.tcl \
+	        > $(ROUTE_DEMO)/$$report.log 2>&1; then echo "route check passed $$report.rpt"; exit 1; fi; \
+	    grep -h "detailed route" $(ROUTE_DEMO)/$$report.log; \
+	done
