@@ -192,7 +192,8 @@ check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	grep -h "FAIL" $(FLOW_DIR)/check_floorplan_demo.log
 
 # The route check must pass an empty marker report and fail one with a
-# marker, or none at all
+# marker, or none at all. The macro access check must pass a pin access
+# summary with no macro pin left out, and fail one with such a pin, or none.
 ROUTE_DEMO := $(FLOW_DIR)/route_check_demo
 
 route-check-demo:
@@ -207,4 +208,15 @@ route-check-demo:
 	    if REPORT=$(ROUTE_DEMO)/$$report.rpt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/check.tcl \
 	        > $(ROUTE_DEMO)/$$report.log 2>&1; then echo "route check passed $$report.rpt"; exit 1; fi; \
 	    grep -h "detailed route" $(ROUTE_DEMO)/$$report.log; \
+	done
+	printf '#macroGenAp            = 1884\n#macroNoAp             = 0\n' > $(ROUTE_DEMO)/access_good.txt
+	printf '#macroGenAp            = 1880\n#macroNoAp             = 4\n' > $(ROUTE_DEMO)/access_missing.txt
+	printf '[INFO DRT-0166] Complete pin access.\n' > $(ROUTE_DEMO)/access_none.txt
+	echo 'source flow/route_check.tcl; set file [open $$::env(LOG)]; check_macro_access [read $$file]' \
+	    > $(ROUTE_DEMO)/access.tcl
+	LOG=$(ROUTE_DEMO)/access_good.txt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/access.tcl
+	for log in missing none; do \
+	    if LOG=$(ROUTE_DEMO)/access_$$log.txt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/access.tcl \
+	        > $(ROUTE_DEMO)/access_$$log.log 2>&1; then echo "macro access check passed access_$$log.txt"; exit 1; fi; \
+	    grep -h "pin access" $(ROUTE_DEMO)/access_$$log.log; \
 	done

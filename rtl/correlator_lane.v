@@ -490,6 +490,18 @@ module correlator_lane #(
     assign rd_req = fetch_busy && !fetch_waits;
     assign rd_addr = {LANE_BITS, fetch_pass, fetch_word};
 
+    // Every granted prefetch read falls in a clock after which phase_slot
+    // still names the pass in fetch_pass, so the address would be the same
+    // if fetch_pass followed phase_slot. The copy exists only for the
+    // assertion.
+    reg [1:0] phase_slot_before;
+
+    always @(posedge clk) begin
+        phase_slot_before <= phase_slot;
+        if (rst_n && rd_req && rd_gnt)
+            assert (fetch_pass == phase_slot_before);
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_busy <= 1'b0;

@@ -482,10 +482,17 @@ module epoch_unit #(
     end
 
     // Q moves into the squarer input in the clock after its capture, which
-    // must not be the capture of the next lag.
+    // must not be the capture of the next lag. A lag in the squarer also
+    // never meets every other condition of processing_done, since the loop
+    // stage finishes its last slot only after the discriminator, which
+    // follows lag 40 through the squarer.
     always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n) begin
             assert (!(read_flight[2] && square_first));
+            assert (!(square_first && read_done && !read_request && read_flight == 3'd0 && !square_second &&
+                      !power_valid && !power_final && !fit_first && !fit_second && !rising_done && !falling_done &&
+                      !slope_busy && delay_state == DELAY_IDLE && loop_state == LOOP_IDLE && !loop_next[4] && !rm_wr_en));
+        end
     end
 
     // squarer: I^2 in the first clock, Q^2 plus I^2 in the second
