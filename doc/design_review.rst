@@ -96,14 +96,13 @@ that last changed this file.
      - Channels sized by content (35 um outer, 135 um shared, 80 to 90 um side), about
        1,666 x 2,141 um for the array, lane region about 1,000 um wide
      - global route of the full design on that floorplan with no overflow
-     - open: the first global route of ``eighth-route``, ``ninth-route`` and ``release-1.0`` (the
-       same stages) has 104 single-track overflows (6 on met1, 43 on met2, 42 on met3, 13 on
-       met4); the detailed router clears them (0 violations). 39 of the 99 gcells over capacity
-       hold macro pins' nets where the macros' top edges cross 1.27 um above a gcell boundary.
-       A trial global route with every macro 1.27 um lower, so that the edges fall on the
-       boundary, gave 55 (none at a macro edge), and the same change built from the floorplan on
-       gave 65, its congestion report placing every congested edge at the west mouths of the channels between banks 0 and 1 and banks 1 and 2; the floorplan was not
-       changed for release 1.0 (``runs/release-1.0.rst``)
+     - passes: the first global route of ``release-1.1`` has no overflow on any layer (met1 to
+       met4 at 23.6, 19.9, 19.4 and 8.2% of capacity). Two causes were removed. Every macro's
+       top edge now lies on a gcell line, where 1.27 um above one had cost 39 gcells their
+       vertical capacity along the macro pins. Partial blockages keep the inner channels' west
+       mouths to a quarter of their sites in global placement, where lane 0's per-bank
+       accumulators and queues had filled them to 52%. Release 1.0 had 104 single-track
+       overflows there (``runs/release-1.1.rst``)
    * - 9
      - The host writes the code phase that holds at the strobe, but the lane loaded it at the next
        segment boundary, up to 64 samples (4 chips) later, outside the delay loop's pull-in

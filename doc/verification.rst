@@ -49,9 +49,10 @@ Testbench runs
 --------------
 
 ``tb/sqm_array_tb.sv`` runs once for each entry below (``make bench``, or the sign-off's bench
-check, whose list in ``design.json`` does not hold ``late_read`` yet). Each run resets both domains
-first, checks every expected record when its half becomes valid (reading RESULTS_STATUS before and
-after), ends with ``BENCH PASS`` only after every expected check has been made, and has a watchdog.
+and gate-level checks, whose list in ``design.json`` holds every run but ``scan_hold``). Each run
+resets both domains first, checks every expected record when its half becomes valid (reading
+RESULTS_STATUS before and after), ends with ``BENCH PASS`` only after every expected check has been
+made, and has a watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -271,18 +272,20 @@ of word 9, which returns bit 3 inverted.
        last slot only after taking its discriminator, which the divider loads from lag 40 four
        clocks after that lag leaves ``square_first``. So ``square_first`` is 0 whenever the
        other terms hold.
-     - Reasoning. In every clock of the eleven runs, ``square_first`` was never high while the
-       loop stage was idle with no slot left, and the mutant's irq, reg_ack and reg_rdata
-       matched the RTL's.
+     - An assertion in ``epoch_unit`` (since commit 58e5ccb, after release 1.1): ``square_first``
+       is never high while every other term of ``processing_done`` holds. It holds in all twelve
+       runs of ``make bench``. It has not been seen to fail on a bad input: the two copies tried
+       (``square_first`` held over) broke other assertions of the unit first.
    * - ``correlator_lane`` of lane 1: ``fetch_pass`` loads in every clock except that of
        ``fetch_start``
      - ``fetch_pass`` drives only the read address, which the state memory takes only from the
        granted lane. Prefetch reads are granted from window clock 64 q + 3 and end before the
        context swap at 64 q + 63, which the lane's assertion checks. In those clocks the
        mutated register holds the pass of the clock before, which is q as well.
-     - Reasoning. Every grant to lane 1 in the eleven runs fell in those clocks with
-       ``fetch_pass`` equal to the pass, and the mutant's irq, reg_ack and reg_rdata matched
-       the RTL's.
+     - An assertion in ``correlator_lane`` (since commit 58e5ccb): at every granted prefetch read,
+       ``fetch_pass`` equals ``phase_slot`` of the clock before, which is what the mutated register
+       holds. It holds in all twelve runs, and fires at the first granted read of a copy that
+       loads ``fetch_pass`` with the next pass.
    * - ``correlator_lane`` of lane 0: ``chain_free`` ignores the restart condition
      - In a restart prefetch the fourth read can be granted in the clock in which the zero
        carrier phase enters the chain, one clock early. Its data arrive three clocks later,
@@ -291,5 +294,7 @@ of word 9, which returns bit 3 inverted.
        changes. When lane 1 reads nothing in that pass, a host or epoch-unit read of the state
        memory can be served up to two clocks earlier or later, a latency that the interface
        leaves open. The epoch unit's loop reads then wait for the divider in any case.
-     - Reasoning. In the eleven runs the mutant reordered only lane grants, never a grant to
-       the epoch unit or the host, and its irq, reg_ack and reg_rdata matched the RTL's.
+     - Open. The mutant is not equivalent: it moves reads within the latency that the interface
+       leaves free, so no port check can tell it apart, and neither a proof nor an assertion
+       stands for it. In the eleven runs it reordered only lane grants, never a grant to the
+       epoch unit or the host, and its irq, reg_ack and reg_rdata matched the RTL's.

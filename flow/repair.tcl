@@ -190,7 +190,11 @@ if {!$resume} {
             $inst setOrient $orient
             $inst setLocation $x $y
         }
-        if {!$placed} { puts "route: $name left in place, no nearby position clears the gcell lines for $pin" }
+        if {![llength $offsets]} {
+            puts "route: $pin crosses no gcell line"
+        } elseif {!$placed} {
+            puts "route: $name left in place, no nearby position clears the gcell lines for $pin"
+        }
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement

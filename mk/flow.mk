@@ -29,7 +29,7 @@ FINAL_INPUTS := flow/common.tcl flow/reports.tcl flow/final.tcl flow/extract.tcl
 export FLOW_DIR
 export PROJECT_DIR := $(CURDIR)
 
-.PHONY: synth floorplan place cts global-route detail-route repair final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo route-check-demo FORCE
+.PHONY: synth floorplan place cts global-route detail-route repair final gds flow flow-ci check-floorplan check-floorplan-final check-floorplan-demo route-check-demo congestion-picture FORCE
 
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -113,11 +113,11 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.key $(FLOW_DIR)/global_route.odb
 
 # A repair pass that ends with exit code 3 stopped its route on a pin without
 # an access point, and runs again from the database that it wrote before that
-# route, at most twice
+# route, at most four times
 define repair_pass
 	status=0; \
 	REPAIR_MODE=$(1) $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_$(1).log flow/repair.tcl || status=$$?; \
-	for attempt in 1 2; do \
+	for attempt in 1 2 3 4; do \
 	    [ $$status -eq 3 ] || break; \
 	    status=0; \
 	    REPAIR_MODE=$(1) ROUTE_RESUME=1 $(OPENROAD_RUN) -log $(FLOW_DIR)/repair_$(1)_resume$$attempt.log \
@@ -220,3 +220,9 @@ route-check-demo:
 	        > $(ROUTE_DEMO)/access_$$log.log 2>&1; then echo "macro access check passed access_$$log.txt"; exit 1; fi; \
 	    grep -h "pin access" $(ROUTE_DEMO)/access_$$log.log; \
 	done
+
+# Congestion picture of the first global route, for the run records
+congestion-picture: $(FLOW_DIR)/global_route.odb
+	CONGESTION_DB=$< CONGESTION_OUT=$(FLOW_DIR)/congestion_map.txt \
+	    openroad -no_init -no_splash -exit scripts/congestion_map.tcl
+	python3 scripts/congestion_picture.py $(FLOW_DIR)/congestion_map.txt $(FLOW_DIR)/congestion.png
