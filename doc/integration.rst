@@ -8,7 +8,19 @@ macros (eight 512x32 bank macros and the 256x32 state and results memories), run
 is 3,272.44 x 2,189.60 um around a core of 3,252.20 x 2,167.84 um, and it has one supply pair, VPWR
 and VGND. The ports, the register protocol and the register map are given in the interface document,
 and the function and the implementation in the specification. Both revisions are signed off, and
-release 1.0 is commit 1f15fa6 (run release-1.0, one ``make signoff`` from a clean checkout).
+release 1.1 is commit 1c4be2c (run release-1.1, one ``make signoff`` from a clean checkout).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.0 (commit 1f15fa6) and release 1.1 share the RTL, the outline, the pins and their
+order, the power grid and the constraints. In release 1.1 every SRAM macro sits 1.27 um lower,
+so that its top edge lies on the 6.9 um global-routing grid, and the placement, the clock tree
+and the routing differ from there on. The LEF abstract obstructs the whole core, so it is the same
+in both releases. The timing models, the parasitics and the clock insertion delay below, which the
+top balances against, are release 1.1's own: at ss the earliest register now takes the clock
+0.101 ns sooner (2.859 ns) and the latest 0.014 ns sooner (3.500 ns), so the skew grew from 0.555
+to 0.642 ns, and the mean arrival at the registers moved from 3.045 to 2.937 ns.
 
 Views
 -----
@@ -104,11 +116,11 @@ tree.
 
 The top's tree has to balance its own sinks that exchange data with the block against the block's
 insertion delay, which the top sees as the delay from the clk pin to the block's registers. The
-table gives that delay in run ``release-1.0``, measured by ``make clock-insertion`` on the extracted
+table gives that delay in run ``release-1.1``, measured by ``make clock-insertion`` on the extracted
 routed layout in the func mode. Every figure is a late rise arrival from the pin and includes the 5%
 late derate of the setup timing.
 
-.. list-table:: Insertion delay of clk in run release-1.0
+.. list-table:: Insertion delay of clk in run release-1.1
    :header-rows: 1
 
    * - Corner
@@ -116,17 +128,17 @@ late derate of the setup timing.
      - Maximum (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.960
-     - 3.514
-     - 0.555
+     - 2.859
+     - 3.500
+     - 0.642
    * - tt_025C_1v80
-     - 1.642
-     - 1.951
-     - 0.309
+     - 1.607
+     - 1.984
+     - 0.376
    * - ff_n40C_1v95
-     - 1.087
-     - 1.317
-     - 0.230
+     - 1.066
+     - 1.319
+     - 0.253
 
 In the shift mode the register-port flops take clk through the clock mux, which the tree feeds from
 its trunk and balances with the other sinks, so the shift figures equal the func ones at every
@@ -166,10 +178,10 @@ That is 318 points in all. The top must join every strap end on both edges, for 
 own met5 straps abutting the block's or with a ring along both edges, since the drop figure below
 assumes every one of them.
 
-On the release-1.0 layout this feed gives a static drop of 0.42% (7.6 mV) on the worse rail of the
+On the release-1.1 layout this feed gives a static drop of 0.43% (7.7 mV) on the worse rail of the
 base revision and 0.43% (7.8 mV) in the eco revision, against the block's 3% limit. The block's
-power on the workload run is 149.7 mW (base) and 153.2 mW (eco) at tt in the func mode (release-1.0
-sign-off runs). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
+power on the workload run is 149.1 mW (base) and 152.5 mW (eco) at tt in the func mode
+(release-1.1 sign-off runs). The SRAMs' share of it rests on their typical-only Liberty model and on an assumed
 4 mW for each 512x32 macro and 3 mW for each 256x32 macro, so the power and the drop are estimates.
 
 The 3% limit covers the drop inside the block, from the strap ends to the cells. The drop in the
@@ -224,8 +236,8 @@ period, with 10 ns of input delay on scan_in and scan_en and 10 ns of output del
 against clk, and capture is timed at the same period. In test mode the register-port domain runs on
 clk through the clock mux, so every flop of the block is on clk.
 
-In the release-1.0 layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
-layout). The lengths follow the layout, so the test program should take them from the netlist of the
+In the release-1.1 layout the chains hold 1,507 and 1,508 flops (``make scan-shift`` on that
+layout), and 1,507 to 1,510 in the eco revision. The lengths follow the layout, so the test program should take them from the netlist of the
 revision it tests. The SRAMs are neither read nor written while scan_en or test_mode is high,
 because their wrappers hold the macro selects inactive.
 
@@ -269,8 +281,15 @@ Both revisions give the same sums, and only the order in which lanes wait for a 
 per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
 the counts to expect in each revision. The ID register reads the same in both.
 
-The eco layout is a change to the base revision's routed database (21 cells added, 2 resized and 2
-moved in release-1.0, by sign-off's count). The ports, the pins and their order, the outline, the macros, the power
-grid and the clock tree are the base's, and the pointer flops join existing clock leaves and scan
-chains (``make scan-shift`` passes on the eco netlist of release-1.0). Both revisions are delivered with the same
-set of views, so the top can take either one without other changes.
+The eco layout is a change to the base revision's routed database (20 cells added, 2 resized and 1 moved in
+release-1.1, by sign-off's count). The ports, the pins and their order, the outline, the macros,
+the power grid and the clock tree are the base's, and the pointer flops join existing clock leaves
+and scan chains (``make scan-shift`` passes on the eco netlist of release-1.1). Both revisions are
+delivered with the same set of views, so the top can take either one without other changes.
+
+The eco revision draws more power on the workload than the base (153.2 against 149.7 mW in
+release 1.0, 152.5 against 149.1 mW in release 1.1). The ECO's own cells draw under 0.1 mW of it. The
+rest is activity: under round-robin grants the lanes take turns on each bank from clock to clock,
+so the crossbar's outputs and the banks' SRAM address and data inputs, with the buffers on them,
+change more often than when lane 0 keeps a bank until its queue is empty
+(``runs/release-1.1.rst``).

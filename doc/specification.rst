@@ -72,8 +72,17 @@ and writes one result record per slot into the results memory.
 Wrappers hold every macro and special cell: ``sram_512x32``, ``sram_256x32``, ``clock_gate``
 (sdlclkp), ``sync_bit``, ``reset_sync`` and ``clock_mux``.
 
-NUM_LANES is 2, 3 or 4. It is chosen at the first synthesis to come nearest 38,000 placed cells;
-the choice and its reason are recorded in ``runs/``.
+NUM_LANES is 2, 3 or 4. The plan set it at the first synthesis to come nearest 38,000 placed
+cells, and it is 2, the smallest accepted (``runs/``). Even so the design is larger than planned:
+45,178 synthesized and 57,613 placed cells in release 1.0. Of the placed cells, 40,665 are the
+synthesized logic, 9,090 repair buffers, 644 the scan enable tree, 103 port buffers, 1,411 the
+clock tree and 5,700 antenna diodes (``scripts/cell_split.tcl`` on that run's layout). The 57,171
+tap cells and the fillers are not counted. The plan's unit estimates were low, mainly for the
+lane, which synthesizes to about 15,700 cells against 13,000. Its four lag accumulator blocks take
+2,212 cells each (448 flops, and the operand muxes and adders of 32 sums) and its four shadow
+queues 989 each. The epoch unit takes 5,235 cells against 3,500 and the sample buffer 2,395
+against 1,800. The flow then removes 4,513 synthesized cells (unread logic and synthesis buffers)
+and adds the 16,948 others. No function was cut and nothing was added to reach a size.
 
 Word widths and formats
 -----------------------

@@ -238,6 +238,18 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.047
      - 104
      - 0 router violations
+   * - ``release-1.1``: ``make signoff`` from a clean checkout, new macro positions and mouth
+       blockages, both revisions in one run
+     - 1c4be2c
+     - GDS and whole sign-off run of both revisions (sign-off figures); SIGNOFF PASS for both, then ``signoff run --release`` on the base
+     - 45,178
+     - 57,112
+     - 49.3%
+     - +0.187
+     - 0
+     - +0.027
+     - 0
+     - 0 router violations in every detailed route
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -246,5 +258,7 @@ reg_clk in shift, which bd8586c fixed.
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
-``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``. Pictures: ``placement.png``, of
-the second placement, and ``layout.png``, of the routed ``release-1.0``.
+``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``. Pictures:
+``placement.png``, of the second placement, ``layout.png``, of the routed ``release-1.1``, and
+``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
+two releases.

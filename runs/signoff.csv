@@ -1,30 +1,30 @@
 name,figure,value
 sqm_array-base,bench_sustained_msps,16.3693
-sqm_array-base,cell_area_um2,746222
+sqm_array-base,cell_area_um2,743604
 sqm_array-base,core_area_um2,7.05025e+06
 sqm_array-base,die_area_um2,7.16533e+06
-sqm_array-base,excepted_endpoints,2062
+sqm_array-base,excepted_endpoints,2050
 sqm_array-base,exceptions,12
-sqm_array-base,hold_slack_ns,0.046687
+sqm_array-base,hold_slack_ns,0.026955
 sqm_array-base,max_delays_ns,62.218
 sqm_array-base,period_ns,12.218
-sqm_array-base,power_mw,149.736
-sqm_array-base,setup_slack_ns,0.127641
+sqm_array-base,power_mw,149.05
+sqm_array-base,setup_slack_ns,0.187399
 sqm_array-base,synth_cells,45178
-sqm_array-base,timed_endpoints,68394
-sqm_array-base,wire_length_um,3.79649e+06
+sqm_array-base,timed_endpoints,68425
+sqm_array-base,wire_length_um,3.74447e+06
 sqm_array-eco,bench_sustained_msps,16.3693
-sqm_array-eco,cell_area_um2,746571
-sqm_array-eco,cells_added_or_resized,23
+sqm_array-eco,cell_area_um2,743970
+sqm_array-eco,cells_added_or_resized,22
 sqm_array-eco,core_area_um2,7.05025e+06
 sqm_array-eco,die_area_um2,7.16533e+06
-sqm_array-eco,excepted_endpoints,2070
+sqm_array-eco,excepted_endpoints,2060
 sqm_array-eco,exceptions,12
-sqm_array-eco,hold_slack_ns,0.04685
+sqm_array-eco,hold_slack_ns,0.027015
 sqm_array-eco,max_delays_ns,62.218
 sqm_array-eco,period_ns,12.218
-sqm_array-eco,power_mw,153.233
-sqm_array-eco,setup_slack_ns,0.127295
+sqm_array-eco,power_mw,152.473
+sqm_array-eco,setup_slack_ns,0.188879
 sqm_array-eco,synth_cells,45157
-sqm_array-eco,timed_endpoints,68422
-sqm_array-eco,wire_length_um,3.80189e+06
+sqm_array-eco,timed_endpoints,68454
+sqm_array-eco,wire_length_um,3.74944e+06

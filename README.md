@@ -10,35 +10,35 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `release-1.0` (commit 1f15fa6).
+Routed layout of run `release-1.1` (commit 1c4be2c).
 
 ## Targets and results
 
-Both revisions are signed off, and release 1.0 is commit 1f15fa6. Figures come from run
-`release-1.0` (`runs/release-1.0.rst`): one `make signoff` in a clean checkout of that commit with
-an empty build folder, which gave SIGNOFF PASS for both revisions and passed every check of the
-project's own, followed by `signoff run --release` on both. Both revisions' sign-off figures are
-recorded in `runs/signoff.csv`.
+Release 1.1 is commit 1c4be2c. Figures come from run `release-1.1` (`runs/release-1.1.rst`): one
+`make signoff` in a clean checkout of that commit with an empty build folder. It gave SIGNOFF PASS
+for both revisions and passed every check of the project's own (`make signoff: every check
+passed`). Both revisions' sign-off figures are recorded in `runs/signoff.csv`, and the run record
+sets them beside release 1.0's.
 
 | Target (specification) | Base | Eco | Source |
 |---|---|---|---|
-| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.128 ns | met: setup +0.127 ns | sign-off |
-| Hold 50 ps uncertainty, every corner, func and shift | met: +0.047 ns | met: +0.047 ns | sign-off |
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.187 ns | met: setup +0.189 ns | sign-off |
+| Hold 50 ps uncertainty, every corner, func and shift | met: +0.027 ns (scan_in[5] in shift at ff) | met: +0.027 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
-| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.960 to 3.514 ns, skew 0.555, clock slew 0.633 ns) | met at every corner in both modes (ss 2.960 to 3.516 ns, skew 0.556), 12,087 sinks | `make clock-insertion` |
+| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.859 to 3.500 ns, skew 0.642, clock slew 0.656 ns) | met at every corner in both modes (ss 2.859 to 3.502 ns, skew 0.643), 12,087 sinks | `make clock-insertion` |
 | Slew 0.75 ns, loads | met | met | sign-off |
 | Antenna rule | met | met | sign-off |
 | Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass, 0 DRC | sign-off |
-| Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.8 mV) | sign-off |
-| Power on the sustained workload | 149.7 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 153.2 mW | sign-off |
+| Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.43% (7.7 mV) | 0.43% (7.8 mV) | sign-off |
+| Power on the sustained workload | 149.1 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 152.5 mW | sign-off |
 | Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um fixed at RTL freeze, 45.3% at floorplan, 49.3% routed | same outline | floorplan check |
 | Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
-| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,511) | `make scan-shift` |
-| Global route without overflow (review row 8) | not met: 104 single-track overflows at the first route, which the detailed router clears | | `release-1.0` |
-| About 38,000 placed cells | 45,178 synthesized, 57,613 placed, NUM_LANES = 2 | | sign-off |
+| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,510) | `make scan-shift` |
+| Global route without overflow (review row 8) | met: 0 on every layer at the first global route (104 in release 1.0) | | `release-1.1` |
+| About 38,000 placed cells | not met: 45,178 synthesized, 57,112 placed at NUM_LANES = 2, the smallest accepted (40,675 logic, 8,990 repair buffers, 641 scan enable tree, 103 port buffers, 1,328 clock tree, 5,375 antenna diodes); the plan's lane estimate was 13,000 cells, a lane synthesizes to about 15,700 (specification) | | sign-off, `scripts/cell_split.tcl` |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
-| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 21 added, 2 resized, 2 moved by sign-off's count (23 against the budget of 150); the ECO script counts 27 added, its 6 antenna diodes and 2 slew buffers among them; equiv passes | sign-off |
+| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 20 added, 2 resized, 1 moved by sign-off's count (22 against the budget of 150); the ECO script counts 25 added, the diodes of its antenna round among them; equiv passes | sign-off |
 | No control output unknown after reset | passes | | `make four-state` |
 
 Every figure that goes through an SRAM (its read data, its address and data setup, its power and
@@ -46,28 +46,53 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-Release 1.0 is commit 1f15fa6. At that commit `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8`
-ran in a fresh clone with an empty build folder (run `release-1.0`) and ended with `make signoff:
-every check passed`: SIGNOFF PASS for sqm_array-base (28 checks) and sqm_array-eco (29 checks, the
-ECO's equivalence with its patched RTL, its frozen items and its cell budget among them), and
-`make scan-shift`, `make four-state`, `make clock-insertion` and the floorplan check on the base,
-`check-frozen-grid`, scan shift and clock insertion on the eco revision, and the views of both.
-`signoff run --release` on both databases of that run, from the project checkout with the lock
-compared, gave SIGNOFF PASS for the base (30 checks) and the eco revision (31 checks). The run
-reproduced `ninth-route` and its eco rebuild figure for figure.
+Release 1.1 is commit 1c4be2c. At that commit `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8`
+ran in a fresh clone with an empty build folder (run `release-1.1`, `runs/release-1.1.rst`).
+It ended with `make signoff: every check passed`: SIGNOFF PASS for sqm_array-base (28 checks)
+and sqm_array-eco (29 checks, the ECO's equivalence with its patched RTL, its frozen items and its
+cell budget among them), and `make scan-shift`, `make four-state`, `make clock-insertion` and the
+floorplan check on the base, `check-frozen-grid`, scan shift and clock insertion on the eco
+revision, and the views of both. Every detailed route in it ended with 0 violations, and no route
+stopped on DRT-1231. The first global route had no overflow on any layer. The run took 4 h 30 min.
+`signoff run --release` on the base database, from a checkout of 1c4be2c in which the lock is
+compared, gave SIGNOFF PASS (30 checks, the record within 2% of `runs/signoff.csv`). The same run
+on the eco database was started after it and had not finished when this was written, so the eco
+revision's release run is still open.
 
-Open: global-route overflow (review row 8, in `signoff/pending`). The first global route has 104
-single-track overflows, which the detailed router clears (0 violations). 39 of the 99 gcells over
-capacity hold macro pins' wires where the macros' top edges cross a gcell 1.27 um above its lower
-boundary. A trial with
-every macro's top edge on a boundary gave 65 through global route, the rest at the west mouths of
-two bank channels (`runs/release-1.0.rst`). The floorplan was kept for release 1.0, since both
-revisions were signed off on it.
+Changed since release 1.0: the macros sit 1.27 um lower, each top edge on the 6.9 um gcell grid,
+inside the same outline and with the same pins. Partial placement blockages keep the inner
+channels' west mouths clear, and the first global route has no overflow (review row 8, 104 in
+release 1.0). Every detailed route fails its stage when the router ends with violations. A repair
+pass that the router stops with DRT-1231 (a pin whose shape crosses a gcell line with every access
+point on the other side) runs again from the database written before that route, with the cell
+moved off the line. The settle pass judges slew in a session of its own. `late_read` is in the
+sign-off's bench list. The RTL, the constraints, the outline, the pins and the power grid are
+release 1.0's.
 
-Noted in the release runs: sign-off's rtl check judges one compare point of the epoch unit
-(tree_carry[0]) on 20,000 random cycles rather than by proof, in both revisions. The eco
-revision's design file names its patched RTL relative to the checkout, so a sign-off run of
-another build folder (`-D build=`) must be made from a checkout whose `make eco-rtl` is current.
+Open:
+
+- The worst setup paths of both releases end in lane 0's and lane 1's lag accumulators, through an
+  eight-bit ripple of full-adder carries. Release 1.1 closes at +0.187 ns without the settle pass's
+  capture-clock step, which changed no cell. A carry-select of the low byte, measured on the
+  synthesized netlist, gives 3.2 ns more margin on those paths for 12.6% more cells, and is left
+  to the next release (`runs/release-1.1.rst`).
+- Sign-off's rtl check judges one compare point of the epoch unit (tree_carry[0]) on 20,000 random
+  cycles rather than by proof, in both revisions.
+- One surviving mutant (lane 0's `chain_free` without its restart condition) moves state memory
+  reads within the latency that the interface leaves free, and stands without a proof or an
+  assertion (`doc/verification.rst`). The assertions that cover two others came after release 1.1
+  (commit 58e5ccb).
+- The macro pin access check at global route reads the router's summary for each kind of macro
+  placement, which obstructions over the pins did not change, so it does not see blockage by
+  neighbours.
+
+After release 1.1, main adds the assertions for two surviving mutants (58e5ccb: assertions and one
+register that only an assertion reads), lets the repair recipe rerun a stopped pass four times
+instead of two and adds the congestion and cell-split scripts (8102218), and brings the run
+records and these documents. Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh
+clone, then `make signoff ECO_THREADS=8`. The eco revision's design file now names its patched RTL by absolute
+path inside the build folder, so a sign-off run of another build folder (`-D build=`) reads that
+folder's RTL.
 
 ## Views
 
@@ -105,13 +130,14 @@ The test command is `.ci/run`, which CI runs on a clean checkout. It calls `make
 | `make signoff-ci` | `signoff run signoff/sqm_array.toml --only lock,design,bench,mutants,coverage` |
 | `make flow-ci` | synthesis, floorplan and global placement, with the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
+| `make route-check-demo` | the flow's detailed-route and macro pin access checks, each on inputs that must pass and inputs that must fail |
 
 `make bench` runs the testbench runs directly, and `make cases` regenerates the test cases from
 the model. `make signoff` is the one target that rebuilds every result from committed files: the
 flow to GDS, the eco revision's layout, the sign-off command on both revisions side by side, the
 project's own checks (`scan-shift` and `clock-insertion` on both layouts, `four-state`, the
 floorplan check on the routed database, `check-frozen-grid`) and the views of both revisions.
-It takes about three hours from an empty build folder and runs outside CI. `SIGNOFF_RECORD=--record`
+It took 4 h 30 min from an empty build folder in run `release-1.1` and runs outside CI. `SIGNOFF_RECORD=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Documents: `doc/specification.rst` (function and implementation plan), `doc/interface.rst`
