@@ -92,6 +92,8 @@ signoff: gds
 	signoff run signoff/sqm_array_eco.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 	    --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory check-frozen-grid || failed="$$failed check-frozen-grid"; \
+	$(MAKE) --no-print-directory mask-diff || failed="$$failed mask-diff"; \
+	$(MAKE) --no-print-directory spare-report || failed="$$failed spare-report"; \
 	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(BUILD)/eco/flow/final.v \
 	    GATE_DIR=$(ECO_GATE_DIR) || failed="$$failed eco-scan-shift"; \
 	$(MAKE) --no-print-directory clock-insertion CLOCK_DB=$(BUILD)/eco/flow/final.odb \

@@ -4,7 +4,7 @@ Design review
 Before the RTL was written the plan of sqm_array was reviewed by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. A second reading of the plan added cases 9 to
-13. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
+13, and the review of the spare cells and the metal-only eco revision added cases 14 to 24. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run passes; the status column says where each stands at the commit
 that last changed this file.
 
@@ -156,6 +156,91 @@ that last changed this file.
        overwrite window and every such record was discarded by the valid bit; the run fails on a
        copy of the epoch unit that leaves the valid bit set (``doc/verification.rst``). Not yet in
        the sign-off's bench list
+   * - 14
+     - Spare plan: the ECO has no list of which loads on r0's merged tree belong to grant[0], since
+       buffer removal merged the arbiter's buf_4 into r0 (bank 2's tree reaches 0.7 mm to lane 0's
+       queue)
+     - high
+     - None needed in the layout: the ECO reads the base synthesized database, where the buf_4 and
+       its loads still stand, by cell and pin name, as release 1.1 did. The plan now says so
+     - ``flow/eco.tcl`` on the base with spares (split reported per bank)
+     - open
+   * - 15
+     - Spare plan: release 1.1's edit needed five buffers and two upsized queue flops for r0's slew
+       (1.65 ns at ss in bank 2), and a metal-only change can neither add nor resize a cell
+     - high
+     - The new gates take r0 from the buffered copy whose driver lies nearest the arbiter, each
+       new gate input is one small load, and a slew miss takes a spare buffer. The run fails on a
+       slew miss that spares cannot mend, and the base is then given spares for it
+     - the ECO's own slew check on its extraction; sign-off slew on the eco layout
+     - open
+   * - 16
+     - Spare plan: mapping the whole patched arbiter replaces the nor2b_4 on grant[1] (2 to 7
+       loads, one of them in lane 1's queue) by a spare of drive 2, and reroutes all of grant[1]
+     - medium
+     - The base gate keeps grant[1] with its A input moved from r0 to grant[0]. The ECO proves
+       grant[1] = r1 & ~grant[0] on the patched arbiter for every pointer value (Yosys SAT) and maps
+       only grant[0] and the pointer: one inv_2, a21boi_2, mux2_2 and sdfrtp_1 a bank
+     - the proof in ``flow/eco.tcl``, which fails on the wrong rule r0 & ~grant[0]
+     - open
+   * - 17
+     - Spare plan: the group follows one ABC mapping; another tool version or lane count can need
+       a type that the group holds once, which would then come from a group far away
+     - medium
+     - The ECO takes a spare only within 100 um of its arbiter and stops otherwise. The group holds
+       twice every type of the mapping at two lanes; the edit stops at any other lane count
+     - ``flow/eco.tcl`` on the base with spares
+     - open
+   * - 18
+     - Spare plan: after DRT-1231 in the ECO route the retry has the same cell, pin and gcell grid,
+       so it stops again, and no cell may move
+     - medium
+     - On a retry, a spare that the edit took and whose pin had no access point hands its
+       connections to the next free spare of its type and is tied off again
+     - not yet met in a run
+     - open
+   * - 19
+     - Spare plan: the spares and tie nets are dont_touch, which forbids the ECO's own pin moves
+     - medium
+     - The ECO clears dont_touch on each object it edits and sets it again on tie nets and
+       unused spares
+     - ``flow/eco.tcl`` on the base with spares
+     - open
+   * - 20
+     - Spare plan: a changed net that breaks the antenna rule cannot take a new diode (a long
+       grant[0] or r0 wire on met4)
+     - medium
+     - Two diode_2 in each arbiter group, tied low. A new violator takes the nearest free one
+     - the ECO's antenna check; sign-off antenna on the eco layout
+     - open
+   * - 21
+     - Spare plan: the pointer register keeps the spare flop's name, so a check that matches
+       registers by name finds no partner for it
+     - medium
+     - Sign-off's equivalence matches registers by function as well as by name; the run decides
+     - sign-off equiv of the eco revision
+     - open
+   * - 22
+     - Spare plan: a group's position is undefined when no cell of its arbiter is found by name
+     - low
+     - ``flow/spares.tcl`` stops when an arbiter has no cells, and prints each group's position
+     - placement log of every run
+     - open
+   * - 23
+     - Spare plan: spare flops in tiles whose flops are all gated need a free leaf and region of
+       their own, which the power figure of 60 flops leaves out
+     - low
+     - Count the clock cells that drive only spare flops, and report the spares' power
+     - base clock tree and power report
+     - open
+   * - 24
+     - Spare plan: the base layers are not named; every pin that the ECO connects changes mcon
+       as well as the metals
+     - low
+     - ``make mask-diff`` compares the two GDS files layer by layer, and the integration notes
+       list the layers that differ
+     - ``make mask-diff`` in ``make signoff``
+     - open
 
 Left open by the review: the wire count through the west ends of the shared channels (crossbar
 outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the

@@ -852,6 +852,77 @@ tree, so that insertion delay and skew stay as built. In the eighth route, lane 
 register was clocked through 1 ns of lane-branch delay cells at 3.36 ns (ss, late) while its
 bank 2 accumulators were captured at 2.87 ns (early), and the path ended at +0.003 ns.
 
+Spare cells and the eco revision
+--------------------------------
+
+The eco revision has to be deliverable as a change of metal and vias alone, so that both
+revisions share every base layer and the choice between them can wait until the base layers are
+committed. The base revision therefore carries spare cells, and the eco revision builds its
+round-robin arbiters out of them.
+
+Spares are created by ``flow/spares.tcl`` right after global placement and before the chains are
+stitched. Each group has its own conb_1, whose LO output ties every data input of the group low.
+The combinational spares, the tie cell and its net are dont_touch, so that timing repair and the
+removal of unloaded logic before the detailed route leave them alone. The spare flops are
+sdfrtp_1, clocked from clk before the tree is built and reset from the core reset at the nearest
+flop, so the tree builder hangs them on ungated leaves and the stitcher takes them into the
+chains like any other flop. Their D input is tied low. An ECO then rewires only D and the
+functional loads of Q, while Q keeps driving the next scan input, and its flops join existing
+clock leaves and chains without any change to the tree or the chain order. A tied-off flop would
+need a new branch of a clock leaf and a new chain link in metal, which moves a leaf's load and
+the chain timing after sign-off. The flops are not dont_touch, because the tree builder stops on
+one (ODB-0370).
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Group
+     - Contents
+     - Cells, area
+   * - Arbiter (one per bank)
+     - 2 each of inv_2, a21boi_2, mux2_2, sdfrtp_1, buf_4, buf_8, dlygate4sd3_1 and diode_2,
+       one each of nand2_2, nor2_2, a21oi_2, o21ai_2, and2_2, nand2b_2 and o21ba_2, and the
+       conb_1
+     - 24, 245.2 um2
+   * - General reserve
+     - 2 inv_2, 2 nand2_2, 2 nor2_2, 2 sdfrtp_1, one each of a21oi_2, o21ai_2, a21boi_2,
+       mux2_2, and2_2, buf_4, buf_8, dlygate4sd3_1, and the conb_1
+     - 17, 178.9 um2
+
+The arbiter group is derived from the change itself. At two lanes the base arbiter is one
+nor2b_4 giving grant[1] = r1 & ~r0, and grant[0] is r0 itself. In the patched arbiter grant[1]
+equals r1 & ~grant[0] for every pointer value, so the nor2b_4 keeps grant[1] once its A input
+moves from r0 to the new grant[0], and only grant[0] and the pointer form the changed cone.
+Synthesized by Yosys and mapped by ABC to the group's combinational types, that cone takes one
+inv_2, one a21boi_2, one mux2_2 and the pointer's dfrtp_1, whose scan twin is sdfrtp_1. The group
+holds twice each of these, two buffers of each size for the slew of the request and grant nets,
+two delay cells for hold, two diodes for the antenna rule, and one of each other type. Each
+arbiter group stands at the mean position of its arbiter's placed cells
+(``u_crossbar/gen_bank[b].u_arbiter``), which is on the grant-to-address path between the lanes'
+queues and the bank input register.
+
+The general reserve covers the lanes, the crossbar, the sample buffer, the epoch unit and the
+register port. The part of the core west of the bank array is cut into tiles of 250 um, and a
+tile that holds at least 150 placed cells gets a group at its centre, unless that point lies
+within 20 um of a macro. On the placement of release 1.1 this gives 26 reserve groups, so the
+base carries 538 spare cells in 30 groups (96 at the arbiters), 1.2% of the 45,188 synthesized
+cells and 5,632 um2 (1.1% of the standard-cell area). Their inputs never switch, so they draw
+only leakage and the clock power of 60 flops and of the leaves that serve them.
+
+``flow/eco.tcl`` makes the eco revision on the base's routed database. It proves the rule for
+grant[1] and maps the changed cone as above. For each bank it reads which loads of r0's buffer
+tree were grant[0]'s from the base synthesized database (where the arbiter's buf_4 still stands),
+moves them to a new grant[0] net, takes for each mapped cell the nearest free spare of its type
+within 100 um of the arbiter, and moves pins between nets. The new gates take r0 from the copy in
+r0's tree whose driver is nearest the arbiter. Hold misses through the changed cells get a spare
+delay cell and slew misses a spare buffer. Only the changed nets lose their wires, and the router
+connects them again (``flow/eco_route.tcl``). A route that stops on a pin without an access point
+(DRT-1231) runs again from the database written before it. If the pin belongs to a spare that the
+edit took, the next free spare of its type takes over its connections, since no cell may move. A
+changed net that breaks the antenna rule takes a spare diode. The script fails unless every cell
+of the base stands with the same master in the same place, and sign-off's frozen check holds
+``base_layers`` on the result.
+
 Sizes and margins
 -----------------
 

@@ -20,14 +20,11 @@ set_global_routing_layer_adjustment met4 0.1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Every macro pin needs an access point where the floorplan puts the macro,
-# as the router's own pin access counts them. With the top edges 0.8 um
-# above a gcell line, bank 1's read edge once lost 98 tracks.
-utl::redirectStringBegin
+# Every macro pin needs an access point where the floorplan puts the macro.
+# With the top edges 0.8 um above a gcell line, bank 1's read edge once lost
+# 98 tracks.
 pin_access
-set access_log [utl::redirectStringEnd]
-puts $access_log
-check_macro_access $access_log
+check_macro_access
 
 # Overflow is reported and left to the detailed router rather than stopping
 # the run, here and in the incremental routes below; the run records give

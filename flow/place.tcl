@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/reports.tcl
+source flow/spares.tcl
 read_stage_db floorplan
 read_flow_sdc
 set_layers
@@ -138,6 +139,9 @@ global_placement -timing_driven -density 0.55
 foreach inst [concat $read_cells $write_cells] {
     $inst setPlacementStatus PLACED
 }
+
+# Spares before the chains, so that their flops are stitched with the rest
+insert_spares
 
 # Chains and scan enable on the placed flops, then a buffer at every port
 stitch_chains 8 60.0

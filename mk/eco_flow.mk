@@ -37,9 +37,24 @@ eco-synth: eco-rtl $(ECO_SRAM_COPIES)
 # Edit and parasitics
 ECO_INPUTS := $(addprefix $(ECO_BASE_DIR)/,final.odb synth.odb final_slow.spef final_fast.spef)
 
-$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) flow/eco.tcl flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/extract.tcl flow/eco_slew.tcl flow/route_slew.tcl
+# A route that stops on a pin without an access point ends the script with
+# exit code 3, and it runs again from the database written before that
+# route, at most four times
+ECO_RUN = FLOW_DIR=$(ECO_BASE_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_RTL_DIR=$(ECO_RTL_DIR) NUM_LANES=$(NUM_LANES) \
+    $(ECO_OPENROAD)
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_INPUTS) $(ECO_SRAM_COPIES) $(ECO_RTL_DIR)/bank_arbiter.v flow/eco.tcl \
+    flow/eco_netlist.tcl flow/eco_route.tcl flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/extract.tcl \
+    flow/eco_slew.tcl
 	@mkdir -p $(@D)
-	FLOW_DIR=$(ECO_BASE_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco.log flow/eco.tcl
+	status=0; \
+	$(ECO_RUN) -log $(ECO_FLOW_DIR)/eco.log flow/eco.tcl || status=$$?; \
+	for attempt in 1 2 3 4; do \
+	    [ $$status -eq 3 ] || break; \
+	    status=0; \
+	    ROUTE_RESUME=1 $(ECO_RUN) -log $(ECO_FLOW_DIR)/eco_resume$$attempt.log flow/eco_route.tcl || status=$$?; \
+	done; \
+	[ $$status -eq 0 ]
 
 # One session a corner. common.tcl names 8 threads, but extraction runs on
 # one core.
@@ -69,6 +84,18 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
 	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW_DIR)/gds.log 2>&1 || (tail $(ECO_FLOW_DIR)/gds.log; exit 1)
 
 eco-gds: $(ECO_FLOW_DIR)/final.gds
+
+# Spares left after the ECO, by group and type
+.PHONY: spare-report
+spare-report: $(ECO_FLOW_DIR)/final.odb
+	SPARE_DB=$(ECO_FLOW_DIR)/final.odb $(ECO_OPENROAD) -log $(BUILD)/eco/spares.txt scripts/spare_report.tcl
+
+# Masks that differ between the revisions: the layers whose shapes the two
+# GDS files do not share
+.PHONY: mask-diff
+mask-diff: $(ECO_FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(BUILD)/flow/final.gds $(ECO_FLOW_DIR)/final.gds > $(BUILD)/eco/mask_diff.txt
+	cat $(BUILD)/eco/mask_diff.txt
 
 # Macros and the supply grid's met4 as in the base (scripts/check_frozen_grid.tcl).
 # Either database may be named; by default the base and the ECO of $(BUILD).

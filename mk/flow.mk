@@ -17,7 +17,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/sqm_array/base
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc constraints/shared.sdc
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.key flow/common.tcl flow/floorplan.tcl
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/reports.tcl flow/place.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.key flow/common.tcl flow/scan.tcl flow/reports.tcl flow/spares.tcl flow/place.tcl \
     constraints/func.sdc constraints/shared.sdc
 CTS_INPUTS := flow/common.tcl flow/reports.tcl flow/clock_tree.tcl flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/route_check.tcl flow/reports.tcl flow/global_route.tcl
@@ -192,11 +192,14 @@ check-floorplan-demo: $(FLOW_DIR)/placed.odb
 	grep -h "FAIL" $(FLOW_DIR)/check_floorplan_demo.log
 
 # The route check must pass an empty marker report and fail one with a
-# marker, or none at all. The macro access check must pass a pin access
-# summary with no macro pin left out, and fail one with such a pin, or none.
+# marker, or none at all. The macro access check must pass a placed database
+# (ACCESS_DB, the build's own unless given) and fail it with one SRAM pin
+# covered, naming exactly that pin.
 ROUTE_DEMO := $(FLOW_DIR)/route_check_demo
+ACCESS_DB ?= $(FLOW_DIR)/placed.odb
+COVERED_PIN := gen_bank\[1\].u_bank/u_sram_q/u_macro/din0[12]
 
-route-check-demo:
+route-check-demo: $(ACCESS_DB)
 	@mkdir -p $(ROUTE_DEMO)
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer met1\n' \
 	    > $(ROUTE_DEMO)/markers.rpt
@@ -209,17 +212,12 @@ route-check-demo:
 	        > $(ROUTE_DEMO)/$$report.log 2>&1; then echo "route check passed $$report.rpt"; exit 1; fi; \
 	    grep -h "detailed route" $(ROUTE_DEMO)/$$report.log; \
 	done
-	printf '#macroGenAp            = 1884\n#macroNoAp             = 0\n' > $(ROUTE_DEMO)/access_good.txt
-	printf '#macroGenAp            = 1880\n#macroNoAp             = 4\n' > $(ROUTE_DEMO)/access_missing.txt
-	printf '[INFO DRT-0166] Complete pin access.\n' > $(ROUTE_DEMO)/access_none.txt
-	echo 'source flow/route_check.tcl; set file [open $$::env(LOG)]; check_macro_access [read $$file]' \
-	    > $(ROUTE_DEMO)/access.tcl
-	LOG=$(ROUTE_DEMO)/access_good.txt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/access.tcl
-	for log in missing none; do \
-	    if LOG=$(ROUTE_DEMO)/access_$$log.txt openroad -no_init -no_splash -exit $(ROUTE_DEMO)/access.tcl \
-	        > $(ROUTE_DEMO)/access_$$log.log 2>&1; then echo "macro access check passed access_$$log.txt"; exit 1; fi; \
-	    grep -h "pin access" $(ROUTE_DEMO)/access_$$log.log; \
-	done
+	ACCESS_DB=$(ACCESS_DB) $(OPENROAD_RUN) -log $(ROUTE_DEMO)/access_good.log flow/macro_access.tcl
+	if ACCESS_DB=$(ACCESS_DB) COVER_PIN='$(COVERED_PIN)' $(OPENROAD_RUN) flow/macro_access.tcl \
+	    > $(ROUTE_DEMO)/access_covered.log 2>&1; then echo "macro access check passed a covered pin"; exit 1; fi
+	grep -h "^macro pin access" $(ROUTE_DEMO)/access_covered.log
+	test "$$(grep -c '^macro pin access: .*: ' $(ROUTE_DEMO)/access_covered.log)" -eq 1
+	grep -qF 'macro pin access: $(COVERED_PIN): ' $(ROUTE_DEMO)/access_covered.log
 
 # Congestion picture of the first global route, for the run records
 congestion-picture: $(FLOW_DIR)/global_route.odb

@@ -1,6 +1,6 @@
 # Placed cells of a database by origin, for the planned size in the
 # specification: synthesized logic, clock tree, repair and port buffers,
-# the scan enable tree, antenna diodes, and the taps and fillers that the
+# the scan enable tree, spare cells, antenna diodes, and the taps and fillers that the
 # placed count leaves out
 read_db $::env(SPLIT_DB)
 set counts [dict create]
@@ -13,6 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set kind "fillers (not counted)"
     } elseif {[string match TAP_* $name]} {
         set kind "taps (not counted)"
+    } elseif {[string match spare_* $name]} {
+        set kind "spare cells"
     } elseif {[string match *__diode_* $master]} {
         set kind "antenna diodes"
     } elseif {[regexp {^clk} $name]} {
