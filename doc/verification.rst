@@ -274,8 +274,12 @@ of word 9, which returns bit 3 inverted.
        other terms hold.
      - An assertion in ``epoch_unit`` (since commit 58e5ccb, after release 1.1): ``square_first``
        is never high while every other term of ``processing_done`` holds. It holds in all twelve
-       runs of ``make bench``. It has not been seen to fail on a bad input: the two copies tried
-       (``square_first`` held over) broke other assertions of the unit first.
+       runs of ``make bench``. Two copies that held ``square_first`` over broke other assertions
+       of the unit first. ``make square-first-demo`` runs ``workload`` on a copy that also sets
+       ``square_first`` in the clock in which ``processing_done`` ends the epoch, a stray lag
+       behind the last record. The run stops at this assertion at 293,091 ns, one clock after
+       the unit finishes epoch 1, before any other error. The same copy stops there in nine runs
+       and passes ``reg_reset``, ``core_reset_sweep`` and ``scan_hold``, which process no epoch.
    * - ``correlator_lane`` of lane 1: ``fetch_pass`` loads in every clock except that of
        ``fetch_start``
      - ``fetch_pass`` drives only the read address, which the state memory takes only from the
@@ -294,7 +298,17 @@ of word 9, which returns bit 3 inverted.
        changes. When lane 1 reads nothing in that pass, a host or epoch-unit read of the state
        memory can be served up to two clocks earlier or later, a latency that the interface
        leaves open. The epoch unit's loop reads then wait for the divider in any case.
-     - Open. The mutant is not equivalent: it moves reads within the latency that the interface
-       leaves free, so no port check can tell it apart, and neither a proof nor an assertion
-       stands for it. In the eleven runs it reordered only lane grants, never a grant to the
-       epoch unit or the host, and its irq, reg_ack and reg_rdata matched the RTL's.
+     - An assertion in ``correlator_lane``: a chain read is granted only after the write-back
+       has left the chain and, in a restart, after the zero carrier phase has entered it
+       (``fetch_filled`` not 0). It holds in all twelve runs. ``make chain-free-demo`` runs
+       ``workload`` on a copy with the mutant in lane 0, which stops at this assertion at
+       90,126 ns, where lane 0 is granted the read of word 2 for pass 2 in window clock 135, the
+       clock in which the zero enters. The copy stops at this assertion at 90,126 ns in
+       ``timeout``, ``contention``, ``core_reset`` and ``late_read`` too, and passes the other
+       seven runs. The mutant without the assertion passes all twelve runs, with 2, 2, 2, 6 and
+       2 such early grants in those five and none in the others.
+
+``make chain-free-demo`` and ``make square-first-demo`` edit a copy of the RTL file in the build
+folder with sed, build the bench on it and run ``workload``. Each passes only if the run's first
+error is its assertion, found by its line in the copy, and fails if the run passes or stops at
+anything else. Each takes under two minutes, most of it the Verilator build.

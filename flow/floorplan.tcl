@@ -212,10 +212,53 @@ add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -exten
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
+# At the SRAMs' top and bottom edges the met4 straps stop 0.5 um (plus
+# spacing) short of the macro obstructions. With 2 um there, the straps south
+# of bank 0 and north of bank 2 ended inside the met5 straps at y 51.68 and
+# 1588.48 um, too short for a via. pdngen puts the halo on the met4 signal pins
+# as well, so each of them gets a keep-out of 2 um (plus spacing) above and
+# below while pdngen runs, which leaves the router room to reach it on met4.
+set met4 [[[ord::get_db] getTech] findLayer met4]
+set pin_keepout_x [expr {round(0.3 * $dbu)}]
+set pin_keepout_y [expr {round(2.3 * $dbu)}]
+set pin_keepouts {}
+foreach inst [concat [masters_named $bank_master] [masters_named $memory_master]] {
+    set box [$inst getBBox]
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $met4} continue
+                if {$flip_x} {
+                    set x0 [expr {[$box xMax] - [$shape xMax]}]
+                    set x1 [expr {[$box xMax] - [$shape xMin]}]
+                } else {
+                    set x0 [expr {[$box xMin] + [$shape xMin]}]
+                    set x1 [expr {[$box xMin] + [$shape xMax]}]
+                }
+                if {$flip_y} {
+                    set y0 [expr {[$box yMax] - [$shape yMax]}]
+                    set y1 [expr {[$box yMax] - [$shape yMin]}]
+                } else {
+                    set y0 [expr {[$box yMin] + [$shape yMin]}]
+                    set y1 [expr {[$box yMin] + [$shape yMax]}]
+                }
+                lappend pin_keepouts [odb::dbObstruction_create $block $met4 \
+                    [expr {$x0 - $pin_keepout_x}] [expr {$y0 - $pin_keepout_y}] \
+                    [expr {$x1 + $pin_keepout_x}] [expr {$y1 + $pin_keepout_y}]]
+            }
+        }
+    }
+}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-    -orient {R0 MX MY R180} -halo {2 2 2 2} -grid_over_boundary
+    -orient {R0 MX MY R180} -halo {2 0.5 2 0.5} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
+
+foreach keepout $pin_keepouts { odb::dbObstruction_destroy $keepout }
 
 # Targets for the floorplan check
 odb::dbDoubleProperty_create $block start_utilization $start_utilization

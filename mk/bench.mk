@@ -27,7 +27,7 @@ elif [ "$$(grep -v '^- \|^FIGURE \|^[[:space:]]*$$' $(1) | tail -n 1)" = "BENCH 
 else echo fail; fi
 endef
 
-.PHONY: bench bench-build bench-fail-demo bench-fault-demo
+.PHONY: bench bench-build bench-fail-demo bench-fault-demo chain-free-demo square-first-demo
 
 bench: $(BENCH_BIN)
 	@failed=0; \
@@ -80,3 +80,40 @@ bench-fault-demo: $(BENCH_SRAM_MODELS)
 	  > $(BENCH_DIR)/fault_demo/run.log 2>&1
 	@grep 'BENCH FAIL' $(BENCH_DIR)/fault_demo/run.log && \
 	  [ "$$($(call bench_verdict,$(BENCH_DIR)/fault_demo/run.log))" = fail ] && echo "bench-fault-demo: the faulty design fails as it should"
+
+# Mutants that only an RTL assertion catches. The copy of $(2) in folder $(1)
+# takes the sed edit $(3), and run $(6) must stop first at the assertion whose
+# line holds $(4), in instance $(5). Another error, a bench failure or a pass
+# fails the target.
+define assertion_demo
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	sed '$(3)' rtl/$(2) > $(1)/$(2)
+	@! cmp -s rtl/$(2) $(1)/$(2)
+	verilator $(BENCH_FLAGS) -Mdir $(1)/obj $(filter-out rtl/$(2),$(RTL_FILES)) $(1)/$(2) \
+	  $(BENCH_SRAM_MODELS) $(CELL_MODELS) tb/sqm_array_tb.sv > $(1)/build.log 2>&1 || (grep '%Error' $(1)/build.log; exit 1)
+	-$(1)/obj/sqm_array_tb +test=$(6) +period_ns=$(BENCH_PERIOD) > $(1)/run.log 2>&1
+	@line=$$(grep -n '$(4)' $(1)/$(2) | cut -d: -f1); \
+	first=$$(grep -m 1 '%Error\|BENCH FAIL' $(1)/run.log); \
+	echo "$${first:-no error in $(6)}"; \
+	case "$$first" in \
+	  *"%Error: $(2):$$line: Assertion failed in $(5):"*) ;; \
+	  *) echo "$@: $(6) did not stop at the assertion on line $$line of $(2)"; exit 1;; \
+	esac
+endef
+
+# Lane 0 takes its restart's first chain read in the clock of the zero carrier phase
+CHAIN_FREE_EDIT := s/(!fetch_restart || fetch_filled/(LANE == 0 || !fetch_restart || fetch_filled/
+CHAIN_FREE_ASSERTION := assert (!write_busy &&
+
+chain-free-demo: $(BENCH_SRAM_MODELS)
+	$(call assertion_demo,$(BENCH_DIR)/chain_free_demo,correlator_lane.v,$(CHAIN_FREE_EDIT),$(CHAIN_FREE_ASSERTION),sqm_array_tb.dut.gen_lane[0].u_lane,workload)
+	@echo "chain-free-demo: the early chain read fails as it should"
+
+# The squarer takes a stray lag in the clock in which the epoch unit finishes
+SQUARE_FIRST_EDIT := s/square_first <= read_flight\[2\];/square_first <= read_flight[2] | (phase == PHASE_PROCESS \&\& processing_done);/
+SQUARE_FIRST_ASSERTION := assert (!(square_first && read_done
+
+square-first-demo: $(BENCH_SRAM_MODELS)
+	$(call assertion_demo,$(BENCH_DIR)/square_first_demo,epoch_unit.v,$(SQUARE_FIRST_EDIT),$(SQUARE_FIRST_ASSERTION),sqm_array_tb.dut.u_epoch_unit,workload)
+	@echo "square-first-demo: the stray lag at the finish fails as it should"

@@ -502,6 +502,15 @@ module correlator_lane #(
             assert (fetch_pass == phase_slot_before);
     end
 
+    // A chain read is granted only after the write-back has left the chain
+    // and, in a restart, after the zero carrier phase has entered it. Its
+    // data arrive three clocks after the grant, so a read granted in the
+    // clock of the zero would still land behind it and no port shows it.
+    always @(posedge clk) begin
+        if (rst_n && rd_req && rd_gnt && fetch_issued >= 4'd3)
+            assert (!write_busy && !(fetch_restart && fetch_filled == 3'd0));
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_busy <= 1'b0;

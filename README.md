@@ -79,9 +79,10 @@ Open:
 - Sign-off's rtl check judges one compare point of the epoch unit (tree_carry[0]) on 20,000 random
   cycles rather than by proof, in both revisions.
 - One surviving mutant (lane 0's `chain_free` without its restart condition) moves state memory
-  reads within the latency that the interface leaves free, and stands without a proof or an
-  assertion (`doc/verification.rst`). The assertions that cover two others came after release 1.1
-  (commit 58e5ccb).
+  reads within the latency that the interface leaves free, and release 1.1 has no proof or
+  assertion for it. On main an assertion of the lane's chain rule catches it
+  (`make chain-free-demo`), and the assertions that cover two others came in commit 58e5ccb
+  (`doc/verification.rst`).
 - The macro pin access check at global route reads the router's summary for each kind of macro
   placement, which obstructions over the pins did not change, so it does not see blockage by
   neighbours.
@@ -89,8 +90,10 @@ Open:
 After release 1.1, main adds the assertions for two surviving mutants (58e5ccb: assertions and one
 register that only an assertion reads), lets the repair recipe rerun a stopped pass four times
 instead of two and adds the congestion and cell-split scripts (8102218), and brings the run
-records and these documents. Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh
-clone, then `make signoff ECO_THREADS=8`. The eco revision's design file now names its patched RTL by absolute
+records and these documents. It also adds an assertion of the lane's chain rule, and
+`make chain-free-demo` and `make square-first-demo`, which run the bench on a mutated copy and
+pass only when it stops at the lane's or the epoch unit's assertion. Release 1.0 stays
+buildable: `git checkout 1f15fa6` in a fresh clone, then `make signoff ECO_THREADS=8`. The eco revision's design file now names its patched RTL by absolute
 path inside the build folder, so a sign-off run of another build folder (`-D build=`) reads that
 folder's RTL.
 
