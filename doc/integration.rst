@@ -281,11 +281,19 @@ Both revisions give the same sums, and only the order in which lanes wait for a 
 per-lane dump-wait counters (DUMP_WAIT[l] at 0x008 + l) show it, and the interface document gives
 the counts to expect in each revision. The ID register reads the same in both.
 
-The eco layout is a change to the base revision's routed database (20 cells added, 2 resized and 1 moved in
-release-1.1, by sign-off's count). The ports, the pins and their order, the outline, the macros,
-the power grid and the clock tree are the base's, and the pointer flops join existing clock leaves
-and scan chains (``make scan-shift`` passes on the eco netlist of release-1.1). Both revisions are
-delivered with the same set of views, so the top can take either one without other changes.
+In release 1.1 the eco layout is a change to the base revision's routed database (20 cells
+added, 2 resized and 1 moved, by sign-off's count), so the two revisions differ on the base
+layers. The ports, the pins and their order, the outline, the macros, the power grid and the
+clock tree are the base's, and the pointer flops join existing clock leaves and scan chains
+(``make scan-shift`` passes on the eco netlist of release-1.1). Both revisions are delivered with
+the same set of views, so the top can take either one without other changes.
+
+From release 1.2 on, the base carries spare cells, and the eco revision is made from them in
+metal and vias alone: every cell of the base, fill included, stands in the same place with the
+same master in both revisions, and sign-off's frozen check holds that (``base_layers``). The
+masks that differ are the routing layers that ``make mask-diff`` finds different between the two
+GDS files. The spares that stay free after the ECO, by group and type, are listed by
+``make spare-report`` (``build/eco/spares.txt``), for a later change of metal alone.
 
 The eco revision draws more power on the workload than the base (153.2 against 149.7 mW in
 release 1.0, 152.5 against 149.1 mW in release 1.1). The ECO's own cells draw under 0.1 mW of it. The

@@ -904,10 +904,11 @@ queues and the bank input register.
 The general reserve covers the lanes, the crossbar, the sample buffer, the epoch unit and the
 register port. The part of the core west of the bank array is cut into tiles of 250 um, and a
 tile that holds at least 150 placed cells gets a group at its centre, unless that point lies
-within 20 um of a macro. On the placement of release 1.1 this gives 26 reserve groups, so the
-base carries 538 spare cells in 30 groups (96 at the arbiters), 1.2% of the 45,188 synthesized
-cells and 5,632 um2 (1.1% of the standard-cell area). Their inputs never switch, so they draw
-only leakage and the clock power of 60 flops and of the leaves that serve them.
+within 20 um of a macro. On the placement of run ``spare-trial`` (commit bda161d) this gives 27
+reserve groups, so the base carries 555 spare cells in 31 groups (96 at the arbiters), 1.2% of
+the 45,109 synthesized cells and 5,811 um2 (1.1% of the standard-cell area). Their inputs never
+switch, so they draw only leakage and the clock power of 62 flops and of the leaves that serve
+them.
 
 ``flow/eco.tcl`` makes the eco revision on the base's routed database. It proves the rule for
 grant[1] and maps the changed cone as above. For each bank it reads which loads of r0's buffer

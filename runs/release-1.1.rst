@@ -25,9 +25,13 @@ the lock is compared, then gave::
 
    SIGNOFF PASS sqm_array-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the record check finding the figures within 2% of ``runs/signoff.csv``. The same run on the eco
-database (``-D build=`` this run's build folder) was started after it and had not finished when
-this record was written, so it is not counted.
+with the record check finding the figures within 2% of ``runs/signoff.csv``. The same run on the
+eco database (``-D build=`` this run's build folder, from a checkout of 1c4be2c with the record of
+04c9890) was stopped unfinished the first time. Run again to its end later, it gave::
+
+   SIGNOFF PASS sqm_array-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+in 40 minutes at ``-j 5``, drc last.
 
 Since release 1.0 (commit 1f15fa6) every macro sits 1.27 um lower, with its top edge on the
 6.9 um gcell grid, and partial placement blockages cover the inner channels' west mouths. Every

@@ -1,0 +1,170 @@
+Run spare-trial: spare cells in the base and the metal-only eco revision
+========================================================================
+
+Commit bda161d, built stage by stage with ``make detail-route`` and the later targets in the
+working build folder (not a clean checkout), 8 threads. The commit adds spare cells to the base
+(``flow/spares.tcl``), the metal-only eco revision on them (``flow/eco.tcl``,
+``flow/eco_route.tcl``), the power grid with the 73 missing met4 to met5 vias, the lane's
+chain-free assertion and the per-pin macro access check. The RTL, the constraints and the outline
+are release 1.1's apart from that one assertion.
+
+Spares
+------
+
+``flow/spares.tcl`` ran after global placement and before the chains were stitched::
+
+    spares: arbiter group of bank 0 at 1506.7 615.5 um
+    spares: arbiter group of bank 1 at 1551.1 646.1 um
+    spares: arbiter group of bank 2 at 1541.7 710.8 um
+    spares: arbiter group of bank 3 at 1429.4 1431.5 um
+    spares: 555 cells in 31 groups
+    Stitched 8 chains of 1515, 1516, 1515, 1516, 1516, 1515, 1516, 1516 flops
+
+Four earlier starts were stopped before global route. The first had the arbiter group of a
+first mapping of the whole arbiter, which the review replaced (rows 16 and 17). The second left
+the spare flops' CLK open, since the script connected only pins of signal type and CLK is of
+clock type, and a trial of the ECO edit on its clock tree found the pointer flop on no leaf. The
+third skipped the spares in ``global_connect``, which leaves out dont_touch cells (ODB-0383), so
+they had no supply. The script now connects supplies before it sets dont_touch. The fourth was
+stopped to take in the power grid change and the assertion.
+
+Power grid
+----------
+
+PDN-0110 (no via at a met4 and met5 crossing) went from 73 in release 1.1 to 0 in this run's
+floorplan. The 73 met4 straps ended 0.1 um (42, south of bank 0) and 0.6 um (31, north of bank 2)
+inside a met5 strap, too short for a via4 with its enclosure (1.42 um). The SRAM grid's halo of
+2 um at the top and bottom edges had kept them short since the macros moved onto the gcell grid.
+The halo is now 0.5 um there, and each SRAM met4 signal pin keeps a 2 um keep-out while pdngen
+runs, so the straps in line with pins end as before (2.78 um from the nearest pin). The 73 straps
+now end with 2 and 5 vias instead of 1 and 4, and met4 to met5 vias went from 12,245 to 12,318.
+
+Global route
+------------
+
+The first global route overflowed, by 80 (met3 65, met1 9, met4 6), where release 1.1 had none::
+
+    met1            691337        164710           23.82%             1 /  0 /  9
+    met3            796564        164987           20.71%             2 /  0 / 65
+    met4            505175         44623            8.83%             0 /  1 /  6
+    Total          2873656        565783           19.69%             3 /  1 / 80
+
+Every overflowed gcell but four lies in x = 1,000 to 1,200 um, y = 400 to 900 um, the west
+mouth of the channel between the results and state macros, which every wire from the lanes to
+the crossbar and banks crosses. One reserve group stood in that mouth (at 1,123, 636 um). A
+trial with reserve groups kept out of any channel between two macros (29 groups, 521 cells)
+still overflowed by 65 in the same place, so that group is not the main cause.
+
+A third trial, on the same netlist and power grid with no spares at all, overflowed by 140 in
+its first global route (met3 69, met4 47, met1 14, met2 10), in the same mouth. The spares do not
+cause the overflow. What does is left open: the netlist of this commit has 79 cells fewer than
+release 1.1's (the assertion changed ABC's choices) and the met4 straps now end closer to the
+SRAM edges, and one global route of each does not tell them apart.
+
+.. list-table:: First global route overflow
+   :header-rows: 1
+
+   * - Build
+     - Spare cells
+     - met1
+     - met2
+     - met3
+     - met4
+     - Total
+   * - release 1.1 (1c4be2c)
+     - none
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - spare-trial (bda161d)
+     - 555 in 31 groups
+     - 9
+     - 0
+     - 65
+     - 6
+     - 80
+   * - bda161d, reserve groups kept out of channels
+     - 521 in 29 groups
+     - 9
+     - 1
+     - 52
+     - 3
+     - 65
+   * - bda161d, no spares
+     - none
+     - 14
+     - 10
+     - 69
+     - 47
+     - 140
+
+The global-route stage's repair took the slow corner from -1.410 ns to -0.352 ns against its
+0.3 ns margin in its first round and to -0.023 ns in its second (release 1.1: +0.011 and
++0.219), in lane 0's accumulators. Its repair of setup ran about twice as long as in release 1.1,
+since every incremental route went round the overflow. The detailed route started at 10:03.
+
+Run time
+--------
+
+Release 1.1's ``make signoff`` took 4 h 30 min. Its stages, from the file times and the
+router's own lines in its build folder:
+
+.. list-table:: Wall time of run ``release-1.1`` (8 threads in the flow, ECO at 8)
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Where the time went
+   * - Synthesis, floorplan
+     - 1.2
+     -
+   * - Placement
+     - 13.1
+     - global placement, scan, repair at both corners
+   * - Clock tree
+     - 2.0
+     -
+   * - Global route
+     - 13.4
+     - two rounds of repair on the routed estimate
+   * - Detailed route
+     - 59.7
+     - route 22.4; one antenna round (884 nets, 4,280 diodes) 30.6
+   * - Repair, func
+     - 2.2
+     - with the extraction of the routed layout
+   * - Repair, shift
+     - 80.5
+     - route of the changed nets 15.9; antenna rounds of 850, 155 and 44 diodes (91, 11 and
+       1 nets) 38.3, 9.2 and 2.2
+   * - Repair, settle
+     - 24.6
+     - route 4.9; antenna round (46 diodes) 3.3; slew round 1.9; with its extraction
+   * - Final views, extraction, GDS
+     - 3.2
+     -
+   * - Eco synthesis and layout
+     - 30.8
+     - the placement ECO, its slew and antenna rounds
+   * - Sign-off of the base, own checks
+     - 38
+     - beside the eco layout
+   * - Sign-off of the eco revision, views
+     - 39
+     - drc and mutants last
+   * - Total
+     - 270
+     -
+
+The detailed routes after each antenna round start again from 12,000 violations or so. The
+router's first pass counted 11,920, 2,680 and 419 violations after rounds of 850, 155 and 44
+diodes, 10 to 17 for each diode. A round of ``repair_antennas -ratio_margin 30`` on release
+1.1's routed database (60 nets over the rule) moved no existing cell and inserted 711 diodes,
+12 for each net, and the legalizer placed 216 of them. So the violations come from the diodes
+themselves: each lands in a free site between cells under routed met1 and takes its access
+through wires already there, which the router must rip up and reroute. The repair was not
+changed in this run; fewer diodes per net (a smaller margin, or diodes at the global route of
+the changed nets) are the next things to try, and the goal of 3 h 30 min for ``make signoff``
+stays open.

@@ -55,9 +55,8 @@ floorplan check on the base, `check-frozen-grid`, scan shift and clock insertion
 revision, and the views of both. Every detailed route in it ended with 0 violations, and no route
 stopped on DRT-1231. The first global route had no overflow on any layer. The run took 4 h 30 min.
 `signoff run --release` on the base database, from a checkout of 1c4be2c in which the lock is
-compared, gave SIGNOFF PASS (30 checks, the record within 2% of `runs/signoff.csv`). The same run
-on the eco database was started after it and had not finished when this was written, so the eco
-revision's release run is still open.
+compared, gave SIGNOFF PASS (30 checks, the record within 2% of `runs/signoff.csv`), and the same
+run on the eco database gave SIGNOFF PASS (31 checks).
 
 Changed since release 1.0: the macros sit 1.27 um lower, each top edge on the 6.9 um gcell grid,
 inside the same outline and with the same pins. Partial placement blockages keep the inner
@@ -69,7 +68,7 @@ moved off the line. The settle pass judges slew in a session of its own. `late_r
 sign-off's bench list. The RTL, the constraints, the outline, the pins and the power grid are
 release 1.0's.
 
-Open:
+Open in release 1.1:
 
 - The worst setup paths of both releases end in lane 0's and lane 1's lag accumulators, through an
   eight-bit ripple of full-adder carries. Release 1.1 closes at +0.187 ns without the settle pass's
@@ -78,24 +77,45 @@ Open:
   to the next release (`runs/release-1.1.rst`).
 - Sign-off's rtl check judges one compare point of the epoch unit (tree_carry[0]) on 20,000 random
   cycles rather than by proof, in both revisions.
-- One surviving mutant (lane 0's `chain_free` without its restart condition) moves state memory
-  reads within the latency that the interface leaves free, and release 1.1 has no proof or
-  assertion for it. On main an assertion of the lane's chain rule catches it
-  (`make chain-free-demo`), and the assertions that cover two others came in commit 58e5ccb
-  (`doc/verification.rst`).
-- The macro pin access check at global route reads the router's summary for each kind of macro
-  placement, which obstructions over the pins did not change, so it does not see blockage by
-  neighbours.
+- The eco revision is a placement ECO (20 cells added, 2 resized, 1 moved), so the two revisions
+  differ on the base layers, and the base has no spare cells for a later change.
+- PDN-0110: 73 crossings of met4 and met5 straps without a via (every met4 strap still reaches
+  met5).
+- `make signoff` took 4 h 30 min, most of it in detailed routes that start again from about
+  12,000 violations after each round of antenna diodes (`runs/spare-trial.rst` gives the times).
 
-After release 1.1, main adds the assertions for two surviving mutants (58e5ccb: assertions and one
-register that only an assertion reads), lets the repair recipe rerun a stopped pass four times
-instead of two and adds the congestion and cell-split scripts (8102218), and brings the run
-records and these documents. It also adds an assertion of the lane's chain rule, and
-`make chain-free-demo` and `make square-first-demo`, which run the bench on a mutated copy and
-pass only when it stops at the lane's or the epoch unit's assertion. Release 1.0 stays
-buildable: `git checkout 1f15fa6` in a fresh clone, then `make signoff ECO_THREADS=8`. The eco revision's design file now names its patched RTL by absolute
-path inside the build folder, so a sign-off run of another build folder (`-D build=`) reads that
-folder's RTL.
+## Main after release 1.1
+
+Main carries the changes for release 1.2, which has not been made yet:
+
+- Spare cells in the base (`flow/spares.tcl`, specification "Spare cells and the eco revision"):
+  a 24-cell group beside each bank arbiter, derived from the round-robin change mapped to the spare
+  types and holding twice each of its cells, and a 17-cell reserve group in each 250 um tile of
+  dense logic west of the bank array. Inputs are tied low by each group's conb_1, and the spare
+  flops are clocked on ungated leaves, reset by the core reset and stitched into the chains.
+- The eco revision in metal and vias alone (`flow/eco.tcl`, `flow/eco_route.tcl`). The base's
+  nor2b_4 keeps grant[1], a SAT proof in the script shows the patched grant[1] to be r1 &
+  ~grant[0], and grant[0] and the pointer are mapped to spares within 100 um of the arbiter. The
+  eco sign-off keeps `base_layers` frozen. A route that stops on DRT-1231 runs again from its saved
+  database. `make mask-diff` lists the GDS layers that differ between the revisions and
+  `make spare-report` the spares left.
+- The power grid gets the 73 missing met4 to met5 vias (PDN-0110 73 to 0).
+- The macro pin access check judges every SRAM pin at its placed macro against what lies over and
+  around it, and fails naming a pin under an obstruction (`make route-check-demo`); the router's
+  own summary had not changed under such a cover.
+- An assertion of the lane's chain rule covers the `chain_free` mutant, and `make chain-free-demo`
+  and `make square-first-demo` show it and the epoch unit's assertion of 58e5ccb stopping a
+  mutated copy (`doc/verification.rst`).
+- Review rows 14 to 24 (`doc/design_review.rst`) hold the review of the spare plan and the
+  metal-only change.
+
+Run `spare-trial` (`runs/spare-trial.rst`) built main at bda161d stage by stage in a working build
+folder. Its first global route overflowed by 80, at the west mouth of the channel between the
+results and state macros; a build of the same commit without spares overflowed by 140 there, so
+the spares are not the cause, and the cause is open.
+
+Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh clone, then
+`make signoff ECO_THREADS=8`; release 1.1 the same way with `git checkout 1c4be2c`.
 
 ## Views
 
