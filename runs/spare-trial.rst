@@ -57,9 +57,12 @@ still overflowed by 65 in the same place, so that group is not the main cause.
 
 A third trial, on the same netlist and power grid with no spares at all, overflowed by 140 in
 its first global route (met3 69, met4 47, met1 14, met2 10), in the same mouth. The spares do not
-cause the overflow. What does is left open: the netlist of this commit has 79 cells fewer than
-release 1.1's (the assertion changed ABC's choices) and the met4 straps now end closer to the
-SRAM edges, and one global route of each does not tell them apart.
+cause the overflow. A fourth, with no spares and release 1.1's power grid, gave the same global
+route to the last figure (140), so the new met4 strap ends do not cause it either. What is left
+is the netlist: synthesis of this commit gives 45,109 cells against release 1.1's 45,188, since
+the assertions changed ABC's choices in the lanes, and the placement that follows fills the
+channel mouth differently. Release 1.1's global route had no overflow there with no blockage
+over that mouth, so its margin was small.
 
 .. list-table:: First global route overflow
    :header-rows: 1
@@ -93,6 +96,13 @@ SRAM edges, and one global route of each does not tell them apart.
      - 3
      - 65
    * - bda161d, no spares
+     - none
+     - 14
+     - 10
+     - 69
+     - 47
+     - 140
+   * - bda161d, no spares, release 1.1's power grid
      - none
      - 14
      - 10
