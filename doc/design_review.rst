@@ -164,7 +164,8 @@ that last changed this file.
      - None needed in the layout: the ECO reads the base synthesized database, where the buf_4 and
        its loads still stand, by cell and pin name, as release 1.1 did. The plan now says so
      - ``flow/eco.tcl`` on the base with spares (split reported per bank)
-     - open
+     - passes on run ``spare-trial``: the edit split r0's tree in every bank (grant[0] on 3, 4, 9
+       and 3 pins)
    * - 15
      - Spare plan: release 1.1's edit needed five buffers and two upsized queue flops for r0's slew
        (1.65 ns at ss in bank 2), and a metal-only change can neither add nor resize a cell
@@ -173,7 +174,10 @@ that last changed this file.
        new gate input is one small load, and a slew miss takes a spare buffer. The run fails on a
        slew miss that spares cannot mend, and the base is then given spares for it
      - the ECO's own slew check on its extraction; sign-off slew on the eco layout
-     - open
+     - open: on ``spare-trial``'s routed base, before its repair, lane 0's bank 3 queue flop
+       (sdfrtp_1) drove r0 with 2.49 ns of slew at ss, and the path through the new a21boi_2 read
+       -0.005 ns, so the script stopped there (a copy that reports the path and goes on served for the
+       rest of the trial). The ECO has yet to run on a repaired base
    * - 16
      - Spare plan: mapping the whole patched arbiter replaces the nor2b_4 on grant[1] (2 to 7
        loads, one of them in lane 1's queue) by a spare of drive 2, and reroutes all of grant[1]
@@ -182,7 +186,8 @@ that last changed this file.
        grant[1] = r1 & ~grant[0] on the patched arbiter for every pointer value (Yosys SAT) and maps
        only grant[0] and the pointer: one inv_2, a21boi_2, mux2_2 and sdfrtp_1 a bank
      - the proof in ``flow/eco.tcl``, which fails on the wrong rule r0 & ~grant[0]
-     - open
+     - passes on ``spare-trial``: the proof holds, and in a separate Yosys run it failed on the
+       wrong rule with a counterexample
    * - 17
      - Spare plan: the group follows one ABC mapping; another tool version or lane count can need
        a type that the group holds once, which would then come from a group far away
@@ -190,7 +195,8 @@ that last changed this file.
      - The ECO takes a spare only within 100 um of its arbiter and stops otherwise. The group holds
        twice every type of the mapping at two lanes; the edit stops at any other lane count
      - ``flow/eco.tcl`` on the base with spares
-     - open
+     - passes on ``spare-trial``: the four cells of each bank came from its own group, 4.1 to
+       18.2 um from the arbiter
    * - 18
      - Spare plan: after DRT-1231 in the ECO route the retry has the same cell, pin and gcell grid,
        so it stops again, and no cell may move
@@ -205,7 +211,7 @@ that last changed this file.
      - The ECO clears dont_touch on each object it edits and sets it again on tie nets and
        unused spares
      - ``flow/eco.tcl`` on the base with spares
-     - open
+     - passes on ``spare-trial``: the edit ran with the flags cleared and set again
    * - 20
      - Spare plan: a changed net that breaks the antenna rule cannot take a new diode (a long
        grant[0] or r0 wire on met4)
@@ -219,13 +225,14 @@ that last changed this file.
      - medium
      - Sign-off's equivalence matches registers by function as well as by name; the run decides
      - sign-off equiv of the eco revision
-     - open
+     - passes on a trial edit of an earlier start of ``spare-trial`` (sign-off equiv, 6 of 6
+       items, the pointer under the spare's name); not yet on a routed eco layout
    * - 22
      - Spare plan: a group's position is undefined when no cell of its arbiter is found by name
      - low
      - ``flow/spares.tcl`` stops when an arbiter has no cells, and prints each group's position
      - placement log of every run
-     - open
+     - passes: ``spare-trial``'s placement log gives the four arbiter groups' positions
    * - 23
      - Spare plan: spare flops in tiles whose flops are all gated need a free leaf and region of
        their own, which the power figure of 60 flops leaves out

@@ -250,6 +250,19 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.027
      - 0
      - 0 router violations in every detailed route
+   * - ``spare-trial``: spare cells, the 73 power-grid vias and the chain assertion, built stage
+       by stage in a working build folder; ECO edit on its routed base
+     - bda161d
+     - detailed route (global-route figures); the ECO edit stopped on setup through a new gate
+       before the base's repair
+     - 45,109
+     - 56,695 (555 spares)
+     - 49.4%
+     - -0.028
+     - -0.05
+     - +0.048
+     - 80
+     - 0 router violations
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -258,7 +271,8 @@ reg_clk in shift, which bd8586c fixed.
 Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``first-route.rst``, ``second-route.rst``, ``third-route.rst``, ``fourth-route.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
-``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``. Pictures:
+``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
+``spare-trial.rst``. Pictures:
 ``placement.png``, of the second placement, ``layout.png``, of the routed ``release-1.1``, and
 ``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
 two releases.

@@ -62,7 +62,10 @@ route to the last figure (140), so the new met4 strap ends do not cause it eithe
 is the netlist: synthesis of this commit gives 45,109 cells against release 1.1's 45,188, since
 the assertions changed ABC's choices in the lanes, and the placement that follows fills the
 channel mouth differently. Release 1.1's global route had no overflow there with no blockage
-over that mouth, so its margin was small.
+over that mouth, so its margin was small. A soft blockage at 25% over that mouth (200 um wide,
+as the inner channels of the bank array have) made it worse: 227 overflows, now in the channel
+between bank rows 1 and 2 (x = 1,700 to 2,400 um, y = 1,000 to 1,200 um). That trial is not
+kept.
 
 .. list-table:: First global route overflow
    :header-rows: 1
@@ -109,6 +112,13 @@ over that mouth, so its margin was small.
      - 69
      - 47
      - 140
+   * - bda161d, blockage over the mouth
+     - 555 in 31 groups
+     - 56
+     - 6
+     - 120
+     - 45
+     - 227
 
 The global-route stage's repair took the slow corner from -1.410 ns to -0.352 ns against its
 0.3 ns margin in its first round and to -0.023 ns in its second (release 1.1: +0.011 and
@@ -178,3 +188,47 @@ through wires already there, which the router must rip up and reroute. The repai
 changed in this run; fewer diodes per net (a smaller margin, or diodes at the global route of
 the changed nets) are the next things to try, and the goal of 3 h 30 min for ``make signoff``
 stays open.
+
+Detailed route
+--------------
+
+The detailed route ran from 10:03 to 11:11 (68 minutes, 59.7 in release 1.1) and ended at 0
+violations. Its first route left 866 nets over the antenna rule, which took 4,031 diodes, and
+the route after them went through 22 iterations before it reached 0 (13 in release 1.1). The
+placed cells of the routed base, by ``scripts/cell_split.tcl``::
+
+    synthesized logic          40595
+    repair buffers              9239
+    antenna diodes              4031
+    clock tree                  1509
+    scan enable tree             661
+    spare cells                  555
+    port buffers                 105
+    placed cells               56695
+
+The clock tree has 181 cells more than release 1.1's (1,328), part of it for the spare flops,
+which the tree builder took as ungated sinks. How many serve only spares was not counted.
+
+ECO edit on the routed base
+---------------------------
+
+The ECO ran on the routed base before its repair (``routed.odb`` and its extraction), as a trial
+of the edit and the route of a metal-only change::
+
+    eco: grant[1] = r1 & ~grant[0] proved for every pointer value
+    eco: patched arbiter maps to 4 cells: inv_2 a21boi_2 mux2_2 dfrtp_1
+    bank 0: r0 from dump_valid\[0\], grant0 drives 3 pins, grant1 3 pins
+    bank 1: r0 from dump_valid\[1\], grant0 drives 4 pins, grant1 5 pins
+    bank 2: r0 from dump_valid\[2\], grant0 drives 9 pins, grant1 2 pins
+    bank 3: r0 from dump_valid\[3\], grant0 drives 3 pins, grant1 4 pins
+    paths through the changed cells: setup -0.005 ns at slow, hold 0.261 ns at fast
+
+Each bank's four cells came from its own group, 4.1 to 18.2 um from the arbiter gate. The script
+stopped on the setup figure. Its worst path starts at lane 0's bank 3 queue flop, an sdfrtp_1
+whose Q drives seven loads and 0.19 pF with 2.49 ns of slew at ss in this unrepaired base, and
+runs through the new a21boi_2 and the base's nor2b_4 into a dump-wait counter of the crossbar.
+The base's repair passes size such drivers, so the figure says little about the repaired base,
+but it shows where the change is weakest: the ECO cannot resize the queue flop as release 1.1's
+ECO did, and a spare buffer in front of the new gates is the remedy it has. A copy of the script
+that reports the path and goes on was used for the rest of the trial, and its route of the 37
+changed nets had not ended when this record was written.

@@ -110,9 +110,16 @@ Main carries the changes for release 1.2, which has not been made yet:
   metal-only change.
 
 Run `spare-trial` (`runs/spare-trial.rst`) built main at bda161d stage by stage in a working build
-folder. Its first global route overflowed by 80, at the west mouth of the channel between the
-results and state macros; a build of the same commit without spares overflowed by 140 there, so
-the spares are not the cause, and the cause is open.
+folder. CI (`.ci/run` in a clean clone) passed at bda161d in 32 minutes. The trial's first global
+route overflowed by 80, at the west mouth of the channel between the results and state macros.
+Builds of the same commit without spares (140), and without spares on release 1.1's power grid
+(140), overflowed there as well, so the cause is the placement of this commit's netlist, whose
+synthesis the assertions changed (45,109 cells against 45,188), and it is open. The detailed route
+still ended at 0 violations. The ECO edit ran on the trial's routed base before its repair: it
+mapped each bank's change to four spares of its own group and proved the rule for grant[1], and it
+stopped on setup through the new gate in bank 3 (-0.005 ns at ss), where lane 0's queue flop drove
+r0 with 2.49 ns of slew before the base's repair. The base has not reached sign-off, and the eco
+revision has not been routed to the end of its checks in this session.
 
 Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh clone, then
 `make signoff ECO_THREADS=8`; release 1.1 the same way with `git checkout 1c4be2c`.
