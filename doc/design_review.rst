@@ -177,7 +177,9 @@ that last changed this file.
      - open: on ``spare-trial``'s routed base, before its repair, lane 0's bank 3 queue flop
        (sdfrtp_1) drove r0 with 2.49 ns of slew at ss, and the path through the new a21boi_2 read
        -0.005 ns, so the script stopped there (a copy that reports the path and goes on served for the
-       rest of the trial). The ECO has yet to run on a repaired base
+       rest of the trial). After the route, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns,
+       and the slew check stopped the trial: the step that puts a spare buf_8 on such a net is not
+       yet written
    * - 16
      - Spare plan: mapping the whole patched arbiter replaces the nor2b_4 on grant[1] (2 to 7
        loads, one of them in lane 1's queue) by a spare of drive 2, and reroutes all of grant[1]
@@ -203,7 +205,7 @@ that last changed this file.
      - medium
      - On a retry, a spare that the edit took and whose pin had no access point hands its
        connections to the next free spare of its type and is tied off again
-     - not yet met in a run
+     - not yet met in a run (the trial's ECO route ended without a stop)
      - open
    * - 19
      - Spare plan: the spares and tie nets are dont_touch, which forbids the ECO's own pin moves
@@ -218,7 +220,8 @@ that last changed this file.
      - medium
      - Two diode_2 in each arbiter group, tied low. A new violator takes the nearest free one
      - the ECO's antenna check; sign-off antenna on the eco layout
-     - open
+     - passes on ``spare-trial``'s ECO route: bank 2's new grant[0] broke the rule, took
+       ``spare_arbiter2_diode_2_1``, and the next check found no new violator
    * - 21
      - Spare plan: the pointer register keeps the spare flop's name, so a check that matches
        registers by name finds no partner for it

@@ -230,5 +230,44 @@ runs through the new a21boi_2 and the base's nor2b_4 into a dump-wait counter of
 The base's repair passes size such drivers, so the figure says little about the repaired base,
 but it shows where the change is weakest: the ECO cannot resize the queue flop as release 1.1's
 ECO did, and a spare buffer in front of the new gates is the remedy it has. A copy of the script
-that reports the path and goes on was used for the rest of the trial, and its route of the 37
-changed nets had not ended when this record was written.
+that reports the path and goes on was used for the rest of the trial (4 threads, beside the
+base's repair at 8)::
+
+    detailed route: no violations left (.../eco_drc.rpt)
+    antenna round 0: 1 nets break the rule where the base did not
+    antenna: spare_arbiter2_diode_2_1 on u_crossbar/gen_bank\[2\].u_arbiter/grant\[0\] for u_crossbar/place17766/A
+    antenna round 1: 0 nets break the rule where the base did not
+    eco slew: 27 pins of changed nets over 0.75 ns at slow
+
+The route of the 37 changed nets took 63 minutes, most of it in single-threaded iterations over
+the last 86 to 2 violations (its first iteration counted 1,113), and ended at 0 without a
+DRT-1231 stop. A spare diode mended the one new antenna violation, and its route took 4 minutes.
+The slew check then stopped the script:
+
+.. list-table:: Changed nets over 0.75 ns at ss
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Slew (ns)
+     - Pins
+   * - bank 2's grant[0]
+     - spare a21boi_2
+     - 4.21
+     - 10, lane 0's bank 2 queue among them
+   * - bank 3's r0
+     - lane 0's queue flop (sdfrtp_1)
+     - 3.47
+     - 8
+   * - bank 2's r0
+     - lane 0's queue flop
+     - 0.90 to 0.91
+     - 9
+
+In the base, grant[0]'s loads hung on r0's buffer tree. Split off, they now hang on one spare
+gate of drive 2, which drives the wire back to lane 0's queue. The plan gives such a net a spare
+buffer, and the arbiter groups hold two buf_8 each, but ``flow/eco_route.tcl`` only checks slew
+and does not yet insert them. That step, a spare buf_8 after the new grant[0] gate and in front
+of the new r0 loads, is the next change to the ECO, to be run on a repaired base. The masks
+that differ, the frozen check and the ECO budget were not reached.
+

@@ -115,11 +115,14 @@ route overflowed by 80, at the west mouth of the channel between the results and
 Builds of the same commit without spares (140), and without spares on release 1.1's power grid
 (140), overflowed there as well, so the cause is the placement of this commit's netlist, whose
 synthesis the assertions changed (45,109 cells against 45,188), and it is open. The detailed route
-still ended at 0 violations. The ECO edit ran on the trial's routed base before its repair: it
-mapped each bank's change to four spares of its own group and proved the rule for grant[1], and it
-stopped on setup through the new gate in bank 3 (-0.005 ns at ss), where lane 0's queue flop drove
-r0 with 2.49 ns of slew before the base's repair. The base has not reached sign-off, and the eco
-revision has not been routed to the end of its checks in this session.
+still ended at 0 violations. The ECO ran on the trial's routed base before its repair: it mapped
+each bank's change to four spares of its own group, proved the rule for grant[1], routed the 37
+changed nets to 0 violations and mended one new antenna violation with a spare diode. It then
+stopped on slew: bank 2's new grant[0], split off r0's buffer tree onto one spare a21boi_2, read
+4.21 ns at ss, and the step that would put a spare buf_8 on it is not written yet. Setup through
+the new gates read -0.005 ns behind an unrepaired queue flop. The base with spares has not
+reached sign-off, and the eco revision's frozen check, equivalence on a routed layout, budget
+and mask list have not been run.
 
 Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh clone, then
 `make signoff ECO_THREADS=8`; release 1.1 the same way with `git checkout 1c4be2c`.
