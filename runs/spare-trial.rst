@@ -271,3 +271,20 @@ and does not yet insert them. That step, a spare buf_8 after the new grant[0] ga
 of the new r0 loads, is the next change to the ECO, to be run on a repaired base. The masks
 that differ, the frozen check and the ECO budget were not reached.
 
+
+Repair
+------
+
+The base's repair passes ran beside the ECO and the global-route trials and were stopped
+unfinished at the end of the session. The func pass touched 2,377 nets (1,977 in release 1.1) and left their
+route to the shift pass. The shift pass routed them in 34 minutes (15.9 in release 1.1, with
+the machine shared three ways here), left 123 nets over the antenna rule, and its first antenna
+round inserted 918 diodes (850 in release 1.1). So the base with spares has neither a repaired
+layout nor sign-off figures, and its setup, hold (release 1.1: +0.027 ns), clock insertion,
+slew, IR drop and power are not measured.
+
+Not run or not finished in this trial: the base's repair, final views and sign-off; the ECO on a
+repaired base; the eco revision's frozen check, routed equivalence, budget, scan shift and clock
+insertion; ``make mask-diff`` and ``make spare-report`` on a pair of final layouts; the count of
+clock cells that serve only spare flops (review row 23); a DRT-1231 stop in the ECO route
+(review row 18).

@@ -122,7 +122,8 @@ stopped on slew: bank 2's new grant[0], split off r0's buffer tree onto one spar
 4.21 ns at ss, and the step that would put a spare buf_8 on it is not written yet. Setup through
 the new gates read -0.005 ns behind an unrepaired queue flop. The base with spares has not
 reached sign-off, and the eco revision's frozen check, equivalence on a routed layout, budget
-and mask list have not been run.
+and mask list have not been run. At this commit `make signoff` is therefore expected to stop in
+the eco layout on that slew check; the signed-off state is release 1.1.
 
 Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh clone, then
 `make signoff ECO_THREADS=8`; release 1.1 the same way with `git checkout 1c4be2c`.
