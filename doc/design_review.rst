@@ -178,8 +178,9 @@ that last changed this file.
        (sdfrtp_1) drove r0 with 2.49 ns of slew at ss, and the path through the new a21boi_2 read
        -0.005 ns, so the script stopped there (a copy that reports the path and goes on served for the
        rest of the trial). After the route, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns,
-       and the slew check stopped the trial: the step that puts a spare buf_8 on such a net is not
-       yet written
+       and the slew check stopped the trial. The ECO now gives such nets a spare buf_8 before the
+       route; run again to the route, it buffered six nets and setup through the changed cells
+       rose to +1.673 ns. Not yet routed
    * - 16
      - Spare plan: mapping the whole patched arbiter replaces the nor2b_4 on grant[1] (2 to 7
        loads, one of them in lane 1's queue) by a spare of drive 2, and reroutes all of grant[1]

@@ -916,8 +916,9 @@ tree were grant[0]'s from the base synthesized database (where the arbiter's buf
 moves them to a new grant[0] net, takes for each mapped cell the nearest free spare of its type
 within 100 um of the arbiter, and moves pins between nets. The new gates take r0 from the copy in
 r0's tree whose driver is nearest the arbiter. Hold misses through the changed cells get a spare
-delay cell. A changed net over the slew limit is to get a spare buf_8 of its group; the script
-does not place it yet and stops on such a net. Only the changed nets lose their wires, and the router
+delay cell. A changed net over 0.5 ns of slew at ss on the placement estimate gets a spare buf_8
+within 100 um of its driver, between the driver and all its loads, and after the route a changed
+net over the constraints' 0.75 ns stops the script. Only the changed nets lose their wires, and the router
 connects them again (``flow/eco_route.tcl``). A route that stops on a pin without an access point
 (DRT-1231) runs again from the database written before it. If the pin belongs to a spare that the
 edit took, the next free spare of its type takes over its connections, since no cell may move. A

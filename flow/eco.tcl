@@ -377,6 +377,61 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
+# Slew of the changed nets on this estimate, against a tighter limit than
+# the constraints' 0.75 ns since the route adds to it. A net over it gets a
+# spare buf_8 within 100 um of its driver, between the driver and every load.
+# In spare-trial, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns at ss
+# once routed.
+set estimate_slew_limit 0.5
+set_max_transition $estimate_slew_limit [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators -corner slow
+set report [utl::redirectStringEnd]
+set_max_transition 0.75 [current_design]
+set slow_nets [dict create]
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
+    set slash [string last / $pin]
+    set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || ![dict exists $changed_nets [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    if {![dict exists $slow_nets [$net getName]] || $slew > [dict get $slow_nets [$net getName]]} {
+        dict set slow_nets [$net getName] $slew
+    }
+}
+dict for {name slew} $slow_nets {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        puts [format "slew: %s %.2f ns, no cell drives it" $name $slew]
+        continue
+    }
+    lassign [$driver getLocation] x y
+    if {[catch {take_spare sky130_fd_sc_hd__buf_8 $x $y} buffer]} {
+        puts [format "slew: %s %.2f ns, %s" $name $slew $buffer]
+        continue
+    }
+    set output [new_net [$buffer getName]_out]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm X] $output
+    foreach iterm $loads { move_pin $iterm $output }
+    lappend eco_cells $buffer
+    est::estimate_parasitic_net [get_nets $name]
+    est::estimate_parasitic_net [get_nets [$output getName]]
+    puts [format "slew: %s %.2f ns on the estimate, spare %s drives its %d loads" $name $slew \
+        [$buffer getName] [llength $loads]]
+}
+
+set eco_pins {}
+foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+            lappend eco_pins [get_pins [pin_name $iterm]]
+        }
+    }
+}
 set setup_slack [worst_slack_through $eco_pins slow max]
 set hold_slack [worst_slack_through $eco_pins fast min]
 puts [format "paths through the changed cells: setup %.3f ns at slow, hold %.3f ns at fast" $setup_slack $hold_slack]

@@ -265,11 +265,23 @@ The slew check then stopped the script:
      - 9
 
 In the base, grant[0]'s loads hung on r0's buffer tree. Split off, they now hang on one spare
-gate of drive 2, which drives the wire back to lane 0's queue. The plan gives such a net a spare
-buffer, and the arbiter groups hold two buf_8 each, but ``flow/eco_route.tcl`` only checks slew
-and does not yet insert them. That step, a spare buf_8 after the new grant[0] gate and in front
-of the new r0 loads, is the next change to the ECO, to be run on a repaired base. The masks
-that differ, the frozen check and the ECO budget were not reached.
+gate of drive 2, which drives the wire back to lane 0's queue. The arbiter groups hold two buf_8
+each for such a net, and ``flow/eco.tcl`` now puts one in after the edit: a changed net over
+0.5 ns at ss on the placement estimate gets the nearest free spare buf_8 within 100 um of its
+driver, which then drives all its loads. Run again on the same routed base, up to the route::
+
+    slew: u_crossbar/gen_bank\[2\].u_arbiter/grant\[0\] 2.61 ns on the estimate, spare spare_arbiter2_buf_8_1 drives its 8 loads
+    slew: dump_valid\[3\] 2.49 ns on the estimate, spare spare_arbiter3_buf_8_1 drives its 7 loads
+    slew: dump_valid\[2\] 0.72 ns, eco: no free spare sky130_fd_sc_hd__buf_8 within 100 um of 1580.1 1292.0 um
+    slew: dump_valid\[5\] 0.61 ns on the estimate, spare spare_arbiter2_buf_8_0 drives its 8 loads
+    slew: u_crossbar/gen_bank\[1\].u_arbiter/grant\[0\] 0.54 ns on the estimate, spare spare_arbiter1_buf_8_1 drives its 3 loads
+    slew: net17806 0.51 ns on the estimate, spare spare_arbiter1_buf_8_0 drives its 12 loads
+    paths through the changed cells: setup 1.673 ns at slow, hold 0.115 ns at fast
+
+Setup through the changed cells went from -0.005 to +1.673 ns. The edit now takes 21 spares and
+changes 42 nets. The route and the checks after it have not been run with this step, and bank
+2's r0 (0.72 ns on the estimate, 0.91 ns routed) has no spare buf_8 within 100 um of its
+driver. The masks that differ, the frozen check and the ECO budget were not reached.
 
 
 Repair

@@ -119,11 +119,11 @@ still ended at 0 violations. The ECO ran on the trial's routed base before its r
 each bank's change to four spares of its own group, proved the rule for grant[1], routed the 37
 changed nets to 0 violations and mended one new antenna violation with a spare diode. It then
 stopped on slew: bank 2's new grant[0], split off r0's buffer tree onto one spare a21boi_2, read
-4.21 ns at ss, and the step that would put a spare buf_8 on it is not written yet. Setup through
-the new gates read -0.005 ns behind an unrepaired queue flop. The base with spares has not
-reached sign-off, and the eco revision's frozen check, equivalence on a routed layout, budget
-and mask list have not been run. At this commit `make signoff` is therefore expected to stop in
-the eco layout on that slew check; the signed-off state is release 1.1.
+4.21 ns at ss. The ECO now puts a spare buf_8 on each changed net over 0.5 ns on the placement
+estimate; on the same base this took setup through the changed cells from -0.005 to +1.673 ns,
+but it has not been routed. The base with spares has not reached sign-off, and the eco
+revision's frozen check, equivalence on a routed layout, budget and mask list have not been run.
+The signed-off state is release 1.1.
 
 Release 1.0 stays buildable: `git checkout 1f15fa6` in a fresh clone, then
 `make signoff ECO_THREADS=8`; release 1.1 the same way with `git checkout 1c4be2c`.
