@@ -110,7 +110,8 @@ Main carries the changes for release 1.2, which has not been made yet:
   metal-only change.
 
 Run `spare-trial` (`runs/spare-trial.rst`) built main at bda161d stage by stage in a working build
-folder. CI (`.ci/run` in a clean clone) passed at bda161d in 32 minutes. The trial's first global
+folder. CI (`.ci/run` in a clean clone) passed at bda161d in 32 minutes; the commits after it
+change documents, run records and `flow/eco.tcl`, which CI does not run. The trial's first global
 route overflowed by 80, at the west mouth of the channel between the results and state macros.
 Builds of the same commit without spares (140), and without spares on release 1.1's power grid
 (140), overflowed there as well, so the cause is the placement of this commit's netlist, whose
