@@ -279,7 +279,9 @@ driver, which then drives all its loads. Run again on the same routed base, up t
     paths through the changed cells: setup 1.673 ns at slow, hold 0.115 ns at fast
 
 Setup through the changed cells went from -0.005 to +1.673 ns. The edit now takes 21 spares and
-changes 42 nets. The route and the checks after it have not been run with this step, and bank
+changes 42 nets. A run of the whole script with this step was stopped at the end of the session
+after 30 minutes in its route, so the route and the checks after it have not been run with it,
+and bank
 2's r0 (0.72 ns on the estimate, 0.91 ns routed) has no spare buf_8 within 100 um of its
 driver. The masks that differ, the frozen check and the ECO budget were not reached.
 
