@@ -249,9 +249,9 @@ order follows the pointer from pass to pass. At two lanes with every slot active
 clocks at each queue in each pass and lane 1 waits 16.
 
 The lag sums let the host see the whole correlation shape of a slot, all 64 lags, beside the fits.
-The buffer of epoch n holds its final sums from the time its results half becomes valid until the
-first segment of epoch n + 2 starts to overwrite it, so the host reads them while epoch n + 1 runs,
-with RESULTS_STATUS read before and after as for a record. A lag read is served in a clock in which
+The buffer of epoch n holds its final sums while its results half is valid with epoch n, from
+RESULTS_READY until the change to epoch n + 2, whose first dumps overwrite it. The host reads them
+while epoch n + 1 runs, with RESULTS_STATUS read before and after as for a record. A lag read is served in a clock in which
 neither a dump nor the epoch unit uses the bank's read port; it takes a few clocks longer than a
 register read.
 
@@ -266,7 +266,10 @@ first results carry the partial flag. Carrier rate writes are accepted at any ti
 At each RESULTS_READY the host reads RESULTS_STATUS, reads the records of the valid half, and reads
 RESULTS_STATUS again. A record belongs to the epoch in its header. If the half's valid bit was clear
 at either read, or its epoch changed, the record may mix two epochs and must be read again from
-the other half or dropped.
+the other half or dropped. Half ``n mod 2`` is valid with epoch n from RESULTS_READY for epoch n until
+the change to epoch n + 2, which clears its valid bit before any dump of epoch n + 2. RESULTS_READY
+comes within 14 x 320 clocks of window clock 0 of the first window of epoch n + 1, so with 16-segment
+epochs at the nominal sample rate the records and lag sums stay valid for at least 640 clocks.
 
 Collisions and their outcomes
 -----------------------------
@@ -295,8 +298,9 @@ Collisions and their outcomes
    * - Dumps, epoch unit and host lag reads on one bank's read port
      - Fixed priority: dumps, then epoch unit, then host
    * - Host lag read of a buffer that a new epoch is overwriting
-     - Returns the word as it stands (a partial sum of the new epoch); RESULTS_STATUS shows the half
-       of that epoch no longer valid, or with another epoch, when read after
+     - Returns the word as it stands (a partial sum of the new epoch); the change to the new epoch
+       has cleared the half's valid bit, so RESULTS_STATUS read after shows the half not valid, or
+       valid with another epoch
    * - Strobe with sample 0 of a segment
      - That segment starts the new epoch, k = 0
    * - Strobe with the 64th sample of a segment

@@ -483,9 +483,15 @@ measurement and use keeps every pass of an epoch on one rate, which the model ca
 Results half
 ~~~~~~~~~~~~
 
-Before its first write to half h the epoch unit clears that half's valid bit. After the last record
-it sets the valid bit, stores epoch n beside it, and raises RESULTS_READY. An epoch with no active
-slot writes nothing and changes neither the valid bit nor the status. A record of a slot that was
+The records of epoch n go to half ``h = n mod 2`` while epoch n + 1 runs. After the last record the
+epoch unit sets the half's valid bit, stores n beside it, and raises RESULTS_READY. The change to
+epoch n + 2 clears the valid bit, because that epoch's first dumps overwrite bank buffer h, and the
+bit stays clear until the records of epoch n + 2 are written. The records and lag sums of epoch n
+are therefore valid from RESULTS_READY until the change to epoch n + 2. RESULTS_READY comes within
+14 x 320 clocks of window clock 0 of the first window of epoch n + 1, so at the nominal sample rate
+the host has at least 640 clocks when epoch n + 1 is 16 segments long, and about 1,700 at four
+lanes with every slot active. An epoch with no active slot writes no record and raises no
+RESULTS_READY, so its half stays clear from the change that started it. A record of a slot that was
 not active keeps its old contents, with its old epoch number.
 
 .. list-table:: Result record (results memory word ``128 h + 8 slot + i``)

@@ -308,12 +308,10 @@ module epoch_unit #(
                 end
                 PHASE_WAIT: begin
                     if (window_clock == 8'd128) begin
-                        if (first_active[4]) begin
+                        if (first_active[4])
                             phase <= PHASE_PROCESS;
-                            half_valid[parity] <= 1'b0;
-                        end else begin
+                        else
                             phase <= PHASE_IDLE;
-                        end
                     end
                 end
                 default: begin
@@ -328,6 +326,11 @@ module epoch_unit #(
                     end
                 end
             endcase
+
+            // The new epoch's first dumps overwrite the bank buffer of its
+            // parity, so that half stops being valid at the change.
+            if (epoch_start)
+                half_valid[~closed_epoch[0]] <= 1'b0;
         end
     end
 
