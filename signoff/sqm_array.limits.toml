@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# ceiling: twice the planned 38,000 placed cells
-cells = 76000
+# planned size: about 38,000 placed cells
+cells = 38000
 
 # corners: the kit's ss_100C_1v60 (setup), tt_025C_1v80 and ff_n40C_1v95 (hold)
 
