@@ -387,6 +387,7 @@ report_check_types -max_slew -violators -corner slow
 set report [utl::redirectStringEnd]
 set_max_transition 0.75 [current_design]
 set slow_nets [dict create]
+set slew_sources [dict create]
 foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
     set slash [string last / $pin]
@@ -416,6 +417,7 @@ dict for {name slew} $slow_nets {
     move_pin [$buffer findITerm X] $output
     foreach iterm $loads { move_pin $iterm $output }
     lappend eco_cells $buffer
+    dict set slew_sources [$output getName] $name
     est::estimate_parasitic_net [get_nets $name]
     est::estimate_parasitic_net [get_nets [$output getName]]
     puts [format "slew: %s %.2f ns on the estimate, spare %s drives its %d loads" $name $slew \

@@ -222,11 +222,29 @@ for {set round 0} {1} {incr round} {
         set pin [lindex $pins 0]
         set slash [string last / $pin]
         set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
-        lassign [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getAvgXY] found x y
+        set gate [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        lassign [$gate getAvgXY] found x y
         # A diode protects the gate only on the gate's own piece of wire
-        set diode [take_spare sky130_fd_sc_hd__diode_2 $x $y 14]
-        move_pin [$diode findITerm DIODE] $net
-        puts "antenna: [$diode getName] on $name for $pin"
+        if {![catch {take_spare sky130_fd_sc_hd__diode_2 $x $y 14} diode]} {
+            move_pin [$diode findITerm DIODE] $net
+            puts "antenna: [$diode getName] on $name for $pin"
+            continue
+        }
+
+        # Far from the arbiter groups there is no spare diode. A slew buffer's
+        # output then hands the gate, and the diodes within reach of it, back to
+        # the buffer's input net, which drove them in the base.
+        if {![dict exists $slew_sources $name]} { error "eco: $diode" }
+        set source [$block findNet [dict get $slew_sources $name]]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $gate} {
+                if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+                lassign [$iterm getAvgXY] found diode_x diode_y
+                if {abs($diode_x - $x) + abs($diode_y - $y) > 14} continue
+            }
+            move_pin $iterm $source
+            puts "antenna: [pin_name $iterm] back on [$source getName], no spare diode within 14 um"
+        }
     }
     route_changed_nets
 }
