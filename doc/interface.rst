@@ -52,7 +52,7 @@ Ports
      - in
      -
      - South
-     - Register port clock, 20 MHz
+     - Register port clock, at most 20 MHz
    * - reg_rst_n
      - 1
      - in
@@ -161,12 +161,15 @@ The port is a four-phase request/acknowledge port on reg_clk.
 1. The host sets ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and raises
    ``reg_req``. It holds all of them until it sees ``reg_ack`` high.
 2. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from
-   that edge while ``reg_ack`` stays high.
+   that edge while ``reg_ack`` stays high. A write has taken effect when ``reg_ack`` rises.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may raise ``reg_req`` again in the next clock.
 
-``reg_rdata`` is 0 when ``reg_ack`` is low. From request to acknowledge an access takes about 4 to 8 reg_clk
-cycles, a state memory access a little longer while the lanes use the memory. No read has a side effect.
+``reg_rdata`` is 0 when ``reg_ack`` is low. No read has a side effect. From request to acknowledge an
+access takes about 4 to 8 reg_clk cycles, and a state memory access a little longer while the lanes
+use the memory. A lag read (0x300 to 0x37F) also waits for its bank's read port, which the dumps
+hold for up to 32, 48 or 256 consecutive clocks at two, three or four lanes with every slot active,
+so at 20 MHz it can take up to about 14, 18 or 69 reg_clk cycles.
 
 Address map
 -----------
@@ -186,7 +189,8 @@ Address map
      - Results memory, half h, slot s, word i at ``0x200 + 128 h + 8 s + i``; read only
    * - 0x300 to 0x37F
      - Lag sums of the slot and buffer that LAG_SELECT names: lag j's I sum at ``0x300 + 2 j``, its Q
-       sum at ``0x301 + 2 j``; read only
+       sum at ``0x301 + 2 j``; read only. Words of a slot that no lane serves are never written and
+       undefined
    * - 0x380 to 0x3FF
      - Unused; reads return 0, writes are refused
 
@@ -216,15 +220,17 @@ Address map
    * - 0x004
      - RESULTS_STATUS
      - R
-     - [31] half 1 valid, [29:16] half 1 epoch, [15] half 0 valid, [13:0] half 0 epoch
+     - [31] half 1 valid, [29:16] half 1 epoch, [15] half 0 valid, [13:0] half 0 epoch. An epoch
+       field means nothing while its valid bit is clear (0 after a core reset)
    * - 0x005
      - EPOCH_STATUS
      - R
-     - [31:26] strobe sample index k of the current epoch, [23:14] segments so far in the current epoch, [13:0] current epoch number
+     - [31:26] strobe sample index k of the current epoch, [23:14] segments of the current epoch whose windows have started (1 in its first window), [13:0] current epoch number
    * - 0x006
      - STROBE_COUNTS
      - R, W clears
-     - [31:16] timeouts, [15:0] overruns; both saturate at 0xFFFF
+     - [31:16] timeouts, [15:0] overruns; both saturate at 0xFFFF. A count in the clock of the
+       clear may be kept or lost
    * - 0x007
      - LAG_SELECT
      - RW
@@ -232,7 +238,8 @@ Address map
    * - 0x008 + l
      - DUMP_WAIT[l]
      - R, W clears
-     - [31:0] dump-wait count of lane l, wrapping
+     - [31:0] dump-wait count of lane l, wrapping. A count in the clock of the clear may be kept or
+       lost
 
 All other register addresses read 0, and writes to them or to read-only registers are refused.
 STATUS bits are sticky; writing 1 clears a bit, and an event in the same clock as the clear wins.
@@ -306,7 +313,7 @@ Collisions and their outcomes
    * - Strobe with the 64th sample of a segment
      - That segment starts the new epoch, k = 63
    * - Two strobes in one segment
-     - The second is an overrun
+     - The second is an overrun, flagged and counted when its edge is sampled
    * - Strobe less than 16 segments into an epoch
      - Ignored, STROBE_OVERRUN set, counted
    * - No strobe for 512 segments
@@ -345,5 +352,7 @@ with cleared data.
      - Both sides restart; a write may or may not have been performed, never with other data or address
 
 While rst_n is low ``smp_valid`` is ignored and a register request is held without acknowledge.
+In the first three clk cycles after rst_n rises ``smp_valid`` is ignored and ``epoch_strobe`` must
+be low.
 While reg_rst_n is low ``reg_req`` is ignored and ``reg_ack`` is low. An access in the first reg_clk
 cycle after either reset ends completes normally.

@@ -208,7 +208,7 @@ Overrun
 When the window of segment m starts with a pending strobe, the closing epoch would hold the
 segments since its first one. If that count is below 16, the strobe is ignored: STROBE_OVERRUN is
 set, the overrun counter counts it, and segment m stays in the current epoch. The epoch unit needs
-at most 14 segments for a whole buffer (see below), so 16 segments is the shortest epoch that it
+at most 14 x 320 clocks for a whole buffer (see below), so 16 segments is the shortest epoch that it
 always finishes. After a core reset the first epoch (epoch 0) starts with the first segment, so a
 strobe within the first 16 segments after reset is also an overrun.
 
@@ -440,7 +440,8 @@ Epoch unit
 
 The epoch unit processes the buffer of the epoch that has just closed (epoch n, parity ``n mod 2``).
 It starts at window clock 128 of the first window of epoch n + 1, when every dump of epoch n has
-been written, and must finish all slots within 14 segments.
+been written. RESULTS_READY for epoch n comes within 14 x 320 clocks of window clock 0 of that
+window, at any sample rate.
 
 At the epoch change it first rebuilds the loop state of every slot in ``restart``: it clears the
 filter state (word 14) and writes the slot's start code rate (word 4) into the loop code rate word
@@ -474,8 +475,10 @@ Then, in slot order, for every slot in ``active_prev``:
 
 6. It writes the slot's record into results half ``n mod 2``.
 
-The loop is proportional-integral. D is about 2^17 times the code error in chips near lock, and an
-error of 1/2^32 chip per sample in the rate moves the replica by 16,368 / 2^32 chip per 1 ms epoch,
+The loop is proportional-integral. Near lock D is about 2^17 times the code error in chips, on
+average over the sample grid. Lags are whole samples, so at exactly 16 samples per chip and without
+code Doppler D is flat for errors under half a sample (1/32 chip). An error of 1/2^32 chip per
+sample in the rate moves the replica by 16,368 / 2^32 chip per 1 ms epoch,
 so the proportional path corrects about 1.6% of the error each epoch and the integral path gives a
 damping ratio near 0.7 and a noise bandwidth of about 6 Hz. The two-epoch delay between
 measurement and use keeps every pass of an epoch on one rate, which the model can follow exactly.
@@ -573,7 +576,7 @@ writes in 64 clocks, so the others are served within 32 clocks.
      - Start code phase
      - Host, while idle
    * - 3
-     - Start chip count [29:20], G1 [19:10], G2 [9:0]
+     - Start chip count [29:20], G1 [19:10], G2 [9:0], [31:30] ignored
      - Host, while idle
    * - 4
      - Start code rate
@@ -588,7 +591,7 @@ writes in 64 clocks, so the others are served within 32 clocks.
      - Code phase
      - Lane
    * - 10
-     - Chip count [29:20], G1 [19:10], G2 [9:0]
+     - Chip count [29:20], G1 [19:10], G2 [9:0], [31:30] written 0
      - Lane
    * - 11
      - Lag history [31:0]
@@ -632,7 +635,7 @@ Clocks, resets and modes
      - Synthesizer, entering at the southwest corner
    * - reg_clk
      - reg_clk
-     - 50 ns (20 MHz)
+     - 50 ns (at most 20 MHz)
      - 0.05 / 1.5 ns
      - Host, asynchronous to clk
 
@@ -1016,7 +1019,7 @@ Sizes and margins
      - 8 reads and 5 writes per lane per 64 clocks
      - Prefetch and write-back of one slot
    * - Epoch unit time
-     - at most 14 segments
+     - at most 14 x 320 clocks from window clock 0
      - 16 slots, 17 lag reads each, in the clocks that the dumps leave free
    * - Shortest epoch
      - 16 segments
