@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=core_reset_sweep",
-      "+test=late_read"
+      "+test=late_read",
+      "+test=lag_overwrite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -150,16 +150,20 @@ that last changed this file.
        which passes (``runs/ninth-route.rst``)
    * - 13
      - A results half stays valid while the next-but-one epoch overwrites it, so a host that reads
-       late gets a record that mixes two epochs under one epoch number
+       late gets a record that mixes two epochs under one epoch number, or lag sums of epoch n + 2
+       taken for epoch n's final sums
      - medium
-     - The half's valid bit is cleared before its first new write and set after the last, with the
-       epoch beside it in RESULTS_STATUS; the host checks it before and after reading a record
+     - The change to epoch n + 2 clears half n mod 2's valid bit before any dump of that epoch, and
+       the epoch unit sets it again after the last record of epoch n + 2, with the epoch beside it
+       in RESULTS_STATUS; the host checks it before and after reading a record or lag sums
      - every bench run that checks records (RESULTS_STATUS read before and after each half);
-       ``core_reset``; bench run ``late_read`` (records read across the whole overwrite window)
-     - passes: record checks, and ``late_read``: 290 word reads in 50 records landed inside an
-       overwrite window and every such record was discarded by the valid bit; the run fails on a
-       copy of the epoch unit that leaves the valid bit set (``doc/verification.rst``). Not yet in
-       the sign-off's bench list
+       ``core_reset``; bench runs ``late_read`` (records read across the whole overwrite window)
+       and ``lag_overwrite`` (lag sums of buffer n read in the first window of epoch n + 2)
+     - passes on the bench: in ``late_read`` 290 word reads in 50 records landed inside an
+       overwrite window and every such record was discarded; in ``lag_overwrite`` all 8 late lag
+       reads were discarded and all 8 on-time reads kept. Both runs fail on a copy of the epoch
+       unit without the clear at the epoch change (``doc/verification.rst``); both are in the
+       sign-off's bench list
    * - 14
      - Spare plan: the ECO has no list of which loads on r0's merged tree belong to grant[0], since
        buffer removal merged the arbiter's buf_4 into r0 (bank 2's tree reaches 0.7 mm to lane 0's

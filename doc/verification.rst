@@ -25,10 +25,11 @@ that only the data of their reads differ.
 
 ``make model-test`` runs the model's own checks: the first ten chips of PRN 1 to 32 against
 IS-GPS-200, the sine/cosine table, one pass against a plain per-sample loop, one whole epoch, the
-epoch-unit arithmetic on hand-worked cases, the margin check, and the dump waits of both arbiters.
-Six deliberate mutations of the model must each make it fail.
+epoch-unit arithmetic on hand-worked cases, RESULTS_STATUS across four epoch changes, the margin
+check, and the dump waits of both arbiters. Seven deliberate mutations of the model must each make
+it fail, one of them a model that keeps a half valid across the epoch change.
 
-A case folder holds four files that ``$readmemh`` reads:
+A case folder holds four files that ``$readmemh`` reads, and ``lag_overwrite`` holds a fifth:
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +45,10 @@ A case folder holds four files that ``$readmemh`` reads:
        05 core reset (samples paused), 06 register-port reset, FF end
    * - ``expected.hex``
      - Records in completion order: ``{epoch, slot}`` and the eight words
+   * - ``lags.hex``
+     - Lag probes: ``{epoch, slot}``, the slot's 128 lag words (address order) at the end of that
+       epoch, and the same words after the first segment of the next-but-one epoch, ending in
+       FFFFFFFF
 
 Testbench runs
 --------------
@@ -86,6 +91,10 @@ made, and has a watchdog.
        RESULTS_STATUS before and after each; a record kept only if the half was valid with one
        epoch at both reads, and then equal to the model's; every record read inside the window
        discarded; the run fails if no read lands inside (below)
+   * - ``lag_overwrite``
+     - The host's lag-read protocol on buffer n of one slot, on time and again in the first window
+       of epoch n + 2 after that slot's dumps: kept words are the model's final sums of epoch n, the
+       late words are the overwritten ones and are discarded (below)
    * - ``reg_reset``
      - reg_rst_n at its minimum length at every offset of a read and a write; outcome rows of the
        interface document; an access in the first cycle after the reset
@@ -97,10 +106,11 @@ made, and has a watchdog.
        an extra bench of the sign-off configuration, because with the chains stitched a high
        scan_en shifts every flop and the run cannot pass on the final netlist
 
-Every case run but ``late_read`` also reads lag sums through LAG_SELECT and compares them with the
-model: a whole slot per epoch in ``workload``, the first epoch of every started slot in
-``slot_start``, reads during the epoch unit's own reads in ``contention``, and reads across a core
-reset in ``core_reset``. ``timeout`` runs long enough to carry DUMP_WAIT past 2^16.
+Every case run but ``late_read`` and ``lag_overwrite`` also reads lag sums through LAG_SELECT in
+its script and compares them with the model: a whole slot per epoch in ``workload``, the first
+epoch of every started slot in ``slot_start``, reads during the epoch unit's own reads in
+``contention``, and reads across a core reset in ``core_reset``. ``timeout`` runs long enough to
+carry DUMP_WAIT past 2^16.
 
 The late read (design review row 13)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,24 +138,27 @@ lanes) are checked against the model. Its checks:
   to come). Neither test rests on the valid bit. A record with a word inside the window must have
   been discarded.
 * At least one RESULTS_STATUS read in each window sees the half clear, irq rises once per window,
-  the other half stays valid with its epoch throughout, and the run fails if no read in any window
-  lands inside.
+  and the run fails if no read in any window lands inside.
+* The other half reads valid with epoch n - 1 at every RESULTS_STATUS read acknowledged before
+  window clock 0 of the change to epoch n + 1, and clear at every read requested more than a clock
+  after it. A read that spans the change may see either. This is judged at the end of the window,
+  so that a record the host would keep is the first failure.
 
 On the design the run passes (at two lanes, and on the eco revision). In its 24 windows it reads
-888 words, 290 of them in 50 records inside an overwrite window; 39 records are kept (15 of the old
-epoch, read before the valid bit cleared, and 24 of the new one) and 72 discarded, 16 of which mix
-words of both epochs. RESULTS_STATUS reads saw the half valid up to window clock 132 and clear from
-clock 144 (each at the read's acknowledge), the first new word was read at clock 215 at the
-earliest, the last read inside a window was acknowledged at clock 745, and irq rose at clock 749 or
-750. That fits a valid bit cleared as the epoch unit starts at window clock 128, before its first
-write, and set with RESULTS_READY after the last. One read, of slot 0's word 2 in the first window,
-falls on the edge of that word's write (the SRAM model prints its simultaneous-access warning
-there) and returns the new word, as the results memory's forward gives it.
+888 words, 290 of them in 50 records inside an overwrite window. 24 records are kept, all of the
+new epoch, and 87 discarded, 16 of which mix words of both epochs. No RESULTS_STATUS read in a
+window saw the written half valid with its old epoch, since the change to epoch n had cleared it
+more than 30 segments before the first read. The first new word was read at window clock 215 at the
+earliest, the last read inside a window was acknowledged at clock 745, and irq rose at clock 749
+or 750. Of the 222 RESULTS_STATUS reads, 33 came before the change to epoch n + 1 and saw the
+other half valid, 187 came after it and saw that half clear, and 2 spanned it. One read, of slot
+0's word 2 in the first window, falls on the edge of that word's write (the SRAM model prints its
+simultaneous-access warning there), and like every other read it returns the old or the new word.
 
-Failing demonstration. A copy of ``rtl/epoch_unit.v`` in the build folder that leaves the valid bit
-set when processing starts (``half_valid[parity] <= 1'b0`` replaced by
-``half_valid[parity] <= half_valid[parity]``, built with the other RTL files and the bench by the
-same Verilator command) fails the run in its first window::
+Failing demonstration. A copy of ``rtl/epoch_unit.v`` in the build folder without the clear at
+the epoch change (the lines ``if (epoch_start)`` and ``half_valid[~closed_epoch[0]] <= 1'b0;``
+deleted, built with the other RTL files and the bench by the same Verilator command) never clears
+a valid bit, and fails the run in its first window::
 
    BENCH FAIL at 469428.700 ns: epoch 3 over 1: slot 0 read with 7 of its words inside the overwrite
    window (1 old, 7 new), but RESULTS_STATUS reads 0x80018002 before and 0x80018002 after, half 1
@@ -156,6 +169,56 @@ words new, that the host would have kept. The ``workload`` run passes on the sam
 host that reads at RESULTS_READY never meets the overwrite. A copy of the bench whose reads start
 900 clocks after the epoch change, past the window, fails at once (``irq is high before epoch 3 is
 processed``), so the run cannot pass by reading after the window.
+
+Lag reads across an overwrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document gives the lag sums of epoch n the same life as its records: they are valid
+from RESULTS_READY until the change to epoch n + 2, whose first dumps overwrite bank buffer
+n mod 2, and that change clears the half's valid bit. The ``lag_overwrite`` case
+(``model/make_cases.py``) runs every slot for 10 epochs of 32 segments with nothing in the script
+after the enable, and its ``lags.hex`` holds one probe per slot: slot n - 1 in buffer n mod 2 for
+epochs 1 to 8 at two lanes. For each probe the bench acts as the host twice, with RESULTS_STATUS,
+LAG_SELECT, the I and Q words of lags 32 and 33, and RESULTS_STATUS again, and keeps the words
+only if both status reads show the half valid with epoch n:
+
+* on time, in epoch n + 1, after it has read the new records;
+* late, in the first window of epoch n + 2, from window clock 64 p + 128 + 16 NUM_LANES + 24 for a
+  slot of pass p, after the slot's dumps of that window have reached the banks. For pass 3 and the
+  later words of other passes this runs past window clock 320, but always before the slot's next
+  dumps. Half the probes read the first RESULTS_STATUS and write LAG_SELECT in the last segment of
+  epoch n + 1, the other half after the change.
+
+Its checks:
+
+* A word that the host keeps must be epoch n's final sum. This is checked first, so that a kept
+  word of another epoch is the failure reported.
+* Every word read is either epoch n's final sum or the sum of epoch n + 2's first segment. In the
+  late read every word whose two sums differ must be the new one, and at least one must differ, so
+  a late read that lands before the overwrite, or after the slot's next dumps, fails.
+* The on-time read must be kept and must end before the change to epoch n + 2.
+* A RESULTS_STATUS read acknowledged before window clock 0 of epoch n + 2 must show the half valid
+  with epoch n, and one requested more than a clock after it must show the half clear.
+* Every record is read at its RESULTS_READY and checked against the model, as in ``late_read``.
+
+On the design the run passes (at two lanes, and on the eco revision) in 2.3 s of CPU time.
+All 8 on-time reads are kept and all 8 late reads discarded. The 32 late words are all the sums of
+epoch n + 2's first segment, read between window clocks 187 and 500, at least 109 clocks before
+the slot's next dumps. Each late probe's RESULTS_STATUS values are judged against the change (16
+in all): those read in epoch n + 1 show the half valid with epoch n, and every read after the
+change shows it clear.
+
+Failing demonstration. A copy of ``rtl/epoch_unit.v`` whose valid bit is cleared only when
+processing starts (half n mod 2 at window clock 128 of the first window of epoch n + 3, when the
+epoch unit begins to write it again), built with the other RTL files and the bench by the same
+Verilator command, fails the first probe::
+
+   BENCH FAIL at 342928.700 ns: slot 0 buffer 1: lag 32 I reads 0xffffff9c, not epoch 1's final sum
+   0x00000ace, but RESULTS_STATUS reads 0x80010000 before and 0x80010000 after, half 1 valid with
+   epoch 1, so the host would keep it
+
+that is, the sum of epoch 3's first segment, read while RESULTS_STATUS still showed the half valid
+with epoch 1. The ``workload`` run passes on that copy.
 
 The eco revision
 ~~~~~~~~~~~~~~~~
@@ -273,12 +336,12 @@ of word 9, which returns bit 3 inverted.
        clocks after that lag leaves ``square_first``. So ``square_first`` is 0 whenever the
        other terms hold.
      - An assertion in ``epoch_unit`` (since commit 58e5ccb, after release 1.1): ``square_first``
-       is never high while every other term of ``processing_done`` holds. It holds in all twelve
+       is never high while every other term of ``processing_done`` holds. It holds in all thirteen
        runs of ``make bench``. Two copies that held ``square_first`` over broke other assertions
        of the unit first. ``make square-first-demo`` runs ``workload`` on a copy that also sets
        ``square_first`` in the clock in which ``processing_done`` ends the epoch, a stray lag
        behind the last record. The run stops at this assertion at 293,091 ns, one clock after
-       the unit finishes epoch 1, before any other error. The same copy stops there in nine runs
+       the unit finishes epoch 1, before any other error. The same copy stops there in ten runs
        and passes ``reg_reset``, ``core_reset_sweep`` and ``scan_hold``, which process no epoch.
    * - ``correlator_lane`` of lane 1: ``fetch_pass`` loads in every clock except that of
        ``fetch_start``
@@ -288,7 +351,7 @@ of word 9, which returns bit 3 inverted.
        mutated register holds the pass of the clock before, which is q as well.
      - An assertion in ``correlator_lane`` (since commit 58e5ccb): at every granted prefetch read,
        ``fetch_pass`` equals ``phase_slot`` of the clock before, which is what the mutated register
-       holds. It holds in all twelve runs, and fires at the first granted read of a copy that
+       holds. It holds in all thirteen runs, and fires at the first granted read of a copy that
        loads ``fetch_pass`` with the next pass.
    * - ``correlator_lane`` of lane 0: ``chain_free`` ignores the restart condition
      - In a restart prefetch the fourth read can be granted in the clock in which the zero
@@ -300,13 +363,15 @@ of word 9, which returns bit 3 inverted.
        leaves open. The epoch unit's loop reads then wait for the divider in any case.
      - An assertion in ``correlator_lane``: a chain read is granted only after the write-back
        has left the chain and, in a restart, after the zero carrier phase has entered it
-       (``fetch_filled`` not 0). It holds in all twelve runs. ``make chain-free-demo`` runs
+       (``fetch_filled`` not 0). It holds in all thirteen runs. ``make chain-free-demo`` runs
        ``workload`` on a copy with the mutant in lane 0, which stops at this assertion at
        90,126 ns, where lane 0 is granted the read of word 2 for pass 2 in window clock 135, the
        clock in which the zero enters. The copy stops at this assertion at 90,126 ns in
-       ``timeout``, ``contention``, ``core_reset`` and ``late_read`` too, and passes the other
-       seven runs. The mutant without the assertion passes all twelve runs, with 2, 2, 2, 6 and
-       2 such early grants in those five and none in the others.
+       ``timeout``, ``contention``, ``core_reset``, ``late_read`` and ``lag_overwrite`` too, and
+       passes the other seven runs. The mutant without the assertion passes the twelve runs other
+       than ``lag_overwrite``, which was not run on it, with 2, 2, 2, 6 and 2 such early grants in
+       ``workload``, ``timeout``, ``contention``, ``core_reset`` and ``late_read`` and none in the
+       others.
 
 ``make chain-free-demo`` and ``make square-first-demo`` edit a copy of the RTL file in the build
 folder with sed, build the bench on it and run ``workload``. Each passes only if the run's first

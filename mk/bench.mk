@@ -6,7 +6,7 @@ RTL_FILES ?= $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/obj/sqm_array_tb
 BENCH_PERIOD := 12.218
-BENCH_RUNS := workload slot_start reprogram aiding strobe_edges timeout contention core_reset late_read reg_reset core_reset_sweep scan_hold
+BENCH_RUNS := workload slot_start reprogram aiding strobe_edges timeout contention core_reset late_read lag_overwrite reg_reset core_reset_sweep scan_hold
 FAIL_DEMO_CASE ?= slot_start
 
 SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog

@@ -105,6 +105,7 @@ class Case:
         self.pending = []
         self.lag_in_processing = False
         self.lag_latency = model.lag_read_latency(lanes)
+        self.lag_probes = []
 
     # satellites
 
@@ -220,6 +221,7 @@ class Case:
             outcome = test(result)
             if outcome is not True:
                 problems.append(f"{description}: {outcome}")
+        lag_lines = self.lag_snapshots(samples, strobes, problems) if self.lag_probes else []
         if problems:
             raise SystemExit(f"case {self.name}:\n  " + "\n  ".join(problems))
 
@@ -237,7 +239,42 @@ class Case:
                 handle.write(f"{(record.epoch << 16) | record.slot:08x}\n")
                 handle.write("".join(f"{word:08x}\n" for word in record.words))
             handle.write("ffffffff\n")
+        if lag_lines:
+            with open(os.path.join(folder, "lags.hex"), "w") as handle:
+                handle.write("".join(f"{value:08x}\n" for value in lag_lines) + "ffffffff\n")
         return result
+
+    def lag_snapshots(self, samples, strobes, problems):
+        """Each probe's header {epoch, slot}, the slot's 128 lag words of buffer epoch mod 2 at the
+        end of the epoch, and the same words after the first segment of the next-but-one epoch."""
+        block = model.SqmArray(self.lanes, self.arbitration)
+        block.load(samples, strobes)
+        for kind, argument, data in self.script:
+            if kind == OP_CORE_RESET:
+                raise SystemExit(f"case {self.name}: lag probes need a script without core resets")
+            if kind == OP_WAIT:
+                block.advance(argument + 0.5)
+            elif kind == OP_WRITE:
+                block.write(argument, data)
+
+        # The buffer holds the epoch's final sums up to the window of the probe's segment, and that
+        # segment's sums once the window's four passes have run
+        lines = []
+        for epoch, slot, segment in self.lag_probes:
+            lines.append((epoch << 16) | slot)
+            for moment in (block.window_time(segment) - 1, block.window_time(segment) + 4 * 64 / 5 + 1):
+                block.advance(moment)
+                block.write(REG_LAG_SELECT, ((epoch & 1) << 4) | slot)
+                words = [block.read(address) for address in range(LAG_BASE, UNUSED_BASE)]
+                if None in words:
+                    problems.append(f"lag probe of slot {slot} in epoch {epoch}: a lag word is undefined")
+                    words = [value or 0 for value in words]
+                lines.extend(words)
+            final, overwritten = lines[-256:-128], lines[-128:]
+            same = sum(a == b for a, b in zip(final, overwritten))
+            if same > 8:
+                problems.append(f"lag probe of slot {slot} in epoch {epoch}: {same} words survive the overwrite")
+        return lines
 
 
 # record helpers
@@ -849,6 +886,33 @@ def late_read(lanes, seed):
     return case
 
 
+def lag_overwrite(lanes, seed):
+    """Every slot active in epochs of one length, with nothing in the script after the enable. The
+    bench reads lag words of buffer n of one slot on time, and again in the first window of epoch
+    n + 2 once that slot's dumps have overwritten them, and keeps what the host protocol keeps.
+    lags.hex gives the model's words for both reads."""
+    case = Case("lag_overwrite", lanes, seed)
+    slots = list(range(case.slots))
+    satellites = [case.satellite(prn) for prn in case.pick_prns(case.slots)]
+    satellites[3].falling_delay = DISTORTION
+    epochs = case.slots + 2
+    changes = [20 + LATE_EPOCH_SEGMENTS * epoch for epoch in range(epochs)]
+    strobes = [case.strobe(segment, (29 + 17 * number) % SEGMENT) for number, segment in enumerate(changes)]
+
+    case.wait(case.sample(1))
+    for slot in slots:
+        case.configure(slot, satellites[slot], strobes[0])
+    case.wait(case.sample(12, 20))
+    case.write(REG_SLOT_ENABLE, mask(slots))
+    case.read(REG_SLOT_ENABLE, mask(slots))
+    case.finish(changes[-1] + model.EPOCH_UNIT_SEGMENTS + 2)
+
+    # Epoch n starts at changes[n - 1], and slot n - 1 is probed in buffer n mod 2
+    case.lag_probes = [(epoch, epoch - 1, changes[epoch + 1]) for epoch in range(1, case.slots + 1)]
+    case.check("records", expect_records({epoch: set(slots) for epoch in range(1, epochs)}))
+    return case
+
+
 CASES = {
     "workload": (workload, 11),
     "slot_start": (slot_start, 12),
@@ -859,6 +923,7 @@ CASES = {
     "contention": (contention, 17),
     "core_reset": (core_reset, 18),
     "late_read": (late_read, 19),
+    "lag_overwrite": (lag_overwrite, 20),
 }
 
 # Cases whose reads differ in the eco revision, whose bank arbiters grant round-robin. Each is

@@ -488,6 +488,11 @@ class SqmArray:
         self.restart = self.enable & self.restart_flags
         self.restart_flags = 0
         self.events.append(["epoch_change", None, time, time])
+
+        # The new epoch's first dumps overwrite the bank buffer of its parity, so that results
+        # half is cleared at the change
+        self.half_valid[self.epoch_number & 1] = False
+        self.events.append(["half_clear", self.epoch_number & 1, time, time])
         self.epoch_log.append((closed, closed_segments, timeout, start_index, time))
         self.epoch_unit(closed, closed_segments, timeout, time)
 
@@ -620,7 +625,6 @@ class SqmArray:
         start = time + 128 / CLOCKS_PER_SAMPLE
         earliest = self.earliest_finish(time, len(records))
         bench_done = latest + (8 * len(records) + 3) * BENCH_TRANSFER
-        self.half_valid[half] = False
         job = EpochJob(closed, half, records, start, earliest, latest, bench_done,
                        [["results", half, start, latest], ["strobe_status", STATUS_RESULTS_READY, start, bench_done],
                         ["epoch_unit", half, time, latest]], bench_done)
@@ -764,7 +768,9 @@ def operation_events(kind, address, data, lag_keys=None, lag_in_processing=False
         return [("strobe_status", {STATUS_STROBE_OVERRUN, STATUS_STROBE_TIMEOUT})]
     if address == REG_EPOCH_STATUS:
         return [("window", None)]
-    if address == REG_RESULTS_STATUS or RESULTS_BASE <= address < LAG_BASE:
+    if address == REG_RESULTS_STATUS:
+        return [("results", None), ("half_clear", None)]
+    if RESULTS_BASE <= address < LAG_BASE:
         return [("results", None)]
     if STATE_BASE <= address < RESULTS_BASE and kind == OP_WRITE and (address & 0xF) in (0, 2, 3, 4):
         return [("epoch_change", None)]
@@ -1050,6 +1056,35 @@ def check_epoch_sums():
     return failures
 
 
+def check_results_halves():
+    """Half n mod 2 is valid with epoch n from its results until the change to epoch n + 2."""
+    generator = np.random.default_rng(9)
+    samples = generator.integers(0, 256, SEGMENT * 100)
+    model = SqmArray(2)
+    model.load(samples, [SEGMENT * segment + 5 for segment in (20, 40, 60, 80)])
+    slot = 2
+    for word, value in enumerate([7, 0, 0, generator_word(11), 1 << 28]):
+        model.write(STATE_BASE + 16 * slot + word, value)
+    model.write(REG_SLOT_ENABLE, 1 << slot)
+
+    # Epoch e starts at segment 20 e. The slot is disabled in epoch 2, so epoch 3 has no active slot.
+    model.advance(SEGMENT * 45)
+    model.write(REG_SLOT_ENABLE, 0)
+    change = model.window_time(60)
+    expected = [(SEGMENT * 55, (1 << 31) | (1 << 16)), (change - 10, (1 << 31) | (1 << 16)),
+                (change + 10, 1 << 16), (SEGMENT * 75, (1 << 16) | (1 << 15) | 2), (SEGMENT * 95, (1 << 16) | 2)]
+    failures = []
+    for time, wanted in expected:
+        model.advance(time)
+        value = model.read(REG_RESULTS_STATUS)
+        if value != wanted:
+            failures.append(f"RESULTS_STATUS at sample {time:.1f} reads 0x{value:08x}, expected 0x{wanted:08x}")
+    found = [(record.epoch, record.slot) for record in model.records]
+    if found != [(1, slot), (2, slot)]:
+        failures.append(f"records {found}")
+    return failures
+
+
 def check_hazards():
     """Misplaced host operations must be reported, and the same script with safe timing must pass."""
     generator = np.random.default_rng(3)
@@ -1137,6 +1172,7 @@ SELF_CHECKS = [
     ("pass against the per-sample loop", check_accumulation),
     ("epoch unit arithmetic", check_epoch_arithmetic),
     ("epoch sums against a per-sample run", check_epoch_sums),
+    ("results halves across epoch changes", check_results_halves),
     ("timing margins of host operations", check_hazards),
     ("dump waits of both arbiters", check_arbitration),
 ]
@@ -1160,6 +1196,14 @@ def apply_mutation(name):
                 return 0
             return min(((early - late) << 15) // (early + late), 32767)
         globals()["discriminator"] = floored
+    elif name == "half-kept":
+        original = SqmArray.change_epoch
+
+        def keeping(self, start_index, timeout, time):
+            halves = list(self.half_valid)
+            original(self, start_index, timeout, time)
+            self.half_valid = halves
+        SqmArray.change_epoch = keeping
     elif name == "pointer-hold":
         def holding(waiting, pointer, num_lanes):
             granted = next((lane for lane in waiting if lane >= pointer), waiting[0])
@@ -1169,7 +1213,7 @@ def apply_mutation(name):
         raise ValueError(f"unknown mutation {name}")
 
 
-MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round", "lag-order", "pointer-hold"]
+MUTATIONS = ["g2-tap", "cos-table", "history-offset", "discriminator-round", "lag-order", "pointer-hold", "half-kept"]
 
 
 def self_test(verbose=True):

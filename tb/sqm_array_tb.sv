@@ -1360,8 +1360,9 @@ module sqm_array_tb;
     // it was acknowledged before irq rose for the new results (so the last write and the valid
     // bit were still to come); neither of these rests on the valid bit. A record with a word
     // inside the window must have been discarded, and the run fails if no word lands inside.
-    // After each window the bench clears RESULTS_READY and reads the whole new half, so that
-    // every expected record is checked once against the model as well.
+    // The other half must read valid with epoch n - 1 until the change to epoch n + 1, which
+    // clears it. After each window the bench clears RESULTS_READY and reads the whole new half,
+    // so that every expected record is checked once against the model as well.
     int late_windows = 0;
     int late_words = 0;
     int late_inside_words = 0;
@@ -1377,6 +1378,11 @@ module sqm_array_tb;
     int late_last_inside_max = -(1 << 30);
     int late_start_min = 1 << 30;
     int late_start_max = -(1 << 30);
+    int late_valid_windows = 0;
+    int late_valid_max = -(1 << 30);
+    int late_other_valid = 0;
+    int late_other_clear = 0;
+    int late_other_spanning = 0;
 
     task automatic watch_ready_rises();
         logic previous;
@@ -1410,20 +1416,62 @@ module sqm_array_tb;
 
     realtime late_valid_time = 0.0;
     realtime late_clear_time = 0.0;
+    logic late_valid_seen = 1'b0;
     logic late_clear_seen = 1'b0;
+    logic [31:0] late_status_values [$];
+    realtime late_status_requests [$];
+    realtime late_status_acknowledges [$];
 
     // Notes the last read that saw the half valid before it was first seen clear, and that one
-    task automatic late_status(input int half, input int epoch_other, output logic [31:0] halves);
+    task automatic late_status(input int half, output logic [31:0] halves);
         host_read(1'b0, ADDR_RESULTS_STATUS, halves);
         late_status_reads++;
+        late_status_values.push_back(halves);
+        late_status_requests.push_back(request_time);
+        late_status_acknowledges.push_back(acknowledge_time);
         if (!halves[16 * half + 15] && !late_clear_seen) begin
             late_clear_seen = 1'b1;
             late_clear_time = acknowledge_time;
         end
-        if (halves[16 * half + 15] && !late_clear_seen) late_valid_time = acknowledge_time;
-        if (epoch_other >= 0 && !half_valid_with(halves, 1 - half, epoch_other)) begin
-            fail($sformatf("RESULTS_STATUS 0x%08h while half %0d is written: half %0d is not valid with epoch %0d",
-                           halves, half, 1 - half, epoch_other));
+        if (halves[16 * half + 15] && !late_clear_seen) begin
+            late_valid_seen = 1'b1;
+            late_valid_time = acknowledge_time;
+        end
+    endtask
+
+    // A RESULTS_STATUS read acknowledged before window clock 0 of an epoch change sees the value
+    // from before it, and one requested a clock after it the value from after it. A read that
+    // spans the change may see either.
+    function automatic realtime change_time(input int segment);
+        return segment_end_time[segment] + 2.5 * clk_period;
+    endfunction
+
+    // The other half holds epoch new_epoch - 1 until the change at segment, which clears it
+    task automatic judge_other_half(input int half, input int new_epoch, input int segment);
+        realtime change;
+        logic [31:0] halves;
+        logic earlier;
+        logic later;
+        change = change_time(segment);
+        for (int i = 0; i < late_status_values.size(); i++) begin
+            halves = late_status_values[i];
+            earlier = late_status_acknowledges[i] < change;
+            later = late_status_requests[i] > change + clk_period;
+            if (earlier) late_other_valid++;
+            else if (later) late_other_clear++;
+            else late_other_spanning++;
+            if (earlier && !half_valid_with(halves, 1 - half, new_epoch - 1)) begin
+                fail($sformatf("RESULTS_STATUS 0x%08h before the change to epoch %0d: half %0d is not valid with epoch %0d",
+                               halves, new_epoch + 1, 1 - half, new_epoch - 1));
+            end
+            if (later && halves[16 * (1 - half) + 15]) begin
+                fail($sformatf("RESULTS_STATUS 0x%08h after the change to epoch %0d: half %0d is still valid",
+                               halves, new_epoch + 1, 1 - half));
+            end
+            if (!earlier && !later && halves[16 * (1 - half) + 15] && !half_valid_with(halves, 1 - half, new_epoch - 1)) begin
+                fail($sformatf("RESULTS_STATUS 0x%08h at the change to epoch %0d: half %0d is valid with another epoch than %0d",
+                               halves, new_epoch + 1, 1 - half, new_epoch - 1));
+            end
         end
     endtask
 
@@ -1468,7 +1516,11 @@ module sqm_array_tb;
         if (irq) fail($sformatf("irq is high before epoch %0d is processed", new_epoch));
         start_time = $realtime;
         late_valid_time = $realtime;
+        late_valid_seen = 1'b0;
         late_clear_seen = 1'b0;
+        late_status_values.delete();
+        late_status_requests.delete();
+        late_status_acknowledges.delete();
         new_seen = 1'b0;
         done = 1'b0;
         inside_words = 0;
@@ -1480,7 +1532,7 @@ module sqm_array_tb;
             new_record = find_record(new_epoch, slot);
             if (old_record < 0 || new_record < 0) fail($sformatf("expected.hex has no record of slot %0d in epoch %0d or %0d",
                                                                  slot, old_epoch, new_epoch));
-            late_status(half, new_epoch - 1, status_before);
+            late_status(half, status_before);
             any_old = 1'b0;
             any_new = 1'b0;
             in_window = 1'b0;
@@ -1514,7 +1566,7 @@ module sqm_array_tb;
                     last_inside_time = acknowledge_time;
                 end
             end
-            late_status(half, new_epoch - 1, status_after);
+            late_status(half, status_after);
             if (any_old && any_new) late_torn++;
             if (in_window) inside_records++;
 
@@ -1548,14 +1600,23 @@ module sqm_array_tb;
         if (ready_rises != rises + 1) fail($sformatf("irq rose %0d times while epoch %0d was written", ready_rises - rises, new_epoch));
         if (!new_seen) fail($sformatf("no word of epoch %0d was read while it overwrote epoch %0d", new_epoch, old_epoch));
 
+        // The other half is judged after the window, so that a record the host would keep is the
+        // first failure
+        judge_other_half(half, new_epoch, segment);
+
         start_clock = window_clock(start_time, segment);
         first_new_clock = window_clock(new_time, segment);
         last_inside_clock = inside_words > 0 ? window_clock(last_inside_time, segment) : 0;
         if (!late_clear_seen) fail($sformatf("no RESULTS_STATUS read saw half %0d clear while epoch %0d overwrote it", half, new_epoch));
-        $display("late window %0d: epoch %0d over %0d in half %0d, slots 0 and %0d, reads from clock %0d; valid bit last seen set at clock %0d, first seen clear at %0d; first new word at clock %0d, irq at clock %0d; %0d words in %0d records inside the window",
-                 late_windows, new_epoch, old_epoch, half, other_slot, start_clock, window_clock(late_valid_time, segment),
+        $display("late window %0d: epoch %0d over %0d in half %0d, slots 0 and %0d, reads from clock %0d; valid bit %s, first seen clear at %0d; first new word at clock %0d, irq at clock %0d; %0d words in %0d records inside the window",
+                 late_windows, new_epoch, old_epoch, half, other_slot, start_clock,
+                 late_valid_seen ? $sformatf("last seen set at clock %0d", window_clock(late_valid_time, segment)) : "never seen set",
                  window_clock(late_clear_time, segment), first_new_clock, window_clock(ready_rise_time, segment),
                  inside_words, inside_records);
+        if (late_valid_seen) begin
+            late_valid_windows++;
+            if (window_clock(late_valid_time, segment) > late_valid_max) late_valid_max = window_clock(late_valid_time, segment);
+        end
         if (start_clock < late_start_min) late_start_min = start_clock;
         if (start_clock > late_start_max) late_start_max = start_clock;
         if (first_new_clock < late_first_new_min) late_first_new_min = first_new_clock;
@@ -1636,7 +1697,234 @@ module sqm_array_tb;
                  late_words, late_windows, late_inside_words, late_inside_records, late_kept, late_discarded, late_torn, late_status_reads);
         $display("late reads started at window clocks %0d to %0d; the first new word was seen at clocks %0d to %0d, the last read inside a window at clock %0d",
                  late_start_min, late_start_max, late_first_new_min, late_first_new_max, late_last_inside_max);
+        $display("the written half read valid with its old epoch in %0d windows%s; the other half read valid in %0d reads before the change, clear in %0d after it, %0d reads spanned it",
+                 late_valid_windows, late_valid_windows > 0 ? $sformatf(", up to clock %0d", late_valid_max) : "",
+                 late_other_valid, late_other_clear, late_other_spanning);
         if (late_inside_words == 0) fail("no late read landed inside an overwrite window");
+        finish_pass();
+    endtask
+
+    // Lag reads across the overwrite of a bank buffer. Every slot runs in epochs of one length, and
+    // for each epoch n the bench probes one slot's buffer n twice with the host's lag-read
+    // protocol: RESULTS_STATUS, LAG_SELECT, the lag words, RESULTS_STATUS. The first read comes
+    // on time in epoch n + 1, the second in the first window of epoch n + 2, after the slot's
+    // dumps of that window have overwritten the words. Words are kept only when both
+    // RESULTS_STATUS reads show the half valid with epoch n, and a kept word must be epoch n's
+    // final sum. The on-time read must be kept. Every word of the late read must be the sum of
+    // epoch n + 2's first segment where that differs from epoch n's, and at least one must
+    // differ, so a late read that landed too early or too late fails. lags.hex gives both sets
+    // of words from the model.
+    localparam int PROBE_LIMIT = 64;
+    localparam int PROBE_LINES = 257;
+    localparam int OVERWRITE_FIRST_LAG = 32;
+    localparam int OVERWRITE_WORDS = 4;
+
+    logic [31:0] probe_mem [PROBE_LIMIT * PROBE_LINES + 1];
+    int probe_count = 0;
+    int overwrite_kept = 0;
+    int overwrite_late_words = 0;
+    int overwrite_new_words = 0;
+    int overwrite_discarded = 0;
+    int overwrite_status_checks = 0;
+    int overwrite_first_min = 1 << 30;
+    int overwrite_last_max = -(1 << 30);
+    int overwrite_margin_min = 1 << 30;
+
+    function automatic int probe_epoch(input int probe);
+        return probe_mem[PROBE_LINES * probe][29:16];
+    endfunction
+
+    function automatic int probe_slot(input int probe);
+        return probe_mem[PROBE_LINES * probe][7:0];
+    endfunction
+
+    function automatic logic [31:0] probe_word(input int probe, input logic overwritten, input int word);
+        return probe_mem[PROBE_LINES * probe + 1 + (overwritten ? 128 : 0) + word];
+    endfunction
+
+    task automatic load_probes(input string folder);
+        require_file({folder, "/lags.hex"});
+        for (int i = 0; i < PROBE_LIMIT * PROBE_LINES + 1; i++) probe_mem[i] = 32'hFFFFFFFF;
+        $readmemh({folder, "/lags.hex"}, probe_mem);
+        probe_count = 0;
+        while (probe_count < PROBE_LIMIT && probe_mem[PROBE_LINES * probe_count] != 32'hFFFFFFFF) begin
+            if (probe_slot(probe_count) >= num_slots || probe_mem[PROBE_LINES * probe_count][15:8] != 8'd0) begin
+                fail($sformatf("%s/lags.hex probe %0d has header 0x%08h", folder, probe_count, probe_mem[PROBE_LINES * probe_count]));
+            end
+            probe_count++;
+        end
+        if (probe_count == 0 || probe_count == PROBE_LIMIT) fail($sformatf("%s/lags.hex holds %0d probes", folder, probe_count));
+    endtask
+
+    // RESULTS_STATUS against the change to epoch n + 2, which clears half n mod 2
+    task automatic check_probe_status(input int probe, input logic [31:0] halves, input realtime requested,
+                                      input realtime acknowledged, input realtime change);
+        int epoch;
+        int half;
+        epoch = probe_epoch(probe);
+        half = epoch % 2;
+        if (acknowledged < change) begin
+            overwrite_status_checks++;
+            if (!half_valid_with(halves, half, epoch)) begin
+                fail($sformatf("RESULTS_STATUS 0x%08h before the change to epoch %0d: half %0d is not valid with epoch %0d",
+                               halves, epoch + 2, half, epoch));
+            end
+        end else if (requested > change + clk_period) begin
+            overwrite_status_checks++;
+            if (halves[16 * half + 15]) begin
+                fail($sformatf("RESULTS_STATUS 0x%08h in the first window of epoch %0d: half %0d is still valid",
+                               halves, epoch + 2, half));
+            end
+        end
+    endtask
+
+    task automatic probe_lags(input int probe, input logic late, input int segment, input int from_clock);
+        int epoch;
+        int slot;
+        int half;
+        int word;
+        int old_words;
+        int new_words;
+        int first_clock;
+        int last_clock;
+        int next_dump;
+        logic kept;
+        string moment;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        logic [31:0] value [OVERWRITE_WORDS];
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        realtime before_request;
+        realtime before_acknowledge;
+        realtime first_request;
+        epoch = probe_epoch(probe);
+        slot = probe_slot(probe);
+        half = epoch % 2;
+
+        host_read(1'b0, ADDR_RESULTS_STATUS, status_before);
+        before_request = request_time;
+        before_acknowledge = acknowledge_time;
+        host_write(1'b0, ADDR_LAG_SELECT, 32'(16 * half + slot));
+
+        if (late) begin
+            wait (next_sample > 64 * segment + 63);
+            while (window_clock($realtime, segment) < from_clock) @(negedge clk);
+        end
+        for (int i = 0; i < OVERWRITE_WORDS; i++) begin
+            host_read(1'b0, 10'h300 + 10'(2 * OVERWRITE_FIRST_LAG + i), value[i]);
+            if (i == 0) first_request = request_time;
+        end
+        first_clock = late ? window_clock(first_request, segment) : 0;
+        last_clock = late ? window_clock(acknowledge_time, segment) : 0;
+        host_read(1'b0, ADDR_RESULTS_STATUS, status_after);
+
+        // Judged before the values, so that a word the host would keep is the first failure
+        kept = half_valid_with(status_before, half, epoch) && half_valid_with(status_after, half, epoch);
+        for (int i = 0; i < OVERWRITE_WORDS; i++) begin
+            word = 2 * OVERWRITE_FIRST_LAG + i;
+            if (kept && value[i] != probe_word(probe, 1'b0, word)) begin
+                fail($sformatf("slot %0d buffer %0d: lag %0d %s reads 0x%08h, not epoch %0d's final sum 0x%08h, but RESULTS_STATUS reads 0x%08h before and 0x%08h after, half %0d valid with epoch %0d, so the host would keep it",
+                               slot, half, word / 2, word % 2 ? "Q" : "I", value[i], epoch, probe_word(probe, 1'b0, word),
+                               status_before, status_after, half, epoch));
+            end
+        end
+
+        old_words = 0;
+        new_words = 0;
+        for (int i = 0; i < OVERWRITE_WORDS; i++) begin
+            word = 2 * OVERWRITE_FIRST_LAG + i;
+            old_value = probe_word(probe, 1'b0, word);
+            new_value = probe_word(probe, 1'b1, word);
+            if (value[i] != old_value && value[i] != new_value) begin
+                fail($sformatf("slot %0d buffer %0d: lag %0d %s reads 0x%08h, neither epoch %0d's final sum 0x%08h nor epoch %0d's first segment 0x%08h",
+                               slot, half, word / 2, word % 2 ? "Q" : "I", value[i], epoch, old_value, epoch + 2, new_value));
+            end
+            if (old_value != new_value) begin
+                if (value[i] == old_value) old_words++;
+                else new_words++;
+            end
+        end
+
+        if (late) begin
+            next_dump = 320 + 64 * (slot % 4) + 128;
+            overwrite_late_words += OVERWRITE_WORDS;
+            overwrite_new_words += new_words;
+            if (old_words > 0) begin
+                fail($sformatf("slot %0d buffer %0d: %0d lag words read from window clock %0d of epoch %0d are still epoch %0d's, so the late read came before the overwrite",
+                               slot, half, old_words, first_clock, epoch + 2, epoch));
+            end
+            if (new_words == 0) fail($sformatf("slot %0d buffer %0d: no lag word read tells epoch %0d from epoch %0d", slot, half, epoch, epoch + 2));
+            check_probe_status(probe, status_before, before_request, before_acknowledge, change_time(segment));
+            check_probe_status(probe, status_after, request_time, acknowledge_time, change_time(segment));
+            if (first_clock < overwrite_first_min) overwrite_first_min = first_clock;
+            if (last_clock > overwrite_last_max) overwrite_last_max = last_clock;
+            if (next_dump - last_clock < overwrite_margin_min) overwrite_margin_min = next_dump - last_clock;
+            if (kept) overwrite_kept++;
+            else overwrite_discarded++;
+            moment = before_acknowledge < change_time(segment) ? "before" : "after";
+            $display("probe %0d: slot %0d buffer %0d, late read at window clocks %0d to %0d of epoch %0d (first status read %s the change): %0d of %0d words overwritten, RESULTS_STATUS 0x%08h before and 0x%08h after, %s",
+                     probe, slot, half, first_clock, last_clock, epoch + 2, moment,
+                     new_words, OVERWRITE_WORDS, status_before, status_after, kept ? "kept" : "discarded");
+        end else begin
+            if (!kept) begin
+                fail($sformatf("slot %0d buffer %0d read on time in epoch %0d, but RESULTS_STATUS reads 0x%08h before and 0x%08h after",
+                               slot, half, epoch + 1, status_before, status_after));
+            end
+            if (next_sample > 64 * segment + 63) fail($sformatf("the on-time read of buffer %0d ran into epoch %0d", half, epoch + 2));
+            overwrite_kept++;
+        end
+    endtask
+
+    task automatic test_lag_overwrite(input string folder);
+        int last_epoch;
+        int probe;
+        int segment;
+        int pass;
+        load_case(folder);
+        if (core_reset_ops != 0) fail("the lag_overwrite case must not reset the core");
+        watchdog_ns = (5.0 * sample_count + 120000.0) * clk_period + 50000.0;
+        reset_all();
+        check_reset_values();
+        load_probes(folder);
+        start_core_era();
+        enable_results_irq();
+        fork
+            stream_samples();
+            run_script();
+            watch_ready_rises();
+        join_none
+
+        // Epoch e starts at strobe e - 1
+        last_epoch = record_count > 0 ? record_epoch(record_count - 1) : 0;
+        if (record_count == 0 || record_epoch(0) != 1) fail("the lag_overwrite case needs records from epoch 1 on");
+        if (probe_epoch(probe_count - 1) + 2 > strobe_count) fail("lags.hex probes an epoch whose next-but-one epoch never starts");
+        probe = 0;
+        for (int epoch = 1; epoch <= last_epoch; epoch++) begin
+            wait (ready_rises >= epoch);
+            read_whole_half(epoch);
+            if (probe < probe_count && probe_epoch(probe) == epoch) begin
+                segment = strobe_mem[epoch + 1] / 64;
+                pass = probe_slot(probe) % 4;
+                probe_lags(probe, 1'b0, segment, 0);
+
+                // Half the late reads start in the last segment of epoch n + 1, half after the change
+                if (probe % 2 == 0) wait (next_sample > 64 * segment + 16);
+                else begin
+                    wait (next_sample > 64 * segment + 63);
+                    while (window_clock($realtime, segment) < 8) @(negedge clk);
+                end
+                probe_lags(probe, 1'b1, segment, 64 * pass + 128 + 16 * num_lanes + 24);
+                probe++;
+            end
+        end
+        wait (script_done);
+        if (records_checked != record_count) fail($sformatf("%0d of %0d records checked", records_checked, record_count));
+        if (probe != probe_count) fail($sformatf("%0d of %0d probes in lags.hex were read", probe, probe_count));
+        $display("checked %0d probes: %0d lag reads kept, %0d discarded; %0d late lag words, %0d of them overwritten; %0d RESULTS_STATUS values against the epoch change",
+                 probe_count, overwrite_kept, overwrite_discarded, overwrite_late_words, overwrite_new_words, overwrite_status_checks);
+        $display("late lag reads from window clock %0d to %0d, at least %0d clocks before the slot's next dumps",
+                 overwrite_first_min, overwrite_last_max, overwrite_margin_min);
         finish_pass();
     endtask
 
@@ -1657,6 +1945,8 @@ module sqm_array_tb;
             test_scan_hold();
         end else if (test_name == "late_read") begin
             test_late_read(case_folder);
+        end else if (test_name == "lag_overwrite") begin
+            test_lag_overwrite(case_folder);
         end else begin
             run_case(case_folder);
         end
