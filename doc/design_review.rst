@@ -295,7 +295,10 @@ that last changed this file.
      - open: on run 4fd9bc8's base (``ecot``) the output net of the spare buf_8 hung on
        dump_valid[2] broke met3's side-area rule at lane 0's bank 2 queue (847 against 400),
        with no spare diode within 14 um, and the ECO stopped; jumpers at a margin of 80% instead
-       of 30% left the same violation. Spare diodes stand only in the arbiter groups
+       of 30% left the same violation. Spare diodes stand only in the arbiter groups. The ECO now
+       hands such a gate on a slew buffer's output back to the buffer's input net: on run
+       ``rel13a``'s base that cleared two of three violators, and the third, moved back onto bank
+       2's new grant[0], broke met2's side-area rule there (1,189 against 400), so the ECO stopped
    * - 28
      - Metal-only ECO: a changed net that the router takes round a macro can exceed 0.75 ns after
        the route, where a buffer near the driver does not help

@@ -344,6 +344,18 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.048
      - 0
      - 0 router violations in every detailed route
+   * - ``rel13a``: ``make signoff`` in a clean clone, epoch unit with the valid-bit clear at the
+       epoch change
+     - e39b635 to 1ab2b75 (base flow inputs equal)
+     - base GDS and sign-off; eco layout stopped in its antenna step
+     - 45,117
+     - 59,168
+     - 49.4%
+     - +0.053
+     - 0.00
+     - +0.058
+     - 0
+     - 0 router violations in every detailed route, sign-off DRC passes
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -354,7 +366,7 @@ Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
 ``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
 ``spare-trial.rst``, ``release-1.2-attempt.rst``, ``clock-columns.rst``,
-``release-1.2-second-attempt.rst``. Pictures:
+``release-1.2-second-attempt.rst``, ``rel13a.rst``. Pictures:
 ``placement.png``, of the second placement, ``layout.png``, of the routed ``release-1.1``, and
 ``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
 two releases, and ``congestion-release-1.2-attempt.png``, the global-route stage's usage at 63d389c.

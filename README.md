@@ -35,7 +35,7 @@ sets them beside release 1.0's.
 | Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
 | Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,510) | `make scan-shift` |
 | Global route without overflow (review row 8) | met: 0 on every layer at the first global route (104 in release 1.0) | | `release-1.1` |
-| About 38,000 placed cells | not met: 45,178 synthesized, 57,112 placed at NUM_LANES = 2, the smallest accepted (40,675 logic, 8,990 repair buffers, 641 scan enable tree, 103 port buffers, 1,328 clock tree, 5,375 antenna diodes); the plan's lane estimate was 13,000 cells, a lane synthesizes to about 15,700 (specification) | | sign-off, `scripts/cell_split.tcl` |
+| About 38,000 placed cells | not met: 45,178 synthesized, 57,112 placed at NUM_LANES = 2, the smallest accepted (40,675 logic, 8,990 repair buffers, 641 scan enable tree, 103 port buffers, 1,328 clock tree, 5,375 antenna diodes); the plan's lane estimate was 13,000 cells, a lane synthesizes to about 15,700 (specification). Sign-off's size check now holds a synthesized netlist to 1.5 x 38,000 = 57,000 cells and passes on main (run `rel13a`: 45,117 base, 45,122 eco) | | sign-off, `scripts/cell_split.tcl` |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
 | ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 20 added, 2 resized, 1 moved by sign-off's count (22 against the budget of 150); the ECO script counts 25 added, the diodes of its antenna round among them; equiv passes | sign-off |
@@ -121,10 +121,18 @@ Main carries the changes for release 1.2, which has not been made yet:
   mutated copy (`doc/verification.rst`).
 - Review rows 14 to 31 (`doc/design_review.rst`) hold the reviews of the spare plan, the
   metal-only change and the held ECO route.
+- The change to epoch n + 2 clears results half n mod 2's valid bit, before any dump of that epoch
+  overwrites bank buffer n mod 2, so a host that reads lag sums or records late sees the half not
+  valid (specification "Results half"). Release 1.1 cleared it only when the epoch unit began to
+  write the half again, a whole epoch later. Bench run `lag_overwrite` fails on release 1.1's epoch
+  unit and passes on main; both revisions share the change.
+- The ECO's antenna step hands a gate on a slew buffer's output back to the buffer's input net
+  when no spare diode lies within 14 um of it.
+- Sign-off's limits set `cells = 38000`, the planned size.
 
 Whole runs since release 1.1, each `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8` in a fresh
 clone with an empty build folder (`runs/release-1.2-attempt.rst`,
-`runs/release-1.2-second-attempt.rst`):
+`runs/release-1.2-second-attempt.rst`, `runs/rel13a.rst`):
 
 | Run | Commit | Reached | Outcome |
 |---|---|---|---|
@@ -132,7 +140,8 @@ clone with an empty build folder (`runs/release-1.2-attempt.rst`,
 | `rel12b` | f393291 | first detailed route | 51 to 60 violations left by the cover over whole spare outputs; stopped |
 | `rel12c` | 4fd9bc8 | base GDS in 88 min, base sign-off, eco layout | sign-off FAIL on clock slew (1.728 ns, a branch round the state macro and the trunk on met1) and setup (-0.246 ns); ECO route stopped against a scan enable leaf |
 | `rel12d` | f157cf6 | first detailed route, then stopped | no clock branch round a macro at global route, but the trunk on met1 again; stopped to start `rel12e` |
-| `rel12e` | d08fdab | base final database in 95 min; sign-off and ECO were still running when this table was written | at the flow's own extraction: setup +0.030 ns at ss, hold +0.048 ns at ff, no slew over the limit, clock trunk on met3 and met4 |
+| `rel12e` | d08fdab | base final database in 95 min; sign-off and ECO were stopped unfinished | at the flow's own extraction: setup +0.030 ns at ss, hold +0.048 ns at ff, no slew over the limit, clock trunk on met3 and met4 |
+| `rel13a` | e39b635, moved to 1ab2b75 before the ECO (no base flow input changed) | base GDS and sign-off in about 3 h 10 min; eco layout stopped | base SIGNOFF FAIL on electrical alone: clock slew 0.7509 ns at clkregion_20/A (limit 0.75, a detoured branch column); setup +0.053 ns, hold +0.058 ns, size, bench, drc, lvs, antenna and the rest pass. The ECO stopped in its antenna step on bank 2's grant[0] (met2 side area 1,189 against 400, no spare diode within 14 um) |
 
 An ECO trial on `rel12c`'s base with the scan enable leaf released (`ecot`) ended its held route
 clean after three routes, and then stopped in the antenna step: the output net of a spare buf_8,
@@ -143,12 +152,21 @@ The clock changes of d08fdab (the branches that reach past the state macro moved
 band along the trunk) were judged at the first global route and then carried through `rel12e`
 to its final database, whose settle pass found no clock pin over the slew limit.
 
-The signed-off state is release 1.1. Open for release 1.2: sign-off of a base with the clock
-changes (`rel12e`'s had not finished when this was written), the ECO's antenna step (spare diodes stand
-only in the arbiter groups), a clean eco layout and the eco revision's sign-off, both release
-runs, the diode count (6,393 in `rel12c` and 6,467 in `rel12e` against 5,375), and review rows
-18 and 25 to 29. The hold margin read +0.054 ns at `rel12c`'s sign-off (release 1.1: +0.027 ns). CI (`.ci/run` in a clean clone with an empty home folder)
-passed at 92cac94 in 22 minutes.
+The signed-off state is release 1.1, whose epoch unit keeps the results-half fault that main
+mends. Main is not signed off. Open for release 1.2, from `rel13a` (commit 1ab2b75):
+
+- Base: one clock pin over the slew limit by 0.9 ps (clkregion_20/A, 0.7509 ns against 0.75 at
+  ss). The branch column behind it is routed 2,606 um for pins about 1,400 um apart, and a second
+  clock net (`clknet_repeat_1`) reads 0.745 ns. The settle pass does not touch clock nets.
+- Eco revision: the ECO's antenna step stops where a changed net that is no slew buffer's output
+  breaks the rule with no spare diode within 14 um (bank 2's grant[0] at a crossbar buf_2, met2
+  side area 1,189 against 400). Spare diodes stand only in the arbiter groups. No eco layout, so
+  no eco sign-off, from main.
+- Both release runs, review rows 18 and 25 to 29, and the diode count (6,467 in `rel12e` against
+  5,375).
+
+The failing items stand in `signoff/pending`. CI (`.ci/run` in a clean clone with an empty home
+folder) passed at 92cac94 in 22 minutes.
 
 ## Views
 
