@@ -12,7 +12,7 @@ read_spef -corner slow $flow_dir/$::env(STAGE)_slow.spef
 set_max_transition $::env(LIMIT) [current_design]
 
 utl::redirectStringBegin
-report_check_types -max_slew -violators -corner slow
+report_check_types -max_slew -violators -corner slow -digits 4
 set report [utl::redirectStringEnd]
 set out [open $::env(OUT) w]
 set count 0

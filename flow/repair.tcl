@@ -37,6 +37,9 @@ if {$repair_mode eq "shift"} {
 }
 set_layers
 set_propagated_clock [all_clocks]
+set sdc_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
+source flow/useful_skew.tcl
+source flow/route_slew.tcl
 if {!$resume} {
     remove_fillers
     global_route -start_incremental
@@ -51,6 +54,17 @@ if {!$resume} {
     read_spef -corner slow $flow_dir/${parasitics}_slow.spef
     read_spef -corner fast $flow_dir/${parasitics}_fast.spef
     timing_report
+
+    # Clock nets over the slew limit are split ahead of the repair, so that
+    # setup and hold are repaired on the new clock arrivals, and the settle
+    # pass judges the split nets on its own extraction
+    if {$repair_mode eq "func"} {
+        dict for {name net} [clock_slew_nets $route_slew_limit slow] {
+            dict for {changed_name changed_net} [split_clock_net_balanced $net] {
+                if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }
+            }
+        }
+    }
 
     # Where each cell stands now, to find the nets that the repair touches
     set before [dict create]
@@ -80,7 +94,6 @@ if {!$resume} {
     # 3.52 ns at ss. One step up of the accumulators' delay cell read +0.148 ns
     # there, with insertion and skew as built.
     if {$repair_mode eq "settle"} {
-        source flow/useful_skew.tcl
         delay_capture_clocks 0.1 0.05
     }
     repair_timing -hold -hold_margin 0.05
@@ -270,9 +283,7 @@ antenna_rounds $route_args
 # script's did before c83230d. The last round only judges, so the layout that
 # the pass writes has been judged after its last route and antenna diodes.
 set slew_rounds 3
-set sdc_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
 if {$repair_mode eq "settle"} {
-    source flow/route_slew.tcl
     for {set round 0} {$round < $slew_rounds} {incr round} {
         set route_slew_nets [dict create]
         write_db $flow_dir/slew_round.odb

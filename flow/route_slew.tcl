@@ -9,7 +9,7 @@ set route_slew_buffers {}
 proc slew_violators {corner limit} {
     set_max_transition $limit [current_design]
     utl::redirectStringBegin
-    report_check_types -max_slew -violators -corner $corner
+    report_check_types -max_slew -violators -corner $corner -digits 4
     set report [utl::redirectStringEnd]
     set pins {}
     foreach line [split $report "\n"] {
@@ -227,4 +227,219 @@ proc legalize_new_buffers {} {
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# Clock nets get no buffer, since a new stage would move their sinks'
+# insertion. A clock net whose pins read over the limit on the routed layout
+# is split instead: a copy of its driving cell, beside it and fed from the
+# same net, takes part of the loads. The loads are split so that the longer
+# of the two nets' bounding boxes, each with the driver, is the shortest. In
+# run rel13a clknet_branch_10 drove three regions round the state macro over
+# 2,606 um of wire, and its farthest region read 0.751 ns at ss.
+proc clock_slew_nets {limit corner} {
+    set nets [dict create]
+    foreach pin [slew_violators $corner $limit] {
+        set iterm [find_iterm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        dict set nets [$net getName] $net
+    }
+    set_max_transition $::sdc_max_slew [current_design]
+    return $nets
+}
+
+proc bounding_half_perimeter {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc split_clock_net {net} {
+    set block [ord::get_db_block]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} { error "clock split: [$net getName] has no cell driver" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {__clk(buf|inv|dlybuf)} [$master getName]]} {
+        error "clock split: [$net getName] is driven by [$inst getName] ([$master getName]), not a clock buffer or inverter"
+    }
+    set count [llength $loads]
+    if {$count < 2} { error "clock split: [$net getName] has one load, and no copy of its driver can help" }
+    if {$count > 16} { error "clock split: [$net getName] has $count loads, too many to try every split" }
+
+    lassign [$driver getAvgXY] found x y
+    set origin [list $x $y]
+    set points [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list $x $y
+    }]
+    set best ""
+    for {set mask 1} {$mask < (1 << $count) - 1} {incr mask} {
+        set kept [list $origin]
+        set moved [list $origin]
+        for {set index 0} {$index < $count} {incr index} {
+            if {$mask & (1 << $index)} {
+                lappend moved [lindex $points $index]
+            } else {
+                lappend kept [lindex $points $index]
+            }
+        }
+        set kept_length [bounding_half_perimeter $kept]
+        set moved_length [bounding_half_perimeter $moved]
+        set cost [list [expr {max($kept_length, $moved_length)}] [expr {$kept_length + $moved_length}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+            || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+            set best [list {*}$cost $mask]
+        }
+    }
+    set mask [lindex $best 2]
+
+    set input [lindex [lmap iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+    }] 0]
+    set copy [odb::dbInst_create $block $master [$inst getName]_split]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set moved_names {}
+    for {set index 0} {$index < $count} {incr index} {
+        if {!($mask & (1 << $index))} continue
+        set iterm [lindex $loads $index]
+        $iterm disconnect
+        $iterm connect $copy_net
+        lappend moved_names [[$iterm getInst] getName]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "clock split: %s driven by %s and %s, which takes %s; longer box %.0f um" \
+        [$net getName] [$inst getName] [$copy getName] [join $moved_names ", "] [expr {[lindex $best 0] / double($dbu)}]]
+    return [dict create [$net getName] $net [$copy_net getName] $copy_net [[$input getNet] getName] [$input getNet]]
+}
+
+# Sinks below a clock net's load: the load itself, or every clock pin below
+# a tree cell (clock_sinks of flow/useful_skew.tcl)
+proc sinks_below {iterm} {
+    set inst [$iterm getInst]
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return [clock_sinks $inst]
+        }
+    }
+    return [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# The split nets reach their sinks sooner, while the rest of the tree was
+# balanced on the old arrivals. On rel13a's routed layout the split alone
+# brought lane 0's bank 2 accumulators 0.35 ns sooner (placement estimate),
+# and the history path into them went from +0.313 to -0.038 ns. So each of
+# the two drivers gets delay cells in front of it, the longest that keep its
+# latest sink at least split_margin ns before its latest sink of the old net.
+set split_margin 0.1
+# Longest first. The clock buffers come last, for the short delays: a
+# clkbuf_2 in front of a clkinv_16 already took about 0.45 ns at ss.
+set split_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set split_delay_count 0
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    error "clock split: [$inst getName] has no connected input"
+}
+
+proc delay_in_front {inst master} {
+    set block [ord::get_db_block]
+    set input [clock_input $inst]
+    set outer [$input getNet]
+    incr ::split_delay_count
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_split_$::split_delay_count]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block clknet_delay_split_$::split_delay_count]
+    $inner setSigType CLOCK
+    [$cell findITerm A] connect $outer
+    $input disconnect
+    $input connect $inner
+    [$cell findITerm X] connect $inner
+    est::estimate_parasitic_net [get_nets [$outer getName]]
+    est::estimate_parasitic_net [get_nets [$inner getName]]
+    return $cell
+}
+
+proc remove_delay {inst cell} {
+    set input [clock_input $inst]
+    set inner [$input getNet]
+    set outer [[$cell findITerm A] getNet]
+    $input disconnect
+    $input connect $outer
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $inner
+    est::estimate_parasitic_net [get_nets [$outer getName]]
+}
+
+proc restore_arrival {inst target} {
+    set sinks [clock_sinks $inst]
+    set before [latest_arrival $sinks]
+    set cells {}
+    foreach master $::split_delay_cells {
+        while {1} {
+            set cell [delay_in_front $inst $master]
+            if {[latest_arrival $sinks] <= $target - $::split_margin} {
+                lappend cells [[$cell getMaster] getName]
+                continue
+            }
+            remove_delay $inst $cell
+            break
+        }
+    }
+    puts [format "clock split: %s latest sink %.3f ns, %.3f ns after %d delay cells (%s), old %.3f ns" \
+        [$inst getName] $before [latest_arrival $sinks] [llength $cells] [join $cells ", "] $target]
+}
+
+# Split, then delay both halves back toward their old arrivals. Returns the
+# changed nets.
+proc split_clock_net_balanced {net} {
+    set old [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        dict set old [$iterm getInst] [latest_arrival [sinks_below $iterm]]
+    }
+    set changed [split_clock_net $net]
+    foreach name [dict keys $changed] {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    set copy [[ord::get_db_block] findInst [$driver getName]_split]
+    foreach inst [list $driver $copy] {
+        set target 0.0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { set target [expr {max($target, [dict get $old [$load getInst]])}] }
+            }
+        }
+        restore_arrival $inst $target
+        set input_net [[clock_input $inst] getNet]
+        dict set changed [$input_net getName] $input_net
+    }
+    return $changed
 }
