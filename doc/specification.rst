@@ -804,6 +804,20 @@ I macro, for 0.72 mm between its pins, and reached 1.155 ns at ss. The routed re
 therefore reads the extraction of its own route and gives every net over 0.70 ns a buf_8 halfway
 along its routed wire, ahead of the loads beyond that point, and routes those nets again.
 
+A clock net gets no such buffer, since a new stage would move the insertion of every sink below
+it. The routed repair's first pass instead splits a clock net whose pins read over 0.70 ns on the
+extracted route, after its own setup and hold repair, because the resizer stops (EST-0104) on nets
+that were changed outside its own steps. A copy of its driver is placed beside it and fed from the same net, and it takes
+the loads that make the longer of the two nets' bounding boxes (each with the driver) shortest.
+The split nets then reach their sinks sooner than the balanced tree expects. On the routed layout
+of run rel13a the split alone brought lane 0's bank 2 accumulators 0.35 ns sooner, which took the
+history path into them from +0.313 to -0.038 ns on the placement estimate. So each of the two
+drivers gets delay cells in front of it, the longest of clkdlybuf4s50, s25, s18, s15 and clkbuf_2,
+4, 8 and 16 that keep its latest sink at least 0.1 ns before the latest sink that it had before
+the split. The margin leaves room for the routed wire, which comes out longer than the estimate,
+so the split never makes the tree's latest sink later. The settle pass repairs setup and hold on
+the new arrivals and judges the split nets' slew, both on its own extraction.
+
 Clock tree
 ----------
 

@@ -55,17 +55,6 @@ if {!$resume} {
     read_spef -corner fast $flow_dir/${parasitics}_fast.spef
     timing_report
 
-    # Clock nets over the slew limit are split ahead of the repair, so that
-    # setup and hold are repaired on the new clock arrivals, and the settle
-    # pass judges the split nets on its own extraction
-    if {$repair_mode eq "func"} {
-        dict for {name net} [clock_slew_nets $route_slew_limit slow] {
-            dict for {changed_name changed_net} [split_clock_net_balanced $net] {
-                if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }
-            }
-        }
-    }
-
     # Where each cell stands now, to find the nets that the repair touches
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -97,6 +86,18 @@ if {!$resume} {
         delay_capture_clocks 0.1 0.05
     }
     repair_timing -hold -hold_margin 0.05
+
+    # Clock nets over the slew limit are split after the func repair, since
+    # the resizer stops (EST-0104) on nets changed outside its own steps. The
+    # split keeps the sinks' arrivals near the old ones, and the settle pass
+    # repairs setup and hold on them from its own extraction.
+    if {$repair_mode eq "func"} {
+        dict for {name net} [clock_slew_nets $route_slew_limit slow] {
+            dict for {changed_name changed_net} [split_clock_net_balanced $net] {
+                if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }
+            }
+        }
+    }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
 
