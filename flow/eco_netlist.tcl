@@ -115,13 +115,15 @@ proc new_net {name} {
 }
 
 # Free spares: combinational ones have every input on their group's tie
-# net, flops their D
+# net, flops their D, and the antenna diodes beside the request trees' gates
+# an open pin
 proc is_free_spare {inst} {
     if {![is_spare $inst] || [dict exists $::used_spares [$inst getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
         set net [$iterm getNet]
+        if {$net eq "NULL" && [string match spare_antenna_diode_* [$inst getName]]} continue
         if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} { return 0 }
     }
     return 1

@@ -240,7 +240,7 @@ for {set round 0} {1} {incr round} {
             if {$iterm ne $gate} {
                 if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
                 lassign [$iterm getAvgXY] found diode_x diode_y
-                if {abs($diode_x - $x) + abs($diode_y - $y) > 14} continue
+                if {abs($diode_x - $x) + abs($diode_y - $y) > 14 * $::dbu} continue
             }
             move_pin $iterm $source
             puts "antenna: [pin_name $iterm] back on [$source getName], no spare diode within 14 um"

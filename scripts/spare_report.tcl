@@ -1,5 +1,6 @@
 # Free spare cells of a database, by group and type. A spare is free while
-# every data input sits on its group's tie net.
+# every data input sits on its group's tie net, and a spare antenna diode
+# while its pin is open.
 read_db $::env(SPARE_DB)
 
 set free [dict create]
@@ -11,6 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
         set net [$iterm getNet]
+        if {$net eq "NULL" && $group eq "antenna"} continue
         if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} { set tied 0 }
     }
     if {$tied} {
