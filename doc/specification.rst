@@ -886,7 +886,9 @@ branch's delay cells, the mux's subtree had come 0.11 ns after the latest func s
 cell cannot make a subtree earlier.
 The window leaves room under the 0.7 ns skew limit for the spread inside a leaf and for the
 difference between the placement estimate and the routed layout (about 0.1 ns in the fifth route). Insertion
-delay and skew are measured on the routed layout at every corner by ``make clock-insertion``.
+delay and skew are measured on the routed layout at every corner by ``make clock-insertion``. A
+clock net that the routed layout leaves over 0.70 ns of slew is split by the routed repair, with
+each half's arrival held near the old one, as described above.
 
 The spread inside that window is also used for setup. The routed repair's last pass times the
 layout on its own extraction, and a setup miss within 0.1 ns that cell sizing cannot mend gets a
@@ -934,6 +936,10 @@ one (ODB-0370).
      - 2 inv_2, 2 nand2_2, 2 nor2_2, 2 sdfrtp_1, one each of a21oi_2, o21ai_2, a21boi_2,
        mux2_2, and2_2, buf_4, buf_8, dlygate4sd3_1, and the conb_1
      - 17, 178.9 um2
+   * - Antenna diodes
+     - One diode_2, its pin open, beside each gate on the bank arbiters' request nets and their
+       buffer trees
+     - 225 on rel13a's layout, 2.5 um2 each
 
 The arbiter group is derived from the change itself. At two lanes the base arbiter is one
 nor2b_4 giving grant[1] = r1 & ~r0, and grant[0] is r0 itself. In the patched arbiter grant[1]
@@ -958,6 +964,16 @@ them. On spare-trial's routed base ``make spare-cost`` counts 28 of the 1,694 cl
 that drive spare flops alone (18 leaf clkbuf_16 with one or two spare flops each), and at tt
 0.40 mW for the spares and 0.35 mW for those tree cells, 0.4% of the block at the timer's default
 activity.
+
+The eco revision moves gates off the arbiters' request nets and their buffer trees, and hangs
+request nets behind spare buffers, so that these gates end up on new wires in the crossbar
+channel, where met3 and met4 are nearly full and the ECO's route runs long pieces of met2. On
+rel13a's base that route broke the antenna rule at three such gates, none within reach of a spare
+group's diodes. ``flow/final.tcl`` therefore places a diode_2 beside every gate on those trees,
+after the routed repair and before the fill, and leaves its pin open. The diodes join no net and
+need no route in the base, and the ECO joins one to a changed net that breaks the rule at the gate
+beside it. On rel13a's repaired layout this gives 225 diodes, every one but one within 14 um of
+its gate's pin (the last at 15.5 um among bank 2's crossbar muxes, where the rows are full).
 
 ``flow/eco.tcl`` makes the eco revision on the base's routed database. It proves the rule for
 grant[1] and maps the changed cone as above. For each bank it reads which loads of r0's buffer
@@ -984,9 +1000,11 @@ pin's nets are routed again. A violation against a held signal net that the rout
 iterations releases that net, which is routed with the changed nets next time, and the log names
 it. A held clock or reset net, or the scan enable tree's trunk or branches, is never released,
 and a violation against one fails the script. A scan enable leaf may be released, since it is
-timed in shift on the eco layout like any other net. A changed net that still breaks the antenna rule takes a free spare diode within two
-gcells (14 um) of its gate, because a diode protects only the piece of wire that it joins, and the
-script fails when there is none. The script fails unless
+timed in shift on the eco layout like any other net. A changed net that still breaks the antenna
+rule takes a free spare diode within two gcells (14 um) of its gate, because a diode protects only
+the piece of wire that it joins. Where none is free, a gate on a slew buffer's output goes back to
+the buffer's input net, with the diodes within 14 um of it, and the script fails for any other net.
+The script fails unless
 every cell of the base stands with the same master in the same place, and sign-off's frozen check
 holds ``base_layers`` on the result.
 
