@@ -99,7 +99,24 @@ if {!$resume} {
         }
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+    # The tree's cells keep their places through this legalization, since a
+    # clock net whose cell moves is routed again. In run rel14a's first func
+    # pass the split's new cells pushed three loads of the trunk aside, the
+    # trunk was routed again, and it read 1.41 ns of slew at ss.
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend clock_cells $inst
+                break
+            }
+        }
+    }
+    foreach inst $clock_cells { $inst setPlacementStatus LOCKED }
     detailed_placement
+    foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 
     # Wires of every net on a new, resized or moved cell are routed again
     set touched [dict create]
