@@ -377,7 +377,8 @@ for {set round 0} {$round < 2} {incr round} {
 
 # Slew of the changed nets on this estimate, against a tighter limit than
 # the constraints' 0.75 ns since the route adds to it. A net over it gets a
-# spare buf_8 within 100 um of its driver, between the driver and every load.
+# spare buf_8, or a buf_4, within 100 um of its driver, between the driver
+# and every load.
 # In spare-trial, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns at ss
 # once routed.
 set estimate_slew_limit 0.5
@@ -406,8 +407,11 @@ dict for {name slew} $slow_nets {
         puts [format "slew: %s %.2f ns, no cell drives it" $name $slew]
         continue
     }
+    # A buf_4 serves where no buf_8 is free. On rel13a's base both buf_8 of
+    # bank 1's group went to other nets, and dump_valid[1], left unbuffered
+    # at 0.74 ns on the estimate, read 0.958 ns once routed.
     lassign [$driver getLocation] x y
-    if {[catch {take_spare sky130_fd_sc_hd__buf_8 $x $y} buffer]} {
+    if {[catch {take_spare sky130_fd_sc_hd__buf_8 $x $y} buffer] && [catch {take_spare sky130_fd_sc_hd__buf_4 $x $y} buffer]} {
         puts [format "slew: %s %.2f ns, %s" $name $slew $buffer]
         continue
     }
