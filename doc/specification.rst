@@ -982,8 +982,8 @@ moves them to a new grant[0] net, takes for each mapped cell the nearest free sp
 within 100 um of the arbiter, and moves pins between nets. The new gates take r0 from the copy in
 r0's tree whose driver is nearest the arbiter. Hold misses through the changed cells get a spare
 delay cell. A changed net over 0.5 ns of slew at ss on the placement estimate gets a spare buf_8
-within 100 um of its driver, or a buf_4 where no buf_8 is free, between the driver and all its
-loads, and after the route a changed net over the constraints' 0.75 ns stops the script.
+within 100 um of its driver, or a buf_4 where no buf_8 is free, and failing both the nearest of
+either within 200 um, between the driver and all its loads, and after the route a changed net over the constraints' 0.75 ns stops the script.
 
 Only the changed nets lose their wires, and every other wire is held as it stands. The router
 rips up and reroutes neighbouring nets, clock nets among them, whatever their wire type or

@@ -377,8 +377,7 @@ for {set round 0} {$round < 2} {incr round} {
 
 # Slew of the changed nets on this estimate, against a tighter limit than
 # the constraints' 0.75 ns since the route adds to it. A net over it gets a
-# spare buf_8, or a buf_4, within 100 um of its driver, between the driver
-# and every load.
+# spare buf_8 or buf_4 near its driver, between the driver and every load.
 # In spare-trial, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns at ss
 # once routed.
 set estimate_slew_limit 0.5
@@ -407,12 +406,18 @@ dict for {name slew} $slow_nets {
         puts [format "slew: %s %.2f ns, no cell drives it" $name $slew]
         continue
     }
-    # A buf_4 serves where no buf_8 is free. On rel13a's base both buf_8 of
-    # bank 1's group went to other nets, and dump_valid[1], left unbuffered
-    # at 0.74 ns on the estimate, read 0.958 ns once routed.
+    # A buf_4 serves where no buf_8 is free, and then one up to 200 um away.
+    # On rel13a's base both buf_8 of bank 1's group went to other nets, the
+    # group stood 140 um from dump_valid[1]'s driver, and the net, left
+    # unbuffered at 0.74 ns on the estimate, read 0.958 ns once routed.
     lassign [$driver getLocation] x y
-    if {[catch {take_spare sky130_fd_sc_hd__buf_8 $x $y} buffer] && [catch {take_spare sky130_fd_sc_hd__buf_4 $x $y} buffer]} {
-        puts [format "slew: %s %.2f ns, %s" $name $slew $buffer]
+    set buffer ""
+    foreach {master reach} {buf_8 100 buf_4 100 buf_8 200 buf_4 200} {
+        if {![catch {take_spare sky130_fd_sc_hd__$master $x $y $reach} buffer]} break
+        set buffer ""
+    }
+    if {$buffer eq ""} {
+        puts [format "slew: %s %.2f ns, no free spare buf_8 or buf_4 within 200 um" $name $slew]
         continue
     }
     set output [new_net [$buffer getName]_out]
