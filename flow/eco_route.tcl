@@ -210,67 +210,155 @@ while {[gets $file line] >= 0} {
     if {[string match *VIOLATED* $line]} { dict set base_violators $net 1 }
 }
 close $file
-for {set round 0} {1} {incr round} {
-    set new_violators [dict filter [antenna_violators $eco_dir/antenna_eco.rpt] script {net pins} {
-        expr {![dict exists $base_violators $net]}
-    }]
-    puts "antenna round $round: [dict size $new_violators] nets break the rule where the base did not"
-    if {![dict size $new_violators]} break
-    if {$round == 2} { error "eco: nets still break the antenna rule: [dict keys $new_violators]" }
-    dict for {name pins} $new_violators {
-        set net [$block findNet $name]
-        set pin [lindex $pins 0]
-        set slash [string last / $pin]
-        set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
-        set gate [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        lassign [$gate getAvgXY] found x y
-        # A diode protects the gate only on the gate's own piece of wire
-        if {![catch {take_spare sky130_fd_sc_hd__diode_2 $x $y 14} diode]} {
-            move_pin [$diode findITerm DIODE] $net
-            puts "antenna: [$diode getName] on $name for $pin"
-            continue
-        }
-
-        # Far from the arbiter groups there is no spare diode. A slew buffer's
-        # output then hands the gate, and the diodes within reach of it, back to
-        # the buffer's input net, which drove them in the base.
-        if {![dict exists $slew_sources $name]} { error "eco: $diode" }
-        set source [$block findNet [dict get $slew_sources $name]]
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $gate} {
-                if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
-                lassign [$iterm getAvgXY] found diode_x diode_y
-                if {abs($diode_x - $x) + abs($diode_y - $y) > 14 * $::dbu} continue
+proc fix_antennas {} {
+    for {set round 0} {1} {incr round} {
+        set new_violators [dict filter [antenna_violators $::eco_dir/antenna_eco.rpt] script {net pins} {
+            expr {![dict exists $::base_violators $net]}
+        }]
+        puts "antenna round $round: [dict size $new_violators] nets break the rule where the base did not"
+        if {![dict size $new_violators]} return
+        if {$round == 2} { error "eco: nets still break the antenna rule: [dict keys $new_violators]" }
+        dict for {name pins} $new_violators {
+            set net [$::block findNet $name]
+            set pin [lindex $pins 0]
+            set slash [string last / $pin]
+            set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+            set gate [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            lassign [$gate getAvgXY] found x y
+            # A diode protects the gate only on the gate's own piece of wire
+            if {![catch {take_spare sky130_fd_sc_hd__diode_2 $x $y 14} diode]} {
+                move_pin [$diode findITerm DIODE] $net
+                puts "antenna: [$diode getName] on $name for $pin"
+                continue
             }
-            move_pin $iterm $source
-            puts "antenna: [pin_name $iterm] back on [$source getName], no spare diode within 14 um"
+
+            # With no spare diode near, a slew buffer's output hands the
+            # gate, and the diodes within reach of it, back to the buffer's
+            # input net, which drove them in the base
+            if {![dict exists $::slew_sources $name]} { error "eco: $diode" }
+            set source [$::block findNet [dict get $::slew_sources $name]]
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $gate} {
+                    if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+                    lassign [$iterm getAvgXY] found diode_x diode_y
+                    if {abs($diode_x - $x) + abs($diode_y - $y) > 14 * $::dbu} continue
+                }
+                move_pin $iterm $source
+                puts "antenna: [pin_name $iterm] back on [$source getName], no spare diode within 14 um"
+            }
         }
+        route_changed_nets
     }
-    route_changed_nets
 }
+fix_antennas
 
 # Slew of the changed nets on the routed layout, extracted at the slow corner
-# in a session of its own by flow/extract.tcl and judged by flow/eco_slew.tcl
-set eco_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
-write_db $eco_dir/eco_route.odb
-exec env FLOW_DIR=$eco_dir STAGE=eco_route CORNER=slow \
-    openroad -no_init -no_splash -exit flow/extract.tcl >& $eco_dir/extract_eco_route.log
-exec env FLOW_DIR=$eco_dir STAGE=eco_route LIMIT=$eco_max_slew OUT=$eco_dir/eco_slew.txt \
-    openroad -no_init -no_splash -exit flow/eco_slew.tcl >& $eco_dir/eco_slew.log
-file delete $eco_dir/eco_route.odb
-set over {}
-set file [open $eco_dir/eco_slew.txt]
-while {[gets $file line] >= 0} {
-    lassign $line pin slew
-    set slash [string last / $pin]
-    set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} { lappend over "$pin $slew" }
+# in a session of its own by flow/extract.tcl and judged by flow/eco_slew.tcl.
+# Returns the worst pin over the limit on each changed net.
+proc changed_net_slews {limit} {
+    write_db $::eco_dir/eco_route.odb
+    exec env FLOW_DIR=$::eco_dir STAGE=eco_route CORNER=slow \
+        openroad -no_init -no_splash -exit flow/extract.tcl >& $::eco_dir/extract_eco_route.log
+    exec env FLOW_DIR=$::eco_dir STAGE=eco_route LIMIT=$limit OUT=$::eco_dir/eco_slew.txt \
+        openroad -no_init -no_splash -exit flow/eco_slew.tcl >& $::eco_dir/eco_slew.log
+    file delete $::eco_dir/eco_route.odb
+    set over [dict create]
+    set file [open $::eco_dir/eco_slew.txt]
+    while {[gets $file line] >= 0} {
+        lassign $line pin slew
+        set slash [string last / $pin]
+        set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $::changed_nets [$net getName]]} continue
+        if {[dict exists $over [$net getName]] && [lindex [dict get $over [$net getName]] 1] >= $slew} continue
+        dict set over [$net getName] [list $iterm $slew]
+    }
+    close $file
+    return $over
 }
-close $file
-puts "eco slew: [llength $over] pins of changed nets over $eco_max_slew ns at slow"
-if {[llength $over]} { error "eco: changed nets over the slew limit: [join $over {, }]" }
+
+# A changed net that the router took the long way reads over the limit
+# although its buffer stands at the driver: on rel13a's base bank 2's
+# buffered grant[0] ran from the arbiter through the crossbar channel to the
+# lane queues and read 0.846 ns at ss. Such a net gets a second spare buffer,
+# the nearest buf_8 or buf_4 within 100 um of the point halfway along its
+# routed wire to the worst pin, ahead of the loads beyond that point, as the
+# routed repair of the base does with new cells. The rounds aim under
+# 0.70 ns, and the last one only judges against the constraints' 0.75 ns.
+source flow/route_slew.tcl
+set eco_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
+proc spare_midpoint_buffer {net iterm} {
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { error "eco: [$net getName] has no cell driver" }
+    set graph [wire_graph $net]
+    set source [nearest_point $graph $driver]
+    lassign [route_distances $graph $source] distance parent
+    set target [nearest_point $graph $iterm]
+    if {![dict exists $distance $target]} { error "eco: the wire of [$net getName] does not reach [pin_name $iterm]" }
+    set half [expr {[dict get $distance $target] / 2.0}]
+    set beyond $target
+    while {[dict get $parent $beyond] ne "" && [dict get $distance [dict get $parent $beyond]] > $half} {
+        set beyond [dict get $parent $beyond]
+    }
+    lassign $beyond x y
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set point [nearest_point $graph $term]
+        while {$point ne "" && $point ne $beyond && [dict exists $parent $point]} {
+            set point [dict get $parent $point]
+        }
+        if {$point eq $beyond} { lappend loads $term }
+    }
+    set buffer ""
+    foreach master {buf_8 buf_4} {
+        if {![catch {take_spare sky130_fd_sc_hd__$master $x $y 100} buffer]} break
+        set buffer ""
+    }
+    if {$buffer eq ""} {
+        puts [format "slew: %s left, no free spare buf_8 or buf_4 within 100 um of (%.1f, %.1f)" \
+            [$net getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        return 0
+    }
+    set output [new_net [$buffer getName]_out]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm X] $output
+    foreach term $loads { move_pin $term $output }
+    lappend ::eco_cells $buffer
+    dict set ::slew_sources [$output getName] [$net getName]
+    puts [format "slew: %s buffered by %s near (%.1f, %.1f), %.0f of %.0f um along its wire, ahead of %d loads" \
+        [$net getName] [$buffer getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
+        [expr {$half / $::dbu}] [expr {2 * $half / $::dbu}] [llength $loads]]
+    return 1
+}
+
+for {set round 0} {1} {incr round} {
+    set last [expr {$round == 2}]
+    set over [changed_net_slews [expr {$last ? $eco_max_slew : $route_slew_limit}]]
+    puts "eco slew round $round: [dict size $over] changed nets over [expr {$last ? $eco_max_slew : $route_slew_limit}] ns at slow"
+    dict for {name entry} $over {
+        puts [format "    %s %.4f ns" [pin_name [lindex $entry 0]] [lindex $entry 1]]
+    }
+    if {![dict size $over]} break
+    if {$last} { error "eco: changed nets over the slew limit: [dict keys $over]" }
+    set buffered 0
+    dict for {name entry} $over {
+        lassign $entry iterm slew
+        if {[spare_midpoint_buffer [$block findNet $name] $iterm]} {
+            incr buffered
+        } elseif {$slew > $eco_max_slew} {
+            error "eco: $name over the slew limit with no spare buffer near its wire's midpoint"
+        }
+    }
+    if {!$buffered} break
+    route_changed_nets
+    fix_antennas
+}
 
 # Every cell as in the base: no cell added, removed, resized or moved
 proc check_cells {} {
