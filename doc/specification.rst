@@ -983,7 +983,14 @@ within 100 um of the arbiter, and moves pins between nets. The new gates take r0
 r0's tree whose driver is nearest the arbiter. Hold misses through the changed cells get a spare
 delay cell. A changed net over 0.5 ns of slew at ss on the placement estimate gets a spare buf_8
 within 100 um of its driver, or a buf_4 where no buf_8 is free, and failing both the nearest of
-either within 200 um, between the driver and all its loads, and after the route a changed net over the constraints' 0.75 ns stops the script.
+either within 200 um, between the driver and all its loads. A buffer at the driver does not help
+a net that the router takes the long way: on rel13a's base, bank 2's buffered grant[0] ran from the
+arbiter through the crossbar channel to the lane queues and read 0.846 ns at ss. So after the
+route the ECO extracts its layout, and a changed net over 0.70 ns gets a second spare buffer, the
+nearest buf_8 or buf_4 within 100 um of the point halfway along its routed wire to the worst pin,
+ahead of the loads beyond that point, as the base's routed repair does with new cells. The nets are
+routed again and the antenna step follows. After two such rounds a changed net over the
+constraints' 0.75 ns stops the script.
 
 Only the changed nets lose their wires, and every other wire is held as it stands. The router
 rips up and reroutes neighbouring nets, clock nets among them, whatever their wire type or
