@@ -283,10 +283,12 @@ proc changed_net_slews {limit} {
 # although its buffer stands at the driver: on rel13a's base bank 2's
 # buffered grant[0] ran from the arbiter through the crossbar channel to the
 # lane queues and read 0.846 ns at ss. Such a net gets a second spare buffer,
-# the nearest buf_8 or buf_4 within 100 um of the point halfway along its
-# routed wire to the worst pin, ahead of the loads beyond that point, as the
-# routed repair of the base does with new cells. The rounds aim under
-# 0.70 ns, and the last one only judges against the constraints' 0.75 ns.
+# the free buf_8 (or else buf_4) nearest its routed wire to the worst pin
+# between 30% and 70% of the wire's length, and at most 100 um from it,
+# ahead of the loads beyond that point on the wire. The middle of that wire
+# lay in the channel beside the state macro, 117 um from the nearest free
+# spare buffer. The rounds aim under 0.70 ns, and the last one only judges
+# against the constraints' 0.75 ns.
 source flow/route_slew.tcl
 set eco_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
 proc spare_midpoint_buffer {net iterm} {
@@ -300,12 +302,47 @@ proc spare_midpoint_buffer {net iterm} {
     lassign [route_distances $graph $source] distance parent
     set target [nearest_point $graph $iterm]
     if {![dict exists $distance $target]} { error "eco: the wire of [$net getName] does not reach [pin_name $iterm]" }
-    set half [expr {[dict get $distance $target] / 2.0}]
-    set beyond $target
-    while {[dict get $parent $beyond] ne "" && [dict get $distance [dict get $parent $beyond]] > $half} {
-        set beyond [dict get $parent $beyond]
+    set length [dict get $distance $target]
+
+    # Points every 10 um along the wire to the pin, between 30% and 70% of
+    # its length, each with the graph point that ends its segment
+    set samples {}
+    set point $target
+    while {[dict get $parent $point] ne ""} {
+        set before [dict get $parent $point]
+        set d0 [dict get $distance $before]
+        set d1 [dict get $distance $point]
+        for {set d $d0} {$d < $d1} {set d [expr {$d + 10 * $::dbu}]} {
+            if {$d < 0.3 * $length || $d > 0.7 * $length} continue
+            set fraction [expr {($d - $d0) / double($d1 - $d0)}]
+            set x [expr {round([lindex $before 0] + $fraction * ([lindex $point 0] - [lindex $before 0]))}]
+            set y [expr {round([lindex $before 1] + $fraction * ([lindex $point 1] - [lindex $before 1]))}]
+            lappend samples [list $x $y $point $d]
+        }
+        set point $before
     }
-    lassign $beyond x y
+
+    # The free spare buffer nearest the wire there, a buf_8 before a buf_4
+    set best ""
+    foreach master {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] getName] ne $master || ![is_free_spare $inst]} continue
+            lassign [$inst getLocation] ix iy
+            foreach sample $samples {
+                set gap [expr {abs($ix - [lindex $sample 0]) + abs($iy - [lindex $sample 1])}]
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $inst $sample] }
+            }
+        }
+        if {$best ne "" && [lindex $best 0] <= 100 * $::dbu} break
+    }
+    if {$best eq "" || [lindex $best 0] > 100 * $::dbu} {
+        puts "slew: [$net getName] left, no free spare buf_8 or buf_4 within 100 um of the middle of its wire"
+        return 0
+    }
+    lassign $best gap buffer sample
+    lassign $sample x y beyond along
+    dict set ::used_spares [$buffer getName] $buffer
+
     set loads {}
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
@@ -315,25 +352,15 @@ proc spare_midpoint_buffer {net iterm} {
         }
         if {$point eq $beyond} { lappend loads $term }
     }
-    set buffer ""
-    foreach master {buf_8 buf_4} {
-        if {![catch {take_spare sky130_fd_sc_hd__$master $x $y 100} buffer]} break
-        set buffer ""
-    }
-    if {$buffer eq ""} {
-        puts [format "slew: %s left, no free spare buf_8 or buf_4 within 100 um of (%.1f, %.1f)" \
-            [$net getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-        return 0
-    }
     set output [new_net [$buffer getName]_out]
     move_pin [$buffer findITerm A] $net
     move_pin [$buffer findITerm X] $output
     foreach term $loads { move_pin $term $output }
     lappend ::eco_cells $buffer
     dict set ::slew_sources [$output getName] [$net getName]
-    puts [format "slew: %s buffered by %s near (%.1f, %.1f), %.0f of %.0f um along its wire, ahead of %d loads" \
-        [$net getName] [$buffer getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
-        [expr {$half / $::dbu}] [expr {2 * $half / $::dbu}] [llength $loads]]
+    puts [format "slew: %s buffered by %s, %.1f um from its wire %.0f of %.0f um along it, ahead of %d loads" \
+        [$net getName] [$buffer getName] [expr {$gap / double($::dbu)}] [expr {$along / $::dbu}] \
+        [expr {$length / double($::dbu)}] [llength $loads]]
     return 1
 }
 
