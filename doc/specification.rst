@@ -1007,8 +1007,11 @@ again after the change that it asks for: if the pin belongs to a spare that the 
 next free spare of its type takes over its connections, since no cell may move, and otherwise the
 pin's nets are routed again. A violation against a held signal net that the router leaves after 20
 iterations releases that net, which is routed with the changed nets next time, and the log names
-it. A held clock or reset net, or the scan enable tree's trunk or branches, is never released,
-and a violation against one fails the script. A scan enable leaf may be released, since it is
+it. A held clock or reset net, or the scan enable tree's trunk or branches, is never released.
+A changed net left against one of them ends on a spare that the edit took, as on rel14a's base,
+where the output of bank 0's spare buf_8 stood at met1 spacing from a clock leaf's wire. That
+spare then hands its connections to the next free spare of its type and is not taken again, and
+the script fails if the pin belongs to any other cell. A scan enable leaf may be released, since it is
 timed in shift on the eco layout like any other net. A changed net that still breaks the antenna
 rule takes a free spare diode within two gcells (14 um) of its gate, because a diode protects only
 the piece of wire that it joins. Where none is free, a gate on a slew buffer's output goes back to

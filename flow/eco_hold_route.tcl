@@ -95,23 +95,51 @@ if {$failed} {
     if {![file exists $::env(HOLD_DRC)]} { error $message }
     set release [dict create]
     set frozen [dict create]
+    set stuck {}
     set file [open $::env(HOLD_DRC)]
+    set sources {}
     while {[gets $file line] >= 0} {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[regexp {^\s*srcs:} $line]} {
+            set sources [regexp -all -inline {net:(\S+)} $line]
+            continue
+        }
+        if {![regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x y]} continue
+        set against_frozen 0
+        set changed {}
+        foreach {match name} $sources {
             set net [$block findNet $name]
-            if {$net eq "NULL" || ![$net isSpecial]} continue
+            if {$net eq "NULL"} continue
+            if {![$net isSpecial]} {
+                lappend changed $name
+                continue
+            }
             set scan_leaf [string match scan_enable_leaf* $name]
             if {[$net getSigType] in {POWER GROUND CLOCK RESET}
                 || [string match clknet* $name]
                 || (([$net getSigType] eq "SCAN" || [string match scan_enable* $name]) && !$scan_leaf)} {
                 dict set frozen $name 1
+                set against_frozen 1
             } else {
                 dict set release $name 1
             }
         }
+        if {$against_frozen} {
+            foreach name $changed { lappend stuck "$name $x $y" }
+        }
     }
     close $file
+
+    # A changed net left against a frozen net cannot be mended by releasing
+    # anything. Where it ends on a spare that the edit took, the ECO hands
+    # that spare's connections to another free spare of its type and routes
+    # again (exit code 5 with the nets and points in HOLD_STUCK).
+    if {[llength $stuck]} {
+        set file [open $::env(HOLD_STUCK) w]
+        puts $file [join $stuck "\n"]
+        close $file
+        puts "hold route: $message; changed nets against held nets of the frozen trees ([join [dict keys $frozen] {, }]): [join $stuck {; }]"
+        exit 5
+    }
     if {![dict size $release]} {
         error "$message, against held nets of the frozen trees: [join [dict keys $frozen] {, }]"
     }

@@ -118,7 +118,9 @@ proc new_net {name} {
 # net, flops their D, and the antenna diodes beside the request trees' gates
 # an open pin
 proc is_free_spare {inst} {
-    if {![is_spare $inst] || [dict exists $::used_spares [$inst getName]]} { return 0 }
+    if {![is_spare $inst] || [dict exists $::used_spares [$inst getName]] || [dict exists $::refused_spares [$inst getName]]} {
+        return 0
+    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
@@ -162,4 +164,5 @@ proc nearest_tie {inst} {
 
 set changed_nets [dict create]
 set used_spares [dict create]
+set refused_spares [dict create]
 set unlocked [dict create]

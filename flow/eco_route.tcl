@@ -89,16 +89,19 @@ proc import_wires {def_file} {
 }
 
 # One route in its own session. Returns 0 when the route is clean, 3 when a
-# pin had no access point (the pins in $no_access_file), and 4 when held nets
-# stood in the way of a clean route (their names in $release_file).
+# pin had no access point (the pins in $no_access_file), 4 when held nets
+# stood in the way of a clean route (their names in $release_file), and 5
+# when changed nets were left against frozen ones (in $stuck_file).
 set release_file $eco_dir/hold_release.txt
+set stuck_file $eco_dir/hold_stuck.txt
 proc hold_route {attempt} {
     set in $::eco_dir/hold_in.def
     set out $::eco_dir/hold_out.def
-    file delete -force $out $::no_access_file $::release_file
+    file delete -force $out $::no_access_file $::release_file $::stuck_file
     write_def $in
     set status [catch {exec env ECO_FLOW_DIR=$::eco_dir HOLD_IN=$in HOLD_OUT=$out \
         HOLD_DRC=$::eco_dir/eco_drc_$attempt.rpt HOLD_NO_ACCESS=$::no_access_file HOLD_RELEASE=$::release_file \
+        HOLD_STUCK=$::stuck_file \
         openroad -no_init -no_splash -threads [thread_count] -exit flow/eco_hold_route.tcl \
         >& $::eco_dir/hold_route_$attempt.log} message options]
     set code 0
@@ -115,9 +118,10 @@ proc hold_route {attempt} {
     return $code
 }
 
-# A spare that the edit took and whose pin has no access point hands its
+# A spare that the edit took and whose pin the route cannot reach hands its
 # connections to the next free spare of its type and is tied off again,
-# since no cell may move. Any other cell's nets are only routed again.
+# since no cell may move, and it is not taken again. Any other cell's nets
+# are only routed again.
 proc leave_pins {pins} {
     foreach pin $pins {
         set slash [string last / $pin]
@@ -134,7 +138,8 @@ proc leave_pins {pins} {
                 move_pin $iterm [expr {[$iterm isInputSignal] ? $tie : "NULL"}]
             }
             dict unset ::used_spares [$inst getName]
-            puts "eco: [$inst getName] left for [$other getName], since $pin has no access point"
+            dict set ::refused_spares [$inst getName] 1
+            puts "eco: [$inst getName] left for [$other getName], since the route cannot reach $pin"
             set inst $other
         }
         foreach iterm [$inst getITerms] {
@@ -174,6 +179,33 @@ proc route_changed_nets {} {
                 dict set ::changed_nets $name $net
             }
             puts "eco: [llength $names] held nets released: [join $names {, }]"
+        } elseif {$code == 5} {
+            # The pin of each stuck net nearest its marker. On rel14a's base
+            # the output of spare_arbiter0_buf_8_0 stood at met1 spacing from
+            # clknet_leaf_128, which no route may move.
+            set file [open $::stuck_file]
+            set entries [split [string trim [read $file]] "\n"]
+            close $file
+            set pins {}
+            foreach entry $entries {
+                lassign $entry name x y
+                set net [$::block findNet $name]
+                if {$net eq "NULL"} { error "eco: no net $name" }
+                set nearest ""
+                foreach iterm [$net getITerms] {
+                    lassign [$iterm getAvgXY] found pin_x pin_y
+                    set gap [expr {abs($pin_x - $x * $::dbu) + abs($pin_y - $y * $::dbu)}]
+                    if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $iterm] }
+                }
+                set iterm [lindex $nearest 1]
+                set inst [$iterm getInst]
+                if {![dict exists $::used_spares [$inst getName]] || [string match *df* [[$inst getMaster] getName]]} {
+                    error "eco: $name is left against a frozen net at [pin_name $iterm], which is no spare that the edit can give up"
+                }
+                lappend pins [pin_name $iterm]
+            }
+            puts "eco: changed nets against frozen ones at [join $pins {, }]"
+            leave_pins [lsort -unique $pins]
         } else {
             error "eco: route ended with code $code"
         }
