@@ -129,11 +129,11 @@ if {$failed} {
     }
     close $file
 
-    # A changed net left against a frozen net cannot be mended by releasing
-    # anything. Where it ends on a spare that the edit took, the ECO hands
-    # that spare's connections to another free spare of its type and routes
-    # again (exit code 5 with the nets and points in HOLD_STUCK).
-    if {[llength $stuck]} {
+    # A changed net left against a frozen net alone cannot be mended by
+    # releasing anything. Where it ends on a spare that the edit took, the
+    # ECO hands that spare's connections to another free spare of its type
+    # and routes again (exit code 5 with the nets and points in HOLD_STUCK).
+    if {![dict size $release] && [llength $stuck]} {
         set file [open $::env(HOLD_STUCK) w]
         puts $file [join $stuck "\n"]
         close $file
