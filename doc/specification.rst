@@ -1007,11 +1007,13 @@ again after the change that it asks for: if the pin belongs to a spare that the 
 next free spare of its type takes over its connections, since no cell may move, and otherwise the
 pin's nets are routed again. A violation against a held signal net that the router leaves after 20
 iterations releases that net, which is routed with the changed nets next time, and the log names
-it. A held clock or reset net, or the scan enable tree's trunk or branches, is never released.
-A changed net left against one of them ends on a spare that the edit took, as on rel14a's base,
-where the output of bank 0's spare buf_8 stood at met1 spacing from a clock leaf's wire. That
-spare then hands its connections to the next free spare of its type and is not taken again, and
-the script fails if the pin belongs to any other cell. A scan enable leaf may be released, since it is
+it. The clock tree above its leaves, a reset net, and the scan enable tree's trunk and branches
+are never released. A clock leaf may be released: its cells, places and sinks stay as the base
+has them, which sign-off's frozen check holds, and the eco layout's insertion, skew and clock slew
+are measured again. On rel14a's base a changed net could reach a lane flop's scan input only at
+met1 spacing from the leaf on that flop's clock pin. Where a changed net is left against a frozen
+net alone at a spare that the edit took, that spare hands its connections to the next free spare
+of its type and is not taken again, and the script fails at any other cell. A scan enable leaf may be released, since it is
 timed in shift on the eco layout like any other net. A changed net that still breaks the antenna
 rule takes a free spare diode within two gcells (14 um) of its gate, because a diode protects only
 the piece of wire that it joins. Where none is free, a gate on a slew buffer's output goes back to

@@ -86,12 +86,16 @@ if {$failed} {
     }
 
     # A signal net held in the way of a clean route is released and routed
-    # with the others next time. Clock and reset nets and the scan enable
-    # tree's trunk and branches are never released: the ECO fails when only
-    # they are left in the way. A scan enable leaf can go, since it is timed
-    # in shift on the eco layout like any other net, and in the run of
-    # 4fd9bc8 bank 3's tie net, which the edit routes again, ran into one beside
-    # the group's spare flops.
+    # with the others next time. The clock tree above its leaves, reset nets
+    # and the scan enable tree's trunk and branches are never released: the
+    # ECO fails when only they are left in the way. A scan enable leaf can
+    # go, since it is timed in shift on the eco layout like any other net, and
+    # in the run of 4fd9bc8 bank 3's tie net, which the edit routes again, ran
+    # into one beside the group's spare flops. A clock leaf can go too: its
+    # cells, places and sinks stay, sign-off's frozen check holds them, and
+    # the eco layout's clock insertion, skew and slew are measured again. On
+    # rel14a's base a changed net could reach a lane flop's scan input only at
+    # met1 spacing from clknet_leaf_128 on the flop's clock pin.
     if {![file exists $::env(HOLD_DRC)]} { error $message }
     set release [dict create]
     set frozen [dict create]
@@ -114,8 +118,10 @@ if {$failed} {
                 continue
             }
             set scan_leaf [string match scan_enable_leaf* $name]
-            if {[$net getSigType] in {POWER GROUND CLOCK RESET}
-                || [string match clknet* $name]
+            set clock_leaf [expr {[string match clknet_leaf_* $name] || [string match clknet_gated*_leaf_* $name]}]
+            if {[$net getSigType] in {POWER GROUND RESET}
+                || ([$net getSigType] eq "CLOCK" && !$clock_leaf)
+                || ([string match clknet* $name] && !$clock_leaf)
                 || (([$net getSigType] eq "SCAN" || [string match scan_enable* $name]) && !$scan_leaf)} {
                 dict set frozen $name 1
                 set against_frozen 1
