@@ -986,7 +986,7 @@ within 100 um of its driver, or a buf_4 where no buf_8 is free, and failing both
 either within 200 um, between the driver and all its loads. A buffer at the driver does not help
 a net that the router takes the long way: on rel13a's base, bank 2's buffered grant[0] ran from the
 arbiter through the crossbar channel to the lane queues and read 0.846 ns at ss. So after the
-route the ECO extracts its layout, and a changed net over 0.70 ns gets a second spare buffer: the
+route the ECO extracts its layout, and a changed net over 0.75 ns gets a second spare buffer: the
 free buf_8 (or else buf_4) nearest its routed wire to the worst pin between 30% and 70% of that
 wire's length, at most 100 um from it, ahead of the loads beyond that point of the wire. The base's
 routed repair puts a new cell halfway, but here the middle of the wire lay in the channel beside

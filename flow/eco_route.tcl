@@ -319,8 +319,11 @@ proc changed_net_slews {limit} {
 # between 30% and 70% of the wire's length, and at most 100 um from it,
 # ahead of the loads beyond that point on the wire. The middle of that wire
 # lay in the channel beside the state macro, 117 um from the nearest free
-# spare buffer. The rounds aim under 0.70 ns, and the last one only judges
-# against the constraints' 0.75 ns.
+# spare buffer. Only nets over the constraints' 0.75 ns get one, since a
+# buffer in a reserve group, where no spare diode stands, can break the
+# antenna rule at its own input: on rel14a's base one hung on a net at
+# 0.714 ns did so, 1.2 mm from dump_valid[2]'s driver. The last round only
+# judges.
 source flow/route_slew.tcl
 set eco_max_slew 0.75   ;# set_max_transition of constraints/shared.sdc
 proc spare_midpoint_buffer {net iterm} {
@@ -398,8 +401,8 @@ proc spare_midpoint_buffer {net iterm} {
 
 for {set round 0} {1} {incr round} {
     set last [expr {$round == 2}]
-    set over [changed_net_slews [expr {$last ? $eco_max_slew : $route_slew_limit}]]
-    puts "eco slew round $round: [dict size $over] changed nets over [expr {$last ? $eco_max_slew : $route_slew_limit}] ns at slow"
+    set over [changed_net_slews $eco_max_slew]
+    puts "eco slew round $round: [dict size $over] changed nets over $eco_max_slew ns at slow"
     dict for {name entry} $over {
         puts [format "    %s %.4f ns" [pin_name [lindex $entry 0]] [lindex $entry 1]]
     }

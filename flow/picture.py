@@ -33,7 +33,8 @@ if globals().get("spares", "0") == "1":
     with open(placed) as layout_def:
         for line in layout_def:
             found = pattern.match(line)
-            if found:
+            # The antenna diodes stand one by one beside gates, not as a group
+            if found and found.group(1) != "antenna":
                 groups.setdefault(found.group(1), []).append((int(found.group(2)), int(found.group(3))))
     if not groups:
         raise SystemExit("no spare cells in " + placed)
