@@ -4,7 +4,7 @@ Design review
 Before the RTL was written the plan of sqm_array was reviewed by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. A second reading of the plan added cases 9 to
-13, the review of the spare cells and the metal-only eco revision added cases 14 to 24, and the review of the held ECO route and its trial added cases 25 to 31. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
+13, the review of the spare cells and the metal-only eco revision added cases 14 to 24, the review of the held ECO route and its trial added cases 25 to 31, the spare antenna diodes added case 32, and the eco layout of run rel14a case 33. Each row gives the failing case, its severity, the fix, and the test or run that covers it. A
 row stays open until that test or run passes; the status column says where each stands at the commit
 that last changed this file.
 
@@ -278,19 +278,28 @@ that last changed this file.
      - Metal-only ECO: releasing a held net that blocks the route can reroute a clock trunk or
        leaf, which the frozen check of the base layers does not see
      - high
-     - Clock, reset and supply nets and the scan enable tree's trunk and branches are never
-       released, and the ECO fails when only they stand in the way. A scan enable leaf may be
-       released, since sign-off times it in shift on the eco layout: in the run of 4fd9bc8 bank
-       3's tie net, routed again by the edit, was left against scan_enable_leaf_net_23_24
+     - The clock tree above its leaves, reset and supply nets and the scan enable tree's trunk and
+       branches are never released. A scan enable leaf may be released, since sign-off times it
+       in shift on the eco layout: in the run of 4fd9bc8 bank 3's tie net, routed again by the
+       edit, was left against scan_enable_leaf_net_23_24. A clock leaf may be released too, since
+       its cells, places and sinks stay (sign-off's frozen clock_tree) and the eco layout's clock
+       is measured again: on ``rel14a``'s base a lane flop's scan input could be reached only at
+       met1 spacing from the leaf on its clock pin. A taken spare left against a frozen net hands
+       its connections to another spare of its type
      - the held route's own rule; ``make clock-insertion`` on the eco layout
-     - open: the rule stopped the seventh held route of row 25 on clknet_gated30_leaf_4, and
-       the second route of run 4fd9bc8 on the scan enable leaf; no eco layout signed off yet
+     - open: the rule stopped the seventh held route of row 25 on clknet_gated30_leaf_4, the
+       second route of run 4fd9bc8 on the scan enable leaf, and ``rel14a``'s fourth on
+       clknet_leaf_128, which the next ECO released. On that eco layout the frozen check and
+       ``make clock-insertion`` pass (ss 2.687 to 3.337 ns, skew 0.650 ns), and lvs finds two
+       shorts on released signal nets (row 33)
    * - 27
      - Metal-only ECO: a spare diode of the arbiter group far from the failing gate joins the net
        away from the gate's own piece of wire and protects nothing (the trial took one 285 um away)
      - medium
-     - A diode is taken only within two gcells (14 um) of the gate, and the ECO fails otherwise.
-       Jumpers on the changed nets' global route come first
+     - A diode is taken only within two gcells (14 um) of the gate. Jumpers on the changed nets'
+       global route come first. The base carries a spare antenna diode, pin open, beside each of
+       the 225 gates on the arbiters' request trees (``flow/final.tcl``, row 32), and a gate on a
+       slew buffer's output goes back to the buffer's input net where none is free
      - the ECO's antenna step
      - open: on run 4fd9bc8's base (``ecot``) the output net of the spare buf_8 hung on
        dump_valid[2] broke met3's side-area rule at lane 0's bank 2 queue (847 against 400),
@@ -298,15 +307,22 @@ that last changed this file.
        of 30% left the same violation. Spare diodes stand only in the arbiter groups. The ECO now
        hands such a gate on a slew buffer's output back to the buffer's input net: on run
        ``rel13a``'s base that cleared two of three violators, and the third, moved back onto bank
-       2's new grant[0], broke met2's side-area rule there (1,189 against 400), so the ECO stopped
+       2's new grant[0], broke met2's side-area rule there (1,189 against 400), so the ECO stopped.
+       With the spare antenna diodes, on ``rel13a``'s base the antenna step took three and
+       converged, and on ``rel14a``'s it took two and converged; sign-off's antenna check passes on
+       that eco layout
    * - 28
      - Metal-only ECO: a changed net that the router takes round a macro can exceed 0.75 ns after
        the route, where a buffer near the driver does not help
      - medium
-     - None yet: the ECO stops on it. The routed repair's rule (a buf_8 at the routed midpoint)
-       with spares near that point is the candidate
+     - After the route the ECO extracts its layout, and a changed net over 0.75 ns gets a second
+       spare buffer, the free buf_8 or buf_4 nearest its routed wire between 30% and 70% of the
+       wire's length, within 100 um of it; two such rounds, each routed again and followed by
+       the antenna step, then the ECO stops on a net still over the limit
      - the ECO's slew check on its own extraction
-     - open
+     - passes on ``rel14a``'s base: one net at 0.882 ns took a reserve group's buf_8, the
+       second round found none over 0.75 ns, and sign-off's electrical check passes on the eco
+       layout
    * - 29
      - Metal-only ECO: grant[1] now runs through the new a21boi_2 and any spare buffer before
        the nor2b_4, and no cell can be upsized
@@ -339,6 +355,28 @@ that last changed this file.
        ECO side: on that base the held route ended clean after three routes (``ecot``); its
        first route had three violations between held signal nets and the new output net of
        ``spare_arbiter3_buf_8_0``, which releasing those nets cleared
+   * - 32
+     - Spare plan: the ECO's route leaves gates of the arbiters' request trees, moved to new nets
+       or behind spare buffers, on long met2 and met3 pieces in the crossbar channel, far from any
+       spare group's diodes (three such gates broke the antenna rule on ``rel13a``'s base)
+     - high
+     - ``flow/final.tcl`` places a diode_2 with its pin open beside each gate on those trees
+       after the routed repair: 225 on ``rel14a``'s layout, the farthest 15.5 um from its gate's
+       pin
+     - the ECO's antenna step on ``rel14a``'s base; base sign-off (structure, placement, lvs with
+       the open pins)
+     - passes: ``rel14a``'s base sign-off passes with the open pins (``--release`` too), and its
+       ECO took two of the diodes and ended with no antenna violation
+   * - 33
+     - Metal-only ECO: a held signal net released and routed again in the held session comes out
+       shorted to a held net in the GDS, although the session's router ended clean
+     - high
+     - None yet. On ``rel14a``'s eco layout lvs finds net19840 shorted to lane 0's
+       ``gen_lag[13].low_i[2]`` and ``u_queue/stored[188]`` to ``sum_q[105]``; both released nets
+       were released at the first held route. How the held shapes reach the router, and the
+       wires that come back, are to be compared with the GDS at those points
+     - sign-off's lvs and routing checks on the eco layout
+     - open
 
 Left open by the review: the wire count through the west ends of the shared channels (crossbar
 outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the

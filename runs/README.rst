@@ -356,6 +356,18 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.058
      - 0
      - 0 router violations in every detailed route, sign-off DRC passes
+   * - ``rel14a``: ``make signoff`` from rel13a's detailed route, clock split in the routed
+       repair, spare antenna diodes, ECO antenna and slew steps
+     - 05e0317 (repair), b95b80f (final), 56a992c and 6ef699f (base sign-off), cff0428 (ECO)
+     - base GDS and sign-off (SIGNOFF PASS, also with ``--release``); eco layout in metal alone and its sign-off (lvs, routing and drc fail on two met1 shorts and one spacing violation; eco setup +0.210, hold +0.062)
+     - 45,117
+     - 59,478
+     - 49.4%
+     - +0.326
+     - 0.00
+     - +0.062
+     - 0 (rel13a's global route)
+     - 0 router violations in every detailed route, sign-off DRC passes
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -366,7 +378,7 @@ Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
 ``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
 ``spare-trial.rst``, ``release-1.2-attempt.rst``, ``clock-columns.rst``,
-``release-1.2-second-attempt.rst``, ``rel13a.rst``. Pictures:
-``placement.png``, of the second placement, ``layout.png``, of the routed ``release-1.1``, and
+``release-1.2-second-attempt.rst``, ``rel13a.rst``, ``rel14a.rst``. Pictures:
+``placement.png``, of the second placement, ``layout.png``, of the routed base of ``rel14a``, and
 ``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
 two releases, and ``congestion-release-1.2-attempt.png``, the global-route stage's usage at 63d389c.

@@ -14,17 +14,17 @@ sqm_array-base,synth_cells,45117
 sqm_array-base,timed_endpoints,68693
 sqm_array-base,wire_length_um,3.71021e+06
 sqm_array-eco,bench_sustained_msps,16.3693
-sqm_array-eco,cell_area_um2,743970
-sqm_array-eco,cells_added_or_resized,22
+sqm_array-eco,cell_area_um2,753460
+sqm_array-eco,cells_added_or_resized,0
 sqm_array-eco,core_area_um2,7.05025e+06
 sqm_array-eco,die_area_um2,7.16533e+06
-sqm_array-eco,excepted_endpoints,2060
+sqm_array-eco,excepted_endpoints,2148
 sqm_array-eco,exceptions,12
-sqm_array-eco,hold_slack_ns,0.027015
+sqm_array-eco,hold_slack_ns,0.061803
 sqm_array-eco,max_delays_ns,62.218
 sqm_array-eco,period_ns,12.218
-sqm_array-eco,power_mw,152.473
-sqm_array-eco,setup_slack_ns,0.188879
-sqm_array-eco,synth_cells,45157
-sqm_array-eco,timed_endpoints,68454
-sqm_array-eco,wire_length_um,3.74944e+06
+sqm_array-eco,power_mw,153.173
+sqm_array-eco,setup_slack_ns,0.210473
+sqm_array-eco,synth_cells,45122
+sqm_array-eco,timed_endpoints,68701
+sqm_array-eco,wire_length_um,3.71421e+06

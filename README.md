@@ -10,35 +10,35 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of run `release-1.1` (commit 1c4be2c).
+Routed layout of the base revision of run `rel14a`. Red boxes mark the spare
+cell groups; the 225 spare antenna diodes beside the arbiters' request trees are not marked.
 
 ## Targets and results
 
-Release 1.1 is commit 1c4be2c. Figures come from run `release-1.1` (`runs/release-1.1.rst`): one
-`make signoff` in a clean checkout of that commit with an empty build folder. It gave SIGNOFF PASS
-for both revisions and passed every check of the project's own (`make signoff: every check
-passed`). Both revisions' sign-off figures are recorded in `runs/signoff.csv`, and the run record
-sets them beside release 1.0's.
+The base figures come from run `rel14a` (`runs/rel14a.rst`). Its base layout was built by
+`make signoff` from rel13a's detailed route, whose inputs are unchanged, and `signoff run
+--release` on that layout from a checkout of 6ef699f (with the base rows out of
+`signoff/pending`, as 6a7f9eb commits it), in which the lock is compared, gave SIGNOFF PASS
+(30 checks, the record within 2% of `runs/signoff.csv`). The eco revision's layout from the same run (ECO at cff0428) fails sign-off on lvs, routing and drc: two met1 shorts and one met1 spacing violation between nets that its held route released or changed and held nets (`runs/rel14a.rst`). Every other eco check passes, and its column gives those figures; the revision is not signed off.
 
-| Target (specification) | Base | Eco | Source |
+| Target (specification) | Base (`rel14a`) | Eco | Source |
 |---|---|---|---|
-| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.187 ns | met: setup +0.189 ns | sign-off |
-| Hold 50 ps uncertainty, every corner, func and shift | met: +0.027 ns (scan_in[5] in shift at ff) | met: +0.027 ns | sign-off |
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.326 ns | met: setup +0.210 ns | sign-off |
+| Hold 50 ps uncertainty, every corner, func and shift | met: +0.062 ns | met: +0.062 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
-| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.859 to 3.500 ns, skew 0.642, clock slew 0.656 ns) | met at every corner in both modes (ss 2.859 to 3.502 ns, skew 0.643), 12,087 sinks | `make clock-insertion` |
+| Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.687 to 3.335 ns, skew 0.648 ns, clock slew 0.543 ns), 12,147 sinks | met at every corner in both modes (ss 2.687 to 3.337 ns, skew 0.650 ns, clock slew 0.543 ns), 12,147 sinks | `make clock-insertion` |
 | Slew 0.75 ns, loads | met | met | sign-off |
 | Antenna rule | met | met | sign-off |
-| Signals met1 to met4, DRC, LVS | pass, 0 DRC | pass, 0 DRC | sign-off |
-| Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.43% (7.7 mV) | 0.43% (7.8 mV) | sign-off |
-| Power on the sustained workload | 149.1 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 152.5 mW | sign-off |
-| Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um fixed at RTL freeze, 45.3% at floorplan, 49.3% routed | same outline | floorplan check |
+| Signals met1 to met4, DRC, LVS | pass | FAIL: lvs finds 2 shorts, the routing check 2 met1 shorts and 1 met1 spacing violation; drc finds 1 (m1.2 at the spacing violation) | sign-off |
+| Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.7 mV) | sign-off |
+| Power on the sustained workload | 149.64 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 153.17 mW | sign-off |
+| Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um, 45.2% at floorplan, 49.4% routed | same outline | floorplan check |
 | Pins west and south only, clk southmost west | pass | macros, pins and met4 grid equal the base (`check-frozen-grid`) | floorplan check |
-| Modes func and shift, 8 scan chains, clock gating | 8 chains of 1,507 and 1,508 flops shift through | passes on the ECO netlist (chains of 1,507 to 1,510) | `make scan-shift` |
-| Global route without overflow (review row 8) | met: 0 on every layer at the first global route (104 in release 1.0) | | `release-1.1` |
-| About 38,000 placed cells | not met: 45,178 synthesized, 57,112 placed at NUM_LANES = 2, the smallest accepted (40,675 logic, 8,990 repair buffers, 641 scan enable tree, 103 port buffers, 1,328 clock tree, 5,375 antenna diodes); the plan's lane estimate was 13,000 cells, a lane synthesizes to about 15,700 (specification). Sign-off's size check now holds a synthesized netlist to 1.5 x 38,000 = 57,000 cells and passes on main (run `rel13a`: 45,117 base, 45,122 eco) | | sign-off, `scripts/cell_split.tcl` |
+| Modes func and shift, 8 scan chains, clock gating | 8 chains shift through | 8 chains shift through on the ECO netlist | `make scan-shift` |
+| About 38,000 placed cells | not met: 45,117 synthesized, 59,478 placed at NUM_LANES = 2, the smallest accepted; the plan's lane estimate was 13,000 cells, a lane synthesizes to about 15,700 (specification). Sign-off's size check holds a synthesized netlist to 1.5 x 38,000 = 57,000 cells and passes | passes | sign-off, `scripts/cell_split.tcl` |
 | Sustained rate 16.368 Msps per slot | 16.369 | 16.369 | sign-off bench |
 | Bench, gatesim, mutants, coverage, RTL | pass | pass | sign-off |
-| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 20 added, 2 resized, 1 moved by sign-off's count (22 against the budget of 150); the ECO script counts 25 added, the diodes of its antenna round among them; equiv passes | sign-off |
+| ECO: at most 150 cells added or resized, 400 moved; equivalence to its changed RTL | | 0 added, 0 resized, 0 moved (metal only; frozen `base_layers` passes); equiv passes | sign-off |
 | No control output unknown after reset | passes | | `make four-state` |
 
 Every figure that goes through an SRAM (its read data, its address and data setup, its power and
@@ -46,43 +46,18 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-Release 1.1 is commit 1c4be2c. At that commit `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8`
-ran in a fresh clone with an empty build folder (run `release-1.1`, `runs/release-1.1.rst`).
-It ended with `make signoff: every check passed`: SIGNOFF PASS for sqm_array-base (28 checks)
-and sqm_array-eco (29 checks, the ECO's equivalence with its patched RTL, its frozen items and its
-cell budget among them), and `make scan-shift`, `make four-state`, `make clock-insertion` and the
-floorplan check on the base, `check-frozen-grid`, scan shift and clock insertion on the eco
-revision, and the views of both. Every detailed route in it ended with 0 violations, and no route
-stopped on DRT-1231. The first global route had no overflow on any layer. The run took 4 h 30 min.
-`signoff run --release` on the base database, from a checkout of 1c4be2c in which the lock is
-compared, gave SIGNOFF PASS (30 checks, the record within 2% of `runs/signoff.csv`), and the same
-run on the eco database gave SIGNOFF PASS (31 checks).
+Main carries the changes for release 1.2, which has not been made. The figures above come from
+run `rel14a`, whose base was rebuilt from rel13a's detailed route (content-keyed stages with
+unchanged inputs) and whose ECO and eco sign-off ran on later commits than its base sign-off,
+with `make signoff`'s eco checks run one by one in the clone (`runs/rel14a.rst`). No clean-checkout
+`make signoff` of one commit has been run since `rel13a`. The base revision is signed off at
+these figures; the eco revision is not, since its layout has two met1 shorts and one met1
+spacing violation on nets that its held route released or changed.
 
-Changed since release 1.0: the macros sit 1.27 um lower, each top edge on the 6.9 um gcell grid,
-inside the same outline and with the same pins. Partial placement blockages keep the inner
-channels' west mouths clear, and the first global route has no overflow (review row 8, 104 in
-release 1.0). Every detailed route fails its stage when the router ends with violations. A repair
-pass that the router stops with DRT-1231 (a pin whose shape crosses a gcell line with every access
-point on the other side) runs again from the database written before that route, with the cell
-moved off the line. The settle pass judges slew in a session of its own. `late_read` is in the
-sign-off's bench list. The RTL, the constraints, the outline, the pins and the power grid are
-release 1.0's.
-
-Open in release 1.1:
-
-- The worst setup paths of both releases end in lane 0's and lane 1's lag accumulators, through an
-  eight-bit ripple of full-adder carries. Release 1.1 closes at +0.187 ns without the settle pass's
-  capture-clock step, which changed no cell. A carry-select of the low byte, measured on the
-  synthesized netlist, gives 3.2 ns more margin on those paths for 12.6% more cells, and is left
-  to the next release (`runs/release-1.1.rst`).
-- Sign-off's rtl check judges one compare point of the epoch unit (tree_carry[0]) on 20,000 random
-  cycles rather than by proof, in both revisions.
-- The eco revision is a placement ECO (20 cells added, 2 resized, 1 moved), so the two revisions
-  differ on the base layers, and the base has no spare cells for a later change.
-- PDN-0110: 73 crossings of met4 and met5 straps without a via (every met4 strap still reaches
-  met5).
-- `make signoff` took 4 h 30 min, most of it in detailed routes that start again from about
-  12,000 violations after each round of antenna diodes (`runs/spare-trial.rst` gives the times).
+Release 1.1 (commit 1c4be2c, run `release-1.1`, `runs/release-1.1.rst`) was signed off in both
+revisions, with the eco revision as a placement ECO (20 cells added, 2 resized, 1 moved) and an
+epoch unit that kept a results half valid while epoch n + 2 overwrote its lag buffer. Its figures
+are in that run record.
 
 ## Main after release 1.1
 
@@ -100,8 +75,10 @@ Main carries the changes for release 1.2, which has not been made yet:
   `flow/eco_hold_route.tcl`). The base's nor2b_4 keeps grant[1], a SAT proof in the script shows
   the patched grant[1] to be r1 & ~grant[0], and grant[0] and the pointer are mapped to spares
   within 100 um of the arbiter. The changed nets are routed in a session of their own, with every
-  other wired net held as special wiring; a held signal net or scan enable leaf in the way is
-  released, clock and reset nets never. The eco sign-off keeps `base_layers` frozen.
+  other wired net held as special wiring; a held signal net, scan enable leaf or clock leaf in
+  the way is released, the clock tree above its leaves and reset nets never, and a spare whose pin
+  is left against them hands its connections to another spare of its type. The eco sign-off
+  keeps `base_layers` frozen.
   `make mask-diff` lists the GDS layers that differ between the revisions and `make spare-report`
   the spares left.
 - Antennas are repaired on the global route, before the detailed route lays any wire.
@@ -126,13 +103,22 @@ Main carries the changes for release 1.2, which has not been made yet:
   valid (specification "Results half"). Release 1.1 cleared it only when the epoch unit began to
   write the half again, a whole epoch later. Bench run `lag_overwrite` fails on release 1.1's epoch
   unit and passes on main; both revisions share the change.
-- The ECO's antenna step hands a gate on a slew buffer's output back to the buffer's input net
-  when no spare diode lies within 14 um of it.
+- A spare antenna diode, pin open, beside each of the 225 gates on the bank arbiters' request
+  trees (`flow/final.tcl`). The ECO's antenna step takes one within 14 um of a gate that breaks
+  the rule, and hands a gate on a slew buffer's output back to the buffer's input net when none is
+  free.
+- After its route the ECO extracts the eco layout, and a changed net over 0.75 ns gets a second
+  spare buffer near the middle of its routed wire; a slow net before the route takes a buf_4, or a
+  spare up to 200 um away, where no buf_8 stands within 100 um.
+- The routed repair splits a clock net over 0.70 ns of slew: a copy of its driver takes part of
+  its loads, and delay cells bring each half's latest sink back to within 0.1 ns of its old
+  arrival. The tree's cells are held in place while each repair pass legalizes.
 - Sign-off's limits set `cells = 38000`, the planned size.
 
 Whole runs since release 1.1, each `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8` in a fresh
-clone with an empty build folder (`runs/release-1.2-attempt.rst`,
-`runs/release-1.2-second-attempt.rst`, `runs/rel13a.rst`):
+clone (`runs/release-1.2-attempt.rst`, `runs/release-1.2-second-attempt.rst`, `runs/rel13a.rst`,
+`runs/rel14a.rst`). Every one up to `rel13a` started from an empty build folder; `rel14a` started
+from a copy of `rel13a`'s, whose stages through the detailed route have unchanged inputs.
 
 | Run | Commit | Reached | Outcome |
 |---|---|---|---|
@@ -141,32 +127,24 @@ clone with an empty build folder (`runs/release-1.2-attempt.rst`,
 | `rel12c` | 4fd9bc8 | base GDS in 88 min, base sign-off, eco layout | sign-off FAIL on clock slew (1.728 ns, a branch round the state macro and the trunk on met1) and setup (-0.246 ns); ECO route stopped against a scan enable leaf |
 | `rel12d` | f157cf6 | first detailed route, then stopped | no clock branch round a macro at global route, but the trunk on met1 again; stopped to start `rel12e` |
 | `rel12e` | d08fdab | base final database in 95 min; sign-off and ECO were stopped unfinished | at the flow's own extraction: setup +0.030 ns at ss, hold +0.048 ns at ff, no slew over the limit, clock trunk on met3 and met4 |
-| `rel13a` | e39b635, moved to 1ab2b75 before the ECO (no base flow input changed) | base GDS and sign-off in about 3 h 10 min; eco layout stopped | base SIGNOFF FAIL on electrical alone: clock slew 0.7509 ns at clkregion_20/A (limit 0.75, a detoured branch column); setup +0.053 ns, hold +0.058 ns, size, bench, drc, lvs, antenna and the rest pass. The ECO stopped in its antenna step on bank 2's grant[0] (met2 side area 1,189 against 400, no spare diode within 14 um) |
+| `rel13a` | e39b635, moved to 1ab2b75 before the ECO (no base flow input changed) | base GDS and sign-off in about 3 h 10 min; eco layout stopped | base SIGNOFF FAIL on electrical alone: clock slew 0.7509 ns at clkregion_20/A (limit 0.75, a detoured branch column); setup +0.053 ns, hold +0.058 ns. The ECO stopped in its antenna step on bank 2's grant[0] (met2 side area 1,189 against 400, no spare diode within 14 um) |
+| `rel14a` | routed repair at 05e0317, final stage at b95b80f, base sign-off at 56a992c and (release) 6ef699f; ECO at cff0428 | base from the routed repair to GDS in 70 min, base sign-off; ECO at the sixth attempt, eco sign-off | base SIGNOFF PASS, also with `--release`: setup +0.326 ns, hold +0.062 ns, clock slew 0.543 ns, skew 0.648 ns. ECO in metal and vias alone (0 cells added, resized or moved), eco sign-off FAIL on lvs, routing and drc: two met1 shorts and a met1 spacing violation on released or changed nets; setup +0.210 ns, hold +0.062 ns, every other check passes |
 
-An ECO trial on `rel12c`'s base with the scan enable leaf released (`ecot`) ended its held route
-clean after three routes, and then stopped in the antenna step: the output net of a spare buf_8,
-which the ECO hangs on dump_valid[2] for slew, breaks met3's side-area rule at a lane queue's
-gate with no spare diode within 14 um.
+Open for release 1.2, from `rel14a`:
 
-The clock changes of d08fdab (the branches that reach past the state macro moved west, and the
-band along the trunk) were judged at the first global route and then carried through `rel12e`
-to its final database, whose settle pass found no clock pin over the slew limit.
-
-The signed-off state is release 1.1, whose epoch unit keeps the results-half fault that main
-mends. Main is not signed off. Open for release 1.2, from `rel13a` (commit 1ab2b75):
-
-- Base: one clock pin over the slew limit by 0.9 ps (clkregion_20/A, 0.7509 ns against 0.75 at
-  ss). The branch column behind it is routed 2,606 um for pins about 1,400 um apart, and a second
-  clock net (`clknet_repeat_1`) reads 0.745 ns. The settle pass does not touch clock nets.
-- Eco revision: the ECO's antenna step stops where a changed net that is no slew buffer's output
-  breaks the rule with no spare diode within 14 um (bank 2's grant[0] at a crossbar buf_2, met2
-  side area 1,189 against 400). Spare diodes stand only in the arbiter groups. No eco layout, so
-  no eco sign-off, from main.
-- Both release runs, review rows 18 and 25 to 29, and the diode count (6,467 in `rel12e` against
-  5,375).
+- Eco revision: two met1 shorts, each between a held signal net that the held route released and
+  routed again and a net still held (net19840 with lane 0's `gen_lag[13].low_i[2]` at
+  (1251.8, 1399.6) um, `u_queue/stored[188]` with `sum_q[105]` at (1448.6, 1445.5) um), and one
+  met1 spacing violation between `spare_arbiter3_buf_8_1_out` and `sum_i[19]` at
+  (1560.9, 1451.0) um. The held session's router ended clean, so the held shapes that it saw, or
+  the wires brought back, differ from the layout at those points; not yet analysed (review row 33).
+- A clean-checkout `make signoff` of one commit, and both release runs.
+- The eco masks differ from li1 up (li1 and mcon by 24 polygons each, from pin access to the
+  newly joined spare pins), not from met1 up.
+- Review rows 18 and 25 to 29 and 33, and the diode count (6,467 in `rel12e` against 5,375).
 
 The failing items stand in `signoff/pending`. CI (`.ci/run` in a clean clone with an empty home
-folder) passed at 92cac94 in 22 minutes.
+folder) passed at da07ad6 in 32 minutes.
 
 ## Views
 
