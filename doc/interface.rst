@@ -259,8 +259,7 @@ The lag sums let the host see the whole correlation shape of a slot, all 64 lags
 The buffer of epoch n holds its final sums while its results half is valid with epoch n, from
 RESULTS_READY until the change to epoch n + 2, whose first dumps overwrite it. The host reads them
 while epoch n + 1 runs, with RESULTS_STATUS read before and after as for a record. A lag read is served in a clock in which
-neither a dump nor the epoch unit uses the bank's read port; it takes a few clocks longer than a
-register read.
+neither a dump nor the epoch unit uses the bank's read port.
 
 Using the block
 ---------------
@@ -352,7 +351,6 @@ with cleared data.
      - Both sides restart; a write may or may not have been performed, never with other data or address
 
 While rst_n is low ``smp_valid`` is ignored and a register request is held without acknowledge.
-In the first three clk cycles after rst_n rises ``smp_valid`` is ignored and ``epoch_strobe`` must
-be low.
+In the first three clk cycles after rst_n rises ``smp_valid`` and ``epoch_strobe`` must be low.
 While reg_rst_n is low ``reg_req`` is ignored and ``reg_ack`` is low. An access in the first reg_clk
 cycle after either reset ends completes normally.
