@@ -28,8 +28,38 @@ exec sed {/^BLOCKAGES/,/^END BLOCKAGES/d} $::env(HOLD_IN) > $def_copy
 read_def $def_copy
 set block [ord::get_db_block]
 
+# Patches (RECT in a DEF wiring statement), which the wire path iterator
+# below does not give. On rel14a's base the eco layout had two met1 shorts
+# and a spacing violation where the router, blind to a held net's patch
+# beside a cell pin, put a via of a released net on it.
+set patches [dict create]
+set file [open $def_copy]
+while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} break
+}
+set entry ""
+while {[gets $file line] >= 0} {
+    if {[string match "END NETS*" $line]} break
+    append entry " " $line
+    if {![regexp {;\s*$} $line]} continue
+    set name [lindex [regexp -all -inline {\S+} $entry] 1]
+    set count 0
+    foreach {match layer x y dx1 dy1 dx2 dy2} [regexp -all -inline \
+        {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} break
+        dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        incr count
+    }
+    if {$count != [llength [regexp -all -inline { RECT } $entry]]} {
+        error "hold route: a patch of $name in $def_copy that this reader does not take: $entry"
+    }
+    set entry ""
+}
+close $file
+
 # Held nets
 set held 0
+set held_patches 0
 set free {}
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -55,11 +85,18 @@ foreach net [$block getNets] {
             }
         }
     }
+    if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+            lassign $patch layer x1 y1 x2 y2
+            odb::dbSBox_create $swire [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+            incr held_patches
+        }
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
 }
-puts "hold route: $held nets held, [llength $free] to route"
+puts "hold route: $held nets held with $held_patches patches, [llength $free] to route"
 if {![llength $free]} { error "hold route: no net without wires in $::env(HOLD_IN)" }
 
 set_routing_layers -signal met1-met4 -clock met3-met4
