@@ -1000,7 +1000,10 @@ dont_touch flag. On spare-trial's routed base, a net that the edit had not touch
 ECO route over the antenna rule, with no spare diode within 100 um of its gate. So ``flow/eco_route.tcl``
 writes the edited layout as DEF, and ``flow/eco_hold_route.tcl`` routes it in a session of its
 own, in which each net that has wires becomes a special net with its shapes as special wires. The
-router sees those only as obstructions. The changed nets are routed globally, given jumpers where
+router sees those only as obstructions. The patches of a wire (RECT in the DEF, such as the met1
+pad that pin access leaves beside a cell pin) are read from the DEF itself, because OpenDB's wire
+path iterator does not return them. Without them, the router of rel14a's ECO put a released net's
+via on a held net's pad twice. The changed nets are routed globally, given jumpers where
 their global route breaks the antenna rule, and routed in detail, and their wires are read back
 into the ECO's database. A route that stops on a pin without an access point (DRT-1231) is run
 again after the change that it asks for: if the pin belongs to a spare that the edit took, the
