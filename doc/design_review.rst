@@ -182,13 +182,10 @@ that last changed this file.
        new gate input is one small load, and a slew miss takes a spare buffer. The run fails on a
        slew miss that spares cannot mend, and the base is then given spares for it
      - the ECO's own slew check on its extraction; sign-off slew on the eco layout
-     - open: on ``spare-trial``'s routed base, before its repair, lane 0's bank 3 queue flop
-       (sdfrtp_1) drove r0 with 2.49 ns of slew at ss, and the path through the new a21boi_2 read
-       -0.005 ns, so the script stopped there (a copy that reports the path and goes on served for the
-       rest of the trial). After the route, bank 2's grant[0] on its spare a21boi_2 read 4.21 ns,
-       and the slew check stopped the trial. The ECO now gives such nets a spare buf_8 before the
-       route; run again to the route, it buffered six nets and setup through the changed cells
-       rose to +1.673 ns. Not yet routed
+     - passes on ``rel14b`` (the ECO on ``rel14a``'s base): six slow nets took spare buffers before the
+       route, the one changed net over 0.75 ns after it (0.848 ns) took a second, and sign-off's
+       electrical check passes on the eco layout. On ``spare-trial``'s base, unbuffered, bank 2's
+       grant[0] had read 4.21 ns after the route
    * - 16
      - Spare plan: mapping the whole patched arbiter replaces the nor2b_4 on grant[1] (2 to 7
        loads, one of them in lane 1's queue) by a spare of drive 2, and reroutes all of grant[1]
@@ -237,8 +234,7 @@ that last changed this file.
      - medium
      - Sign-off's equivalence matches registers by function as well as by name; the run decides
      - sign-off equiv of the eco revision
-     - passes on a trial edit of an earlier start of ``spare-trial`` (sign-off equiv, 6 of 6
-       items, the pointer under the spare's name); not yet on a routed eco layout
+     - passes: sign-off equiv of the routed eco layout of ``rel14b``
    * - 22
      - Spare plan: a group's position is undefined when no cell of its arbiter is found by name
      - low
@@ -261,7 +257,9 @@ that last changed this file.
      - ``make mask-diff`` compares the two GDS files layer by layer, and the integration notes
        list the layers that differ
      - ``make mask-diff`` in ``make signoff``
-     - open
+     - passes on ``rel14b``: li1 and mcon differ by 25 polygons each (pin access at the joined spare
+       pins), met1 to met4 and via to via3 differ, and via4, met5 and every layer below li1 are the
+       same; ``doc/integration.rst`` lists them
    * - 25
      - Metal-only ECO: the router rips up and reroutes neighbouring nets, and on
        ``spare-trial``'s routed base a net that the edit never touched came out of the ECO route
@@ -271,9 +269,10 @@ that last changed this file.
        wiring (``flow/eco_hold_route.tcl``), and release a held signal net only where the router
        cannot finish beside it
      - the ECO route on a routed base
-     - open: on ``spare-trial``'s base the held route ended after 20 iterations with 32
-       violations, most at the spare buffers' outputs (row 31). Releasing the signal nets in the
-       way brought seven routes to 1 violation, against a clock leaf, with 45 nets released
+     - passes on ``rel14b``: the held route released 7, 5 and 1 held signal and leaf nets and was clean at
+       its fourth route, and the eco sign-off passes (antenna, routing, lvs and drc among its
+       checks). On ``spare-trial``'s base it had ended after 20 iterations with 32 violations, most
+       at the spare buffers' outputs (row 31)
    * - 26
      - Metal-only ECO: releasing a held net that blocks the route can reroute a clock trunk or
        leaf, which the frozen check of the base layers does not see
@@ -287,11 +286,11 @@ that last changed this file.
        met1 spacing from the leaf on its clock pin. A taken spare left against a frozen net hands
        its connections to another spare of its type
      - the held route's own rule; ``make clock-insertion`` on the eco layout
-     - open: the rule stopped the seventh held route of row 25 on clknet_gated30_leaf_4, the
-       second route of run 4fd9bc8 on the scan enable leaf, and ``rel14a``'s fourth on
-       clknet_leaf_128, which the next ECO released. On that eco layout the frozen check and
-       ``make clock-insertion`` pass (ss 2.687 to 3.337 ns, skew 0.650 ns), and lvs finds two
-       shorts on released signal nets (row 33)
+     - passes on ``rel14b``: the rule had stopped the seventh held route of row 25 on
+       clknet_gated30_leaf_4, the second route of run 4fd9bc8 on the scan enable leaf, and
+       ``rel14a``'s fourth on clknet_leaf_128. ``rel14b``'s ECO released clknet_leaf_128 and
+       scan_enable_leaf_net_24_12, sign-off's frozen check passes, and ``make clock-insertion`` on
+       the eco layout passes at every corner in both modes (ss 2.687 to 3.337 ns, skew 0.650 ns)
    * - 27
      - Metal-only ECO: a spare diode of the arbiter group far from the failing gate joins the net
        away from the gate's own piece of wire and protects nothing (the trial took one 285 um away)
@@ -301,16 +300,12 @@ that last changed this file.
        the 225 gates on the arbiters' request trees (``flow/final.tcl``, row 32), and a gate on a
        slew buffer's output goes back to the buffer's input net where none is free
      - the ECO's antenna step
-     - open: on run 4fd9bc8's base (``ecot``) the output net of the spare buf_8 hung on
-       dump_valid[2] broke met3's side-area rule at lane 0's bank 2 queue (847 against 400),
-       with no spare diode within 14 um, and the ECO stopped; jumpers at a margin of 80% instead
-       of 30% left the same violation. Spare diodes stand only in the arbiter groups. The ECO now
-       hands such a gate on a slew buffer's output back to the buffer's input net: on run
-       ``rel13a``'s base that cleared two of three violators, and the third, moved back onto bank
-       2's new grant[0], broke met2's side-area rule there (1,189 against 400), so the ECO stopped.
-       With the spare antenna diodes, on ``rel13a``'s base the antenna step took three and
-       converged, and on ``rel14a``'s it took two and converged; sign-off's antenna check passes on
-       that eco layout
+     - passes on ``rel14b``: the antenna step took three spare antenna diodes, 4.1 to 6.8 um from their
+       gates, in three rounds, and sign-off's antenna check passes on the eco layout. Before the
+       spare antenna diodes, on run 4fd9bc8's base a buf_8's output net broke met3's side-area rule
+       at lane 0's bank 2 queue (847 against 400) with no spare diode within 14 um, and on
+       ``rel13a``'s base handing a gate back to the buffer's input broke met2's rule on bank 2's
+       grant[0] (1,189 against 400)
    * - 28
      - Metal-only ECO: a changed net that the router takes round a macro can exceed 0.75 ns after
        the route, where a buffer near the driver does not help
@@ -330,8 +325,8 @@ that last changed this file.
      - The ECO times every path through the changed cells at ss and ff before the route and
        stops on a miss; sign-off times the eco layout
      - the ECO's own check; sign-off on the eco revision
-     - passes at the edit on ``spare-trial``'s base (setup +1.673 ns, hold +0.115 ns); open at
-       sign-off
+     - passes: at the edit on ``spare-trial``'s base (setup +1.673 ns, hold +0.115 ns), and at sign-off of
+       ``rel14b``'s eco layout (setup +0.202 ns, hold +0.062 ns)
    * - 30
      - Metal-only ECO: grant[0]'s loads come from the synthesized netlist, whose buffers the
        flow later removes
@@ -350,11 +345,9 @@ that last changed this file.
        them (inputs keep their routed tie nets, which the edit routes again). Obstructions over
        the whole output left the first detailed route of f393291 at 51 to 60 violations
      - the next whole run's ECO route
-     - base side passes: the first detailed route of run 4fd9bc8 reached 0 violations at its
-       eighth iteration with the pads (the whole-output cover of f393291 stayed at 49 to 104).
-       ECO side: on that base the held route ended clean after three routes (``ecot``); its
-       first route had three violations between held signal nets and the new output net of
-       ``spare_arbiter3_buf_8_0``, which releasing those nets cleared
+     - passes: the first detailed route of run 4fd9bc8 reached 0 violations at its eighth iteration with
+       the pads (the whole-output cover of f393291 stayed at 49 to 104), and ``rel14b``'s ECO
+       reached every spare pin that its edit took
    * - 32
      - Spare plan: the ECO's route leaves gates of the arbiters' request trees, moved to new nets
        or behind spare buffers, on long met2 and met3 pieces in the crossbar channel, far from any
@@ -365,18 +358,21 @@ that last changed this file.
        pin
      - the ECO's antenna step on ``rel14a``'s base; base sign-off (structure, placement, lvs with
        the open pins)
-     - passes: ``rel14a``'s base sign-off passes with the open pins (``--release`` too), and its
-       ECO took two of the diodes and ended with no antenna violation
+     - passes: ``rel14a``'s base sign-off passes with the open pins (``--release`` too), and
+       ``rel14b``'s ECO on that base took three of the diodes and ended with no antenna violation
    * - 33
      - Metal-only ECO: a held signal net released and routed again in the held session comes out
        shorted to a held net in the GDS, although the session's router ended clean
      - high
-     - None yet. On ``rel14a``'s eco layout lvs finds net19840 shorted to lane 0's
-       ``gen_lag[13].low_i[2]`` and ``u_queue/stored[188]`` to ``sum_q[105]``; both released nets
-       were released at the first held route. How the held shapes reach the router, and the
-       wires that come back, are to be compared with the GDS at those points
-     - sign-off's lvs and routing checks on the eco layout
-     - open
+     - The held session turned each held wire into special wiring through OpenDB's wire path
+       iterator, which leaves out a wire's patches (RECT), so the router never saw the met1 pads
+       that pin access leaves beside cell pins. On ``rel14a``'s eco layout it put a released
+       net's via on such a pad twice (net19840 on lane 0's ``gen_lag[13].low_i[2]``,
+       ``u_queue/stored[188]`` on ``sum_q[105]``) and a changed net's met1 35 nm from a third.
+       ``flow/eco_hold_route.tcl`` now reads the patches from the session's DEF and holds them
+       too (6,358 on ``rel14a``'s base), and fails on a patch that it cannot read
+     - sign-off's lvs, routing and drc checks on the eco layout
+     - passes: the ECO of ``rel14b`` on ``rel14a``'s base gives eco SIGNOFF PASS
 
 Left open by the review: the wire count through the west ends of the shared channels (crossbar
 outputs, epoch read-out, sum wires) against the met1 and met3 tracks there, which is judged at the

@@ -292,9 +292,9 @@ From release 1.2 on, the base carries spare cells, and the eco revision is made 
 metal and vias alone: every cell of the base, fill included, stands in the same place with the
 same master in both revisions, and sign-off's frozen check holds that (``base_layers``). The
 masks that differ are the ones that ``make mask-diff`` finds different between the two GDS files.
-On run rel14a those were li1, mcon, met1 to met4 and via to via3: the router reaches the spare
+On run rel14b those were li1, mcon, met1 to met4 and via to via3: the router reaches the spare
 pins that the ECO connects through new mcon contacts and li1 patches on the cells' own li1 pins
-(24 more polygons on each). Every layer below li1, met5 and via4 are the same in both. The spares that stay free after the ECO, by group and type, are listed by
+(25 more polygons on each). Every layer below li1, met5 and via4 are the same in both. The spares that stay free after the ECO, by group and type, are listed by
 ``make spare-report`` (``build/eco/spares.txt``), for a later change of metal alone.
 
 The eco revision draws more power on the workload than the base (153.2 against 149.7 mW in

@@ -368,6 +368,17 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.062
      - 0 (rel13a's global route)
      - 0 router violations in every detailed route, sign-off DRC passes
+   * - ``rel14b``: the ECO again on ``rel14a``'s base, with the held wires' patches held
+     - 7ced465 (ECO), 93a0d0c (eco sign-off)
+     - eco layout in metal alone, eco SIGNOFF PASS, also with ``--release`` (setup +0.202, hold +0.062)
+     - 45,122
+     - 59,478
+     - 49.4%
+     - +0.202
+     - 0.00
+     - +0.062
+     -
+     - 0 router violations in the held routes, sign-off DRC passes
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -378,7 +389,7 @@ Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
 ``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
 ``spare-trial.rst``, ``release-1.2-attempt.rst``, ``clock-columns.rst``,
-``release-1.2-second-attempt.rst``, ``rel13a.rst``, ``rel14a.rst``. Pictures:
+``release-1.2-second-attempt.rst``, ``rel13a.rst``, ``rel14a.rst``, ``rel14b.rst``. Pictures:
 ``placement.png``, of the second placement, ``layout.png``, of the routed base of ``rel14a``, and
 ``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
 two releases, and ``congestion-release-1.2-attempt.png``, the global-route stage's usage at 63d389c.

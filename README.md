@@ -15,21 +15,21 @@ cell groups; the 225 spare antenna diodes beside the arbiters' request trees are
 
 ## Targets and results
 
-The base figures come from run `rel14a` (`runs/rel14a.rst`). Its base layout was built by
-`make signoff` from rel13a's detailed route, whose inputs are unchanged, and `signoff run
---release` on that layout from a checkout of 6ef699f (with the base rows out of
-`signoff/pending`, as 6a7f9eb commits it), in which the lock is compared, gave SIGNOFF PASS
-(30 checks, the record within 2% of `runs/signoff.csv`). The eco revision's layout from the same run (ECO at cff0428) fails sign-off on lvs, routing and drc: two met1 shorts and one met1 spacing violation between nets that its held route released or changed and held nets (`runs/rel14a.rst`). Every other eco check passes, and its column gives those figures; the revision is not signed off.
+Both revisions are signed off. The base figures come from run `rel14a` (`runs/rel14a.rst`):
+`signoff run --release` on its base layout, from a checkout of 6ef699f in which the lock is
+compared, gave SIGNOFF PASS (30 checks). The eco figures come from run `rel14b`
+(`runs/rel14b.rst`), the ECO at 7ced465 on that base: `signoff run --release` on its layout from a
+checkout of 93a0d0c gave SIGNOFF PASS (31 checks).
 
-| Target (specification) | Base (`rel14a`) | Eco | Source |
+| Target (specification) | Base (`rel14a`) | Eco (`rel14b`) | Source |
 |---|---|---|---|
-| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.326 ns | met: setup +0.210 ns | sign-off |
+| Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.326 ns | met: setup +0.202 ns | sign-off |
 | Hold 50 ps uncertainty, every corner, func and shift | met: +0.062 ns | met: +0.062 ns | sign-off |
 | Port budgets and port skew, register port at 20 MHz | pass | pass | sign-off |
 | Insertion at most 3.8 ns, skew 0.7 ns | met at every corner in func and shift (ss 2.687 to 3.335 ns, skew 0.648 ns, clock slew 0.543 ns), 12,147 sinks | met at every corner in both modes (ss 2.687 to 3.337 ns, skew 0.650 ns, clock slew 0.543 ns), 12,147 sinks | `make clock-insertion` |
 | Slew 0.75 ns, loads | met | met | sign-off |
 | Antenna rule | met | met | sign-off |
-| Signals met1 to met4, DRC, LVS | pass | FAIL: lvs finds 2 shorts, the routing check 2 met1 shorts and 1 met1 spacing violation; drc finds 1 (m1.2 at the spacing violation) | sign-off |
+| Signals met1 to met4, DRC, LVS | pass | pass | sign-off |
 | Static IR drop within 3% per rail, fed at the met5 strap ends on the die edge | 0.42% (7.6 mV) | 0.43% (7.7 mV) | sign-off |
 | Power on the sustained workload | 149.64 mW (SRAMs at the specification's 4 and 3 mW: an estimate) | 153.17 mW | sign-off |
 | Rectangle 1.5:1, 45% at the start | core 3,252.20 x 2,167.84 um, 45.2% at floorplan, 49.4% routed | same outline | floorplan check |
@@ -46,13 +46,12 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 
 ## State
 
-Main carries the changes for release 1.2, which has not been made. The figures above come from
-run `rel14a`, whose base was rebuilt from rel13a's detailed route (content-keyed stages with
-unchanged inputs) and whose ECO and eco sign-off ran on later commits than its base sign-off,
-with `make signoff`'s eco checks run one by one in the clone (`runs/rel14a.rst`). No clean-checkout
-`make signoff` of one commit has been run since `rel13a`. The base revision is signed off at
-these figures; the eco revision is not, since its layout has two met1 shorts and one met1
-spacing violation on nets that its held route released or changed.
+Main carries the changes for release 1.2, which has not been made. Both revisions are signed
+off at the figures above, with the results-half change of the epoch unit in both. The base of
+run `rel14a` was rebuilt from rel13a's detailed route (content-keyed stages with unchanged
+inputs), and its ECO was run again as `rel14b` at a later commit, with `make signoff`'s eco checks
+run one by one in the clone (`runs/rel14a.rst`, `runs/rel14b.rst`). No clean-checkout
+`make signoff` of one commit has been run since `rel13a`.
 
 Release 1.1 (commit 1c4be2c, run `release-1.1`, `runs/release-1.1.rst`) was signed off in both
 revisions, with the eco revision as a placement ECO (20 cells added, 2 resized, 1 moved) and an
@@ -77,7 +76,8 @@ Main carries the changes for release 1.2, which has not been made yet:
   within 100 um of the arbiter. The changed nets are routed in a session of their own, with every
   other wired net held as special wiring; a held signal net, scan enable leaf or clock leaf in
   the way is released, the clock tree above its leaves and reset nets never, and a spare whose pin
-  is left against them hands its connections to another spare of its type. The eco sign-off
+  is left against them hands its connections to another spare of its type. The held wires'
+  patches are read from the session's DEF, since OpenDB's wire path iterator leaves them out. The eco sign-off
   keeps `base_layers` frozen.
   `make mask-diff` lists the GDS layers that differ between the revisions and `make spare-report`
   the spares left.
@@ -117,8 +117,9 @@ Main carries the changes for release 1.2, which has not been made yet:
 
 Whole runs since release 1.1, each `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8` in a fresh
 clone (`runs/release-1.2-attempt.rst`, `runs/release-1.2-second-attempt.rst`, `runs/rel13a.rst`,
-`runs/rel14a.rst`). Every one up to `rel13a` started from an empty build folder; `rel14a` started
-from a copy of `rel13a`'s, whose stages through the detailed route have unchanged inputs.
+`runs/rel14a.rst`), and the ECO of `rel14b` (`runs/rel14b.rst`). Every one up to `rel13a` started
+from an empty build folder; `rel14a` started from a copy of `rel13a`'s, whose stages through the
+detailed route have unchanged inputs, and `rel14b` ran in `rel14a`'s clone.
 
 | Run | Commit | Reached | Outcome |
 |---|---|---|---|
@@ -129,21 +130,17 @@ from a copy of `rel13a`'s, whose stages through the detailed route have unchange
 | `rel12e` | d08fdab | base final database in 95 min; sign-off and ECO were stopped unfinished | at the flow's own extraction: setup +0.030 ns at ss, hold +0.048 ns at ff, no slew over the limit, clock trunk on met3 and met4 |
 | `rel13a` | e39b635, moved to 1ab2b75 before the ECO (no base flow input changed) | base GDS and sign-off in about 3 h 10 min; eco layout stopped | base SIGNOFF FAIL on electrical alone: clock slew 0.7509 ns at clkregion_20/A (limit 0.75, a detoured branch column); setup +0.053 ns, hold +0.058 ns. The ECO stopped in its antenna step on bank 2's grant[0] (met2 side area 1,189 against 400, no spare diode within 14 um) |
 | `rel14a` | routed repair at 05e0317, final stage at b95b80f, base sign-off at 56a992c and (release) 6ef699f; ECO at cff0428 | base from the routed repair to GDS in 70 min, base sign-off; ECO at the sixth attempt, eco sign-off | base SIGNOFF PASS, also with `--release`: setup +0.326 ns, hold +0.062 ns, clock slew 0.543 ns, skew 0.648 ns. ECO in metal and vias alone (0 cells added, resized or moved), eco sign-off FAIL on lvs, routing and drc: two met1 shorts and a met1 spacing violation on released or changed nets; setup +0.210 ns, hold +0.062 ns, every other check passes |
+| `rel14b` | 7ced465 (ECO), 93a0d0c (eco sign-off) | the ECO again on `rel14a`'s base, in about 30 min, and eco sign-off | eco SIGNOFF PASS, also with `--release`: the held route now holds the held wires' patches, which had caused `rel14a`'s shorts; setup +0.202 ns, hold +0.062 ns, 0 cells added, resized or moved |
 
-Open for release 1.2, from `rel14a`:
+Open for release 1.2:
 
-- Eco revision: two met1 shorts, each between a held signal net that the held route released and
-  routed again and a net still held (net19840 with lane 0's `gen_lag[13].low_i[2]` at
-  (1251.8, 1399.6) um, `u_queue/stored[188]` with `sum_q[105]` at (1448.6, 1445.5) um), and one
-  met1 spacing violation between `spare_arbiter3_buf_8_1_out` and `sum_i[19]` at
-  (1560.9, 1451.0) um. The held session's router ended clean, so the held shapes that it saw, or
-  the wires brought back, differ from the layout at those points; not yet analysed (review row 33).
-- A clean-checkout `make signoff` of one commit, and both release runs.
-- The eco masks differ from li1 up (li1 and mcon by 24 polygons each, from pin access to the
-  newly joined spare pins), not from met1 up.
-- Review rows 18 and 25 to 29 and 33, and the diode count (6,467 in `rel12e` against 5,375).
+- A clean-checkout `make signoff` of one commit.
+- The eco masks differ from li1 up (li1 and mcon by 25 polygons each in `rel14b`, from pin
+  access to the newly joined spare pins), not from met1 up.
+- Review rows 18 (a stop on a pin without access point, not yet met in a run) and 23 (spare
+  clock cost, not run on a signed-off base), and the diode count (6,467 in `rel12e` against 5,375).
 
-The failing items stand in `signoff/pending`. CI (`.ci/run` in a clean clone with an empty home
+`signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty home
 folder) passed at da07ad6 in 32 minutes.
 
 ## Views
