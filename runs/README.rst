@@ -379,6 +379,18 @@ global route. Overflow is the global router's total; DRC counts come from the de
      - +0.062
      -
      - 0 router violations in the held routes, sign-off DRC passes
+   * - ``rel15``: ``make signoff`` from an empty build folder
+     - 7ced465, moved to 93a0d0c before its sign-off
+     - everything: both layouts (identical to ``rel14a``'s base and ``rel14b``'s eco), both
+       SIGNOFF PASS, every check of ``make signoff``, in 3 h 8 min
+     - 45,117
+     - 59,478
+     - 49.4%
+     - +0.326 (eco +0.202)
+     - 0.00
+     - +0.062
+     - 0 (first global route)
+     - 0 router violations in every detailed route, sign-off DRC passes
 
 The first clean-checkout CI flow, at the second placement, also passed the constraint checks of
 both modes and the floorplan check (all eight chains traced). Its ``make early`` failed sdc on
@@ -389,7 +401,7 @@ Records: ``first-placement.rst``, ``second-placement.rst``, ``clock-tree.rst``,
 ``fifth-route.rst``, ``eco-trial.rst``, ``sixth-route.rst``, ``seventh-route.rst``,
 ``eighth-route.rst``, ``ninth-route.rst``, ``release-1.0.rst``, ``release-1.1.rst``,
 ``spare-trial.rst``, ``release-1.2-attempt.rst``, ``clock-columns.rst``,
-``release-1.2-second-attempt.rst``, ``rel13a.rst``, ``rel14a.rst``, ``rel14b.rst``. Pictures:
-``placement.png``, of the second placement, ``layout.png``, of the routed base of ``rel14a``, and
+``release-1.2-second-attempt.rst``, ``rel13a.rst``, ``rel14a.rst``, ``rel14b.rst``, ``rel15.rst``. Pictures:
+``placement.png``, of the second placement, ``layout.png``, of the routed base of ``rel14a`` (and ``rel15``), and
 ``congestion-release-1.0.png`` and ``congestion-release-1.1.png``, the first global routes of the
 two releases, and ``congestion-release-1.2-attempt.png``, the global-route stage's usage at 63d389c.

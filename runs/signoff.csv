@@ -24,7 +24,7 @@ sqm_array-eco,hold_slack_ns,0.061803
 sqm_array-eco,max_delays_ns,62.218
 sqm_array-eco,period_ns,12.218
 sqm_array-eco,power_mw,153.173
-sqm_array-eco,setup_slack_ns,0.210473
+sqm_array-eco,setup_slack_ns,0.202225
 sqm_array-eco,synth_cells,45122
 sqm_array-eco,timed_endpoints,68701
 sqm_array-eco,wire_length_um,3.71421e+06

@@ -10,18 +10,18 @@ ten sky130 SRAM macros) at 81.84 MHz, flat, as one level.
 
 ![Routed layout of sqm_array: eight 512x32 bank macros in two columns at the east, state and results macros beside them, the logic between them and the west edge](runs/layout.png)
 
-Routed layout of the base revision of run `rel14a`. Red boxes mark the spare
+Routed layout of the base revision of run `rel15` (the same layout as `rel14a`'s). Red boxes mark the spare
 cell groups; the 225 spare antenna diodes beside the arbiters' request trees are not marked.
 
 ## Targets and results
 
-Both revisions are signed off. The base figures come from run `rel14a` (`runs/rel14a.rst`):
-`signoff run --release` on its base layout, from a checkout of 6ef699f in which the lock is
-compared, gave SIGNOFF PASS (30 checks). The eco figures come from run `rel14b`
-(`runs/rel14b.rst`), the ECO at 7ced465 on that base: `signoff run --release` on its layout from a
-checkout of 93a0d0c gave SIGNOFF PASS (31 checks).
+Both revisions are signed off. The figures come from run `rel15` (`runs/rel15.rst`), a
+`make signoff` of commit 7ced465 (moved to 93a0d0c before its sign-off, with no flow input
+changed) from an empty build folder, which passed every check. `signoff run --release` on each
+of its layouts, from a checkout of 18ab7b3 in which the lock is compared, gave SIGNOFF
+PASS (base 30 checks, eco 31).
 
-| Target (specification) | Base (`rel14a`) | Eco (`rel14b`) | Source |
+| Target (specification) | Base (`rel15`) | Eco (`rel15`) | Source |
 |---|---|---|---|
 | Core clock 81.84 MHz at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | met: setup +0.326 ns | met: setup +0.202 ns | sign-off |
 | Hold 50 ps uncertainty, every corner, func and shift | met: +0.062 ns | met: +0.062 ns | sign-off |
@@ -47,11 +47,9 @@ so the IR figure) rests on the kit's typical-only SRAM model and is an estimate.
 ## State
 
 Main carries the changes for release 1.2, which has not been made. Both revisions are signed
-off at the figures above, with the results-half change of the epoch unit in both. The base of
-run `rel14a` was rebuilt from rel13a's detailed route (content-keyed stages with unchanged
-inputs), and its ECO was run again as `rel14b` at a later commit, with `make signoff`'s eco checks
-run one by one in the clone (`runs/rel14a.rst`, `runs/rel14b.rst`). No clean-checkout
-`make signoff` of one commit has been run since `rel13a`.
+off at the figures above, with the results-half change of the epoch unit in both, by run
+`rel15`: `make signoff` from an empty build folder in 3 h 8 min. Its two final DEFs are byte for byte
+those of `rel14a`'s base and `rel14b`'s ECO, which were built in steps at several commits.
 
 Release 1.1 (commit 1c4be2c, run `release-1.1`, `runs/release-1.1.rst`) was signed off in both
 revisions, with the eco revision as a placement ECO (20 cells added, 2 resized, 1 moved) and an
@@ -117,9 +115,10 @@ Main carries the changes for release 1.2, which has not been made yet:
 
 Whole runs since release 1.1, each `make signoff SIGNOFF_RECORD=--record ECO_THREADS=8` in a fresh
 clone (`runs/release-1.2-attempt.rst`, `runs/release-1.2-second-attempt.rst`, `runs/rel13a.rst`,
-`runs/rel14a.rst`), and the ECO of `rel14b` (`runs/rel14b.rst`). Every one up to `rel13a` started
+`runs/rel14a.rst`), the ECO of `rel14b` (`runs/rel14b.rst`), and `runs/rel15.rst`. Every one up to `rel13a` started
 from an empty build folder; `rel14a` started from a copy of `rel13a`'s, whose stages through the
-detailed route have unchanged inputs, and `rel14b` ran in `rel14a`'s clone.
+detailed route have unchanged inputs, and `rel14b` ran in `rel14a`'s clone. `rel15`
+started from an empty build folder (`runs/rel15.rst`).
 
 | Run | Commit | Reached | Outcome |
 |---|---|---|---|
@@ -131,17 +130,15 @@ detailed route have unchanged inputs, and `rel14b` ran in `rel14a`'s clone.
 | `rel13a` | e39b635, moved to 1ab2b75 before the ECO (no base flow input changed) | base GDS and sign-off in about 3 h 10 min; eco layout stopped | base SIGNOFF FAIL on electrical alone: clock slew 0.7509 ns at clkregion_20/A (limit 0.75, a detoured branch column); setup +0.053 ns, hold +0.058 ns. The ECO stopped in its antenna step on bank 2's grant[0] (met2 side area 1,189 against 400, no spare diode within 14 um) |
 | `rel14a` | routed repair at 05e0317, final stage at b95b80f, base sign-off at 56a992c and (release) 6ef699f; ECO at cff0428 | base from the routed repair to GDS in 70 min, base sign-off; ECO at the sixth attempt, eco sign-off | base SIGNOFF PASS, also with `--release`: setup +0.326 ns, hold +0.062 ns, clock slew 0.543 ns, skew 0.648 ns. ECO in metal and vias alone (0 cells added, resized or moved), eco sign-off FAIL on lvs, routing and drc: two met1 shorts and a met1 spacing violation on released or changed nets; setup +0.210 ns, hold +0.062 ns, every other check passes |
 | `rel14b` | 7ced465 (ECO), 93a0d0c (eco sign-off) | the ECO again on `rel14a`'s base, in about 30 min, and eco sign-off | eco SIGNOFF PASS, also with `--release`: the held route now holds the held wires' patches, which had caused `rel14a`'s shorts; setup +0.202 ns, hold +0.062 ns, 0 cells added, resized or moved |
+| `rel15` | 7ced465, moved to 93a0d0c before its sign-off (no flow input changed) | everything, from an empty build folder, in 3 h 8 min | `make signoff`: every check passed, both SIGNOFF PASS; both layouts identical to `rel14a`'s base and `rel14b`'s eco; `--release` on both from 18ab7b3: SIGNOFF PASS |
 
-Open for release 1.2:
+The eco masks differ from li1 up, not from met1 up: li1 and mcon differ by 25 polygons each,
+from pin access to the newly joined spare pins (`doc/integration.rst`).
 
-- A clean-checkout `make signoff` of one commit.
-- The eco masks differ from li1 up (li1 and mcon by 25 polygons each in `rel14b`, from pin
-  access to the newly joined spare pins), not from met1 up.
-- Review rows 18 (a stop on a pin without access point, not yet met in a run) and 23 (spare
-  clock cost, not run on a signed-off base), and the diode count (6,467 in `rel12e` against 5,375).
-
-`signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty home
-folder) passed at da07ad6 in 32 minutes.
+Open: review rows 18 (a stop on a pin without access point, not yet met in a run) and 23 (spare
+clock cost, not run on a signed-off base), and the diode count (6,467 in `rel12e` against 5,375).
+`signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty home folder) last passed
+at 2bda1ed in 38 minutes.
 
 ## Views
 
@@ -186,7 +183,7 @@ the model. `make signoff` is the one target that rebuilds every result from comm
 flow to GDS, the eco revision's layout, the sign-off command on both revisions side by side, the
 project's own checks (`scan-shift` and `clock-insertion` on both layouts, `four-state`, the
 floorplan check on the routed database, `check-frozen-grid`) and the views of both revisions.
-It took 4 h 30 min from an empty build folder in run `release-1.1` and runs outside CI. `SIGNOFF_RECORD=--record`
+It took 3 h 8 min from an empty build folder in run `rel15` and runs outside CI. `SIGNOFF_RECORD=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Documents: `doc/specification.rst` (function and implementation plan), `doc/interface.rst`
