@@ -51,8 +51,5 @@ of both revisions passed. Clock insertion of the base::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS sqm_array-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Not checked
------------
-
-CI was not run locally for the commits of this run; the flow's own global placement check in CI
-is unchanged by them.
+``.ci/run`` in a clean clone of ab6db78, which records this run, with an empty home folder passed
+in 31 minutes.

@@ -137,8 +137,8 @@ from pin access to the newly joined spare pins (`doc/integration.rst`).
 
 Open: review rows 18 (a stop on a pin without access point, not yet met in a run) and 23 (spare
 clock cost, not run on a signed-off base), and the diode count (6,467 in `rel12e` against 5,375).
-`signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty home folder) last passed
-at 2bda1ed in 38 minutes.
+`signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty home folder) passed
+at ab6db78 in 31 minutes.
 
 ## Views
 
